@@ -1,0 +1,392 @@
+Adelaide-IBP specification
+==========================
+
+Adelaide-IBP is the interferometric bathymetry processor of a dual-array
+side-scan sonar SoC. It coregisters the lower receive array to the upper one,
+forms their windowed cross product, unwraps its phase along range and looks
+the unwrapped phase and the two-way time up in a ray table that firmware
+builds from the baseline and the sound-speed profile. Each sample pair gives
+one sounding of depth and across-track range. The block is one flat
+hardened level, ``adelaide_ibp``, in IHP SG13G2, clocked at 117.5 MHz at the
+slow corner (1.08 V, 125 C), with ten SRAMs. What is seen at its ports and
+registers is in the interface page, which also gives the arithmetic.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - value
+   * - core clock
+     - ``clk``
+     - 8.51 ns in mode ``func``
+   * - APB clock
+     - ``apb_pclk``
+     - 20 ns in mode ``func``, asynchronous to ``clk``
+   * - test modes
+     - ``capture``, ``shift``
+     - both clocks at 40 ns from the tester
+   * - core reset
+     - ``rst_n``
+     - synchronized on ``clk`` for assertion and release
+   * - APB reset
+     - ``apb_presetn``
+     - asserted asynchronously, released through a synchronizer
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``capture``, ``test_mode``
+is 1 and ``scan_en`` is 0, and in ``shift`` both are 1. Scan chains never mix
+domains, so no lockup latch or clock mux is needed.
+
+The core reset is taken through three flops on ``clk``, for its assertion
+too. The second stage stops every ray-table bank at a clock edge (memory
+enable low), and the third clears the core. Because the banks are stopped
+before any address, enable or data flop ahead of them changes, an
+asynchronous reset cannot disturb the table, which nothing reloads after a
+reset. The cost is a reset that needs ``clk`` running, which the SoC's
+clock generator provides, and a minimum low time of 24 ``clk`` cycles. That
+time covers the three assertion stages, the three ``apb_pclk`` cycles in
+which the APB side sees the core reset and withdraws a waiting table
+request, and two ``clk`` cycles in which that withdrawal reaches the core,
+with margin for the clock ratio.
+
+The APB reset is asserted asynchronously and released after two
+``apb_pclk`` flops. Its minimum of five ``apb_pclk`` cycles lets the core see
+a withdrawn request and drop its acknowledge (three ``clk`` cycles for the
+synchronizer and two for a table access in progress, 43 ns) before the APB
+side can start a new one. With ``test_mode`` at 1 both resets bypass their
+synchronizers.
+
+Data flow
+---------
+
+Data flows west to east through the units below. Every unit is one Verilog
+module in its own file, and every macro sits in a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - ``ibp_ingest``
+     - input skid buffer, header and framing checks, write side of the
+       rings, segment descriptors
+   * - ``ibp_seg_buffer``
+     - wrapper of one RM_IHPSG13_2P_512x32_c2_bm_bist; four copies hold
+       upper even, upper odd, lower even and lower odd samples
+   * - ``ibp_reader``
+     - delay accumulator, look-ahead, read addresses, release pointer, the
+       reader's descriptor queue
+   * - ``ibp_interp``
+     - TAPS-tap fractional-delay interpolator on the lower array, polyphase
+       coefficients, rounding to 12-bit I and Q
+   * - ``ibp_xmul``
+     - cross product and both powers, rounded to 16 bits
+   * - ``ibp_window``
+     - sliding sums over W terms, with two delay-line wrappers
+       (``ibp_delay_line``) of RM_IHPSG13_2P_256x32_c2_bm_bist
+   * - ``ibp_cordic``
+     - vectoring CORDIC, two iterations per stage
+   * - ``ibp_coherence``
+     - threshold test with the CORDIC gain taken out
+   * - ``ibp_unwrap``
+     - unwrapping recurrence, cycle jump, start value and rate from the
+       segment descriptor, the unwrapper's descriptor queue
+   * - ``ibp_ray_index``
+     - two-way time and unwrapped phase to table cell and fractions
+   * - ``ibp_ray_table``
+     - four bank wrappers (``ibp_table_bank``) of
+       RM_IHPSG13_1P_256x32_c2_bm_bist, bank addressing, table access
+   * - ``ibp_bilinear``
+     - bilinear interpolation of depth and across-track range
+   * - ``ibp_emit``
+     - sounding format, output skid buffer, pipeline enable
+   * - ``ibp_apb``
+     - APB slave and register file, APB domain
+   * - ``ibp_cdc``
+     - configuration shadow, run handshake, status, counter and table
+       access crossings
+   * - ``ibp_sync``, ``ibp_reset_sync``, ``ibp_clock_gate``
+     - two-flop synchronizer, reset synchronizers, clock gate
+       (sg13g2_slgcp_1 with its test enable on ``scan_en``)
+
+Rings
+~~~~~
+
+Each array's two 512-word buffers form a ring of 1,024 samples: sample
+``s`` of the ring (an 11-bit pointer, bit 10 the lap) lies in the even macro
+for even ``s`` and the odd one for odd ``s``, at word ``s[9:1]``. Segments lie
+end to end. Port A writes one sample pair per cycle, and port B of both
+lower macros reads two consecutive lower words in one cycle, so priming
+the interpolator or following a positive slope costs no extra cycle in
+steady state. The upper ring gives one word a cycle.
+
+The reader works on sample ``n`` of its segment only once all the lower
+words that its taps can reach are written: either the segment is closed
+(``smp_last`` seen) or at least ``n + 51`` of its samples are written. The
+look-ahead of 51 is the largest delay (``|acc| < 48`` samples, from the
+header bounds) plus three taps. Words outside the segment are replaced by
+zero in the reader.
+
+The writer stalls when the ring is full, counted from the reader's release
+pointer, which trails the reader's current sample by 64 (the largest
+negative delay plus three taps, rounded up). Lower-array words still
+needed with a negative delay are never overwritten, and the writer never
+waits for a whole segment.
+
+Descriptors
+~~~~~~~~~~~
+
+Ingest pushes a segment's descriptor (ring base, clamped delay and slope,
+time) when the segment's first sample is accepted, so an empty segment
+pushes nothing, and closes it with the length when the segment ends. The
+reader and the unwrapper each keep a queue of four descriptors. The reader
+pops at the end of a segment, the unwrapper when the segment-start tag
+reaches it. The unwrapper forms ``r0``, ``rho`` and ``start`` with one small
+multiplier in the cycles after the push, long before the segment's first
+sample arrives, and also keeps the segment's time. Ingest holds a header
+(``smp_ready`` low) while either queue is full.
+
+With segments of 32 samples or more, a segment's first sample reaches the
+unwrapper about 60 cycles after ingest accepted it (the look-ahead wait
+plus 25 pipeline stages), so at most three descriptors are queued and the
+input never waits on a queue. Shorter segments can fill the queues, and a
+header then waits for the oldest segment to reach the unwrapper, which
+bounds the hold by the reader-to-unwrapper latency.
+
+Pipeline control
+~~~~~~~~~~~~~~~~
+
+Everything from the reader's read port to the output skid buffer advances
+on one registered enable, ``advance``, made in ``ibp_emit`` from the fill of
+the output skid buffer. Each unit gates its own pipeline clock with
+``ibp_clock_gate`` on ``advance``, so a stall stops the clocks rather than
+muxing every flop. ``advance`` also qualifies the memory and read enables of
+every SRAM read port, so a stalled cycle reads nothing and the macro's
+output holds. Every SRAM read result is captured in a flop next to the
+macro's pins, with no logic between. Stages carry a valid bit, so the
+pipeline can also move bubbles when the reader waits. State that spans
+samples (window sums, the unwrapper's reference, counters) changes only for
+valid beats.
+
+Each stage carries the segment-start tag ``first`` and the ``last`` flag with
+its sample. A unit loads its per-segment values when ``first`` arrives.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Internal beats use the prefixes below. Every bus is registered at the
+producing unit's output, and all names are of the core clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - from
+     - to
+     - signals
+   * - ingest
+     - seg buffers
+     - ``ring_wr_en``, ``ring_wr_ptr[9:0]``, ``ring_wr_upper[31:0]``,
+       ``ring_wr_lower[31:0]``
+   * - ingest
+     - reader, unwrap
+     - ``desc_push``, ``desc_base[10:0]``, ``desc_delay[15:0]``,
+       ``desc_slope[15:0]``, ``desc_time[15:0]``; ``desc_close``,
+       ``desc_length[9:0]``; ``ring_written[10:0]`` (samples written,
+       pointer after the last written word)
+   * - reader, unwrap
+     - ingest
+     - ``reader_full``, ``unwrap_full``, ``ring_release[10:0]``
+   * - interp
+     - xmul
+     - ``fe_valid``, ``fe_first``, ``fe_last``, ``fe_upper_i[11:0]``,
+       ``fe_upper_q[11:0]``, ``fe_lower_i[11:0]``, ``fe_lower_q[11:0]``
+   * - xmul
+     - window
+     - ``xm_valid``, ``xm_first``, ``xm_last``, ``xm_cross_i[15:0]``,
+       ``xm_cross_q[15:0]``, ``xm_power_u[15:0]``, ``xm_power_l[15:0]``
+   * - window
+     - cordic
+     - ``wn_valid``, ``wn_first``, ``wn_last``, ``wn_full``,
+       ``wn_sum_i[20:0]``, ``wn_sum_q[20:0]``, ``wn_sum_u[20:0]``,
+       ``wn_sum_l[20:0]``
+   * - cordic
+     - coherence
+     - ``cd_valid``, ``cd_first``, ``cd_last``, ``cd_phase[15:0]``,
+       ``cd_mag[22:0]``, ``cd_full``, ``cd_nonzero``, ``cd_sum_u[15:0]``,
+       ``cd_sum_l[15:0]`` (``sum >> 5``, carried alongside)
+   * - coherence
+     - unwrap
+     - ``ch_valid``, ``ch_first``, ``ch_last``, ``ch_phase[15:0]``,
+       ``ch_pass``
+   * - unwrap
+     - ray index
+     - ``uw_valid``, ``uw_first``, ``uw_last``, ``uw_pass``,
+       ``uw_jump[5:0]``, ``uw_phase[31:0]``, ``uw_time[18:0]``
+   * - ray index
+     - ray table
+     - ``ri_valid``, ``ri_first``, ``ri_last``, ``ri_pass``,
+       ``ri_jump[5:0]``, ``ri_phase[23:0]``, ``ri_range``, ``ri_row[4:0]``,
+       ``ri_col[4:0]``, ``ri_frac_row[7:0]``, ``ri_frac_col[7:0]``
+   * - ray table
+     - bilinear
+     - ``rt_*`` as ``ri_*`` without row and column, and ``rt_t00``,
+       ``rt_t01``, ``rt_t10``, ``rt_t11[31:0]`` (entries at ``(i, j)``,
+       ``(i, j+1)``, ``(i+1, j)``, ``(i+1, j+1)``)
+   * - bilinear
+     - emit
+     - ``bl_valid``, ``bl_first``, ``bl_last``, ``bl_pass``,
+       ``bl_jump[5:0]``, ``bl_phase[23:0]``, ``bl_range``,
+       ``bl_depth[15:0]``, ``bl_across[15:0]``
+   * - emit
+     - all pipeline units
+     - ``advance``
+   * - cdc
+     - core units
+     - ``core_run`` (headers accepted), ``cfg_window[5:0]``,
+       ``cfg_threshold[15:0]``, ``cfg_carrier[15:0]``,
+       ``cfg_time_origin[17:0]``, ``cfg_time_scale[15:0]``,
+       ``cfg_phase_origin[31:0]``, ``cfg_phase_scale[15:0]``
+   * - ingest
+     - cdc
+     - ``seg_open`` (a segment is open), ``sample_accepted`` (a sample was
+       written to the rings), ``frame_error``, ``header_error`` (one-cycle
+       events)
+   * - emit
+     - cdc
+     - ``sounding_sent``, ``segment_sent`` (one-cycle events at a transfer
+       on the sounding stream, the second with ``snd_last``), ``emit_empty``
+   * - reset synchronizer
+     - core units
+     - ``rst_core_n`` (clears every core flop), ``table_stop`` (high from
+       the second stage: ray-table banks take no access)
+   * - cdc
+     - ray table
+     - ``table_req``, ``table_write``, ``table_addr[9:0]``,
+       ``table_wdata[31:0]``; back ``table_done``, ``table_rdata[31:0]``
+
+The ray table places entry ``(row, col)`` in bank ``2*row[0] + col[0]`` at
+word ``{row[4:1], col[4:1]}``, so the four neighbours of any cell lie in four
+different banks and are read in one cycle.
+
+Crossings
+~~~~~~~~~
+
+``ibp_cdc`` holds every path between the domains:
+
+* ``RUN`` and the core's ``RUNNING`` form a four-phase handshake through
+  ``ibp_sync``. The configuration registers only change while both are 0,
+  so the core copies them, as held data, once its synchronized ``RUN`` is
+  seen high.
+* ``IDLE`` and the core reset state cross as levels. Error events toggle a
+  core flop, and the APB side sets the sticky bit on each change.
+* ``SEGMENTS`` crosses as a 16-bit Gray count, a synchronizer on each bit.
+* Table access is a four-phase handshake. The address, data and direction
+  are held by the APB side from request to acknowledge, and the read data
+  by the core side from acknowledge to the request's withdrawal.
+
+Floorplan
+---------
+
+The core is a rectangle 1.6 times as wide as tall, at 53% utilization
+(standard cells, spares, buffers and ties included, fill and decap left out,
+plus macros, over the core area). The floorplan script measures the areas
+of the synthesized cells and the macros and computes the outline from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - macros
+     - logic
+   * - west
+     - upper pair (even MX, odd R0) in the south half, lower pair in the
+       north half
+     - ingest and reader between the pairs on the input band, the
+       interpolator between them and spilling east
+   * - middle
+     - the two delay lines as a face-to-face pair in the south half
+     - cross product, window sums, CORDIC, coherence, unwrapper; APB
+       register file and CDC along the north edge under the APB pins
+   * - east
+     - ray-table banks as two face-to-face pairs, south and north
+     - ray index, bilinear interpolation and emit between the pairs, on the
+       output band
+
+Each SRAM keeps its pin edge (the long bottom edge in R0) towards the logic
+that uses it, so facing pairs stand MX over R0 with a channel between them,
+where their capture flops and write registers are placed. Halos are at
+least 20 um and channels between facing macros at least 80 um. No macro
+touches the core edge: a strip of rows at least 25 um wide runs between
+each edge macro and the edge, for spare cells and pin entry.
+
+Samples enter on the west edge, soundings leave on the east edge and APB
+is on the north edge. ``clk`` and ``rst_n`` enter on the west edge within
+250 um of the south-west corner, and the test ports are on the south edge.
+
+Power and routing
+-----------------
+
+Signals use Metal1 to Metal5. The grid has Metal1 followpins, Metal5
+straps over every SRAM crossing its Metal4 supply pins, and TopMetal1
+vertical straps over the whole core, which are the block's supply pins.
+TopMetal2 belongs to the chip. The static IR drop limit is 3% of 1.2 V on
+VDD and on VSS each.
+
+Clock and test
+--------------
+
+The ``clk`` trunk runs from the south-west corner to the centroid of the
+sinks with a double-width, double-spacing rule, and the tree drives leaf
+clusters of at most 8 sinks, the Liberty fanout limit. SRAM clock pins are
+balanced with the registers. Insertion delay is at most 3.0 ns and skew
+within 0.6 ns at every sink of ``clk`` and of ``apb_pclk``. ``apb_pclk``
+enters from the north and serves only the APB domain.
+
+Every flop is a scan flop. Seven chains serve ``clk`` and one serves
+``apb_pclk``, stitched by location after a first global placement. No chain
+ends on a synchronizer's first stage. The SRAMs have no BIST in this block:
+their BIST enables are tied low and ``A_DLY`` and ``B_DLY`` tied high.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner
+   * - 2P 512x32 read access
+     - 6.56 ns of 8.51 ns, so read data goes into a flop at the pins
+   * - 1P 256x32 read access
+     - 5.13 ns, capture flop at the pins
+   * - unwrapper loop
+     - at least 1.5 ns of setup slack, kept for the hysteresis change
+   * - multipliers
+     - 12 by 12 bits in one stage, wider ones in two
+   * - CORDIC
+     - two iterations per stage
+   * - sample inputs
+     - 3.8 ns outside, so 4.2 ns less uncertainty and setup to the first flop
+   * - sounding outputs
+     - 3.4 ns outside, from a flop
+   * - APB
+     - 10 ns outside on each side of 20 ns, decoded in the setup phase
+
+Setup is judged at the slow corner with 5% OCV and 250 ps uncertainty, hold
+at the fast corner with 50 ps, with scan flops and clock gates in the
+netlist from the first placed run.
+
+Size
+----
+
+The plan's first estimate was about 36,000 cells for the units and about
+2,700 more for spares, clock buffers, hold buffers and ties. The target is
+32,000 placed cells (every standard cell but fill and decap). The
+interpolator's TAPS (2 to 6) is set from the cell count of the first
+synthesis to bring the placed count nearest that target. No unit is padded
+or cut to reach it.
