@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases through it. Findings R1 to R15 come from that
+review and S1 to S5 from a second reading of the plan against the
+requirements. Each row gives the failing case, its severity, the fix now in
+the specification (or the reason for none) and what covers it. Bench runs
+are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A stall loses an SRAM word: address 100 in cycle 10, 101 in cycle 11
+       with the enable low, so word 100 is never captured and 101 twice. In
+       the delay lines a term is then never subtracted.
+     - serious
+     - Memory and read enables of every read port are qualified by the
+       registered pipeline enable, so the macro output holds in a stall.
+     - ``test=stalls``
+   * - R2
+     - Interpolator taps run off the segment: delay +3, slope +0.004, four
+       taps, sample 511 reads words 515 to 518 of another segment, and a
+       one-term window then passes any threshold.
+     - serious
+     - Taps outside their segment read zero, coherence fails until the
+       window is full and while a power sum is zero, delay and slope are
+       bounded.
+     - ``test=short``
+   * - R3
+     - Settings applied at the input header reach the datapath two segments
+       early: W changed from 8 to 16 subtracts eight terms twice.
+     - serious
+     - Per-segment values travel in descriptor queues; configuration is
+       writable only while stopped and idle and is copied when RUN rises.
+     - ``test=config``
+   * - R4
+     - Segments of 512, 1, 1 with ping-pong per segment make the third wait
+       about 515 cycles.
+     - serious
+     - Each array's two buffers form a ring of 1,024 samples and the reader
+       trails the writer by the look-ahead alone. Shorter segments have a
+       stated hold.
+     - ``test=workload``, ``test=hold``
+   * - R5
+     - A slip flag read from the unwrapped phase cannot tell a slip from the
+       predicted advance (rho 0.2, nine failing samples move 2 cycles).
+     - serious
+     - The cycle jump counts the whole cycles that the unwrapper added,
+       between consecutive passing samples.
+     - ``test=slip``
+   * - R6
+     - A core reset alone hangs APB: a table access waits forever for an
+       acknowledge, and the core's configuration returns to defaults while
+       APB reads the old values.
+     - serious
+     - The core reset state crosses to APB, waiting accesses end with
+       PSLVERR, both handshake ends return to idle and the core copies the
+       configuration again.
+     - ``test=core_reset``, ``test=apb_reset``, ``test=resets``
+   * - R7
+     - Spare flops on free-running leaves keep loading while the unwrapper
+       is stalled, so the hysteresis change would let a single pass update
+       the reference.
+     - serious
+     - The unwrapper's spare flops are clocked from its stage clock gate and
+       have a reset, and both changes are mapped onto spares as a trial.
+     - trial mapping in ``runs/`` (not yet done)
+   * - R8
+     - The cell estimate cannot reach 32,000: units 36,100 plus 2,700 of
+       overheads, and two taps save only 3,500.
+     - serious
+     - The first synthesis counts the cells, TAPS is set from the count and
+       the planned size is corrected if TAPS cannot reach it.
+     - cell counts in ``runs/``
+   * - R9
+     - A point on the core edge under the middle of an edge macro lies
+       about 260 um from any row, beyond the 150 um spare reach.
+     - minor
+     - No macro touches the core edge: rows of at least 25 um run under
+       each edge macro.
+     - floorplan check; spare reach script (not yet written)
+   * - R10
+     - The stated outline gives 51.4%, not 53%.
+     - minor
+     - The outline is computed from measured areas.
+     - floorplan check (utilization)
+   * - R11
+     - APB input to APB output has no time left with 10 ns outside on each
+       side of 20 ns.
+     - minor
+     - Decode in the setup phase, PRDATA, PREADY and PSLVERR from flops.
+     - timing of ``apb_*`` in ``func``
+   * - R12
+     - The CORDIC gain of about 1.65 makes a threshold of 0.8 act as 0.49.
+     - minor
+     - The gain is taken out of the threshold (``KSQ``).
+     - ``test=coherence``
+   * - R13
+     - A count that disagrees with ``smp_last`` reads stale words or drops
+       data, and a 513th beat overwrites the first.
+     - minor
+     - ``smp_last`` closes a segment, extra beats are dropped, a sticky
+       error bit is set.
+     - ``test=framing``
+   * - R14
+     - At the table's last row the neighbour row wraps to row 0.
+     - minor
+     - The index is clamped with the fraction at its largest and the range
+       flag set.
+     - ``test=table_edges``
+   * - R15
+     - Clearing the slip flag needs a crossing back and a write decode that a
+       read-only status register lacks.
+     - minor
+     - STATUS already has write-one-to-clear bits, and bit 10 is reserved.
+     - respin bench (not yet written)
+   * - S1
+     - The table is being read when ``rst_n`` falls just before a ``clk``
+       edge. Address, enable and data flops ahead of the banks clear
+       asynchronously inside the macro's setup and hold window and can
+       disturb stored words. Nothing reloads the table, so later soundings
+       are wrong with no error shown, while RTL simulation and the
+       recovery checks stay clean.
+     - serious
+     - The core reset is synchronized for assertion too. Its second stage
+       stops every bank at a clock edge and its third clears the core, so
+       nothing ahead of a bank changes between edges. The minimum reset
+       length includes these cycles.
+     - ``test=core_reset`` (table kept without reload); the fault itself
+       cannot show in RTL simulation
+   * - S2
+     - W = 32, rho = 1/64: the first full window's phase belongs to its
+       centre, 0.242 cycle behind a reference that advanced for 31 samples.
+       A coarse delay 0.3 cycle high then wraps to a whole cycle error for
+       the whole segment.
+     - serious
+     - The reference starts at ``r0 - rho * (W-1) / 2``, so it meets the
+       window centre when the first full window arrives.
+     - model tests; ``test=slip``
+   * - S3
+     - Delay -40, slope 0: with ``snd_ready`` low the writer fills the ring to
+       1,024 samples ahead of the reader and overwrites lower-array words 63
+       to 99 that the reader still needs.
+     - serious
+     - The ring is full when the writer reaches 1,024 samples beyond a
+       release pointer that trails the reader's sample by 64, the largest
+       negative reach.
+     - ``test=stalls`` with long stalls at negative delay
+   * - S4
+     - RUN cleared after 200 of 512 samples: if ``smp_ready`` falls at once,
+       ``smp_last`` never arrives, the datapath never becomes idle, and every
+       later write is refused until a core reset.
+     - serious
+     - After RUN falls, by a write or the APB reset, ingest accepts beats
+       through ``smp_last`` and then holds ``smp_ready`` low before the next
+       header. RUNNING clears once all soundings have left.
+     - ``test=apb_reset``, ``test=config``
+   * - S5
+     - Segment A ends with 40 whole cycles added and segment B starts near
+       12, so the first sounding of B reports a jump of -28 and a slip flag
+       would be set at every segment whose delay differs.
+     - serious
+     - The cycle jump is 0 for the first passing sample of each segment.
+     - model tests; ``test=slip``
