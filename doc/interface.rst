@@ -180,7 +180,7 @@ Framing
 accepted is the segment's length. The header's ``count`` is only checked:
 
 * A segment closed by ``smp_last`` after a number of beats other than
-  ``count`` sets ``STATUS.FRAME_ERR``.
+  ``count``, as the header gives it, sets ``STATUS.FRAME_ERR``.
 * Sample beats beyond the 512th of a segment are accepted and dropped, and
   set ``STATUS.FRAME_ERR``. ``smp_last`` on a dropped beat still closes the
   segment, at 512 samples.
@@ -313,10 +313,12 @@ of it with ``KSQ = round(K^2 * 16384) = 44430``::
     scale = (((THRESHOLD * THRESHOLD) >> 16) * 44430) >> 16
     lhs   = (mag >> 6) * (mag >> 6)
     rhs   = ((sum_u >> 5) * (sum_l >> 5) * scale) >> 16
-    pass  = full and sum_u != 0 and sum_l != 0 and lhs >= rhs
+    pass  = full and (sum_u >> 5) != 0 and (sum_l >> 5) != 0 and lhs >= rhs
 
 A sample fails while its window is not full, because a short window has
-a coherence near one whatever the signal.
+a coherence near one whatever the signal. It also fails while either power
+sum is below 32, where the scaled sum is zero and the test would pass any
+noise.
 
 Unwrapping
 ~~~~~~~~~~
