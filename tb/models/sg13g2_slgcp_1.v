@@ -1,0 +1,18 @@
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input GATE,
+  input CLK,
+  input SCE
+);
+
+  reg enable_latch;
+
+  // transparent while the clock is low
+  always @(CLK or GATE or SCE) begin
+    if (!CLK)
+      enable_latch <= GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
