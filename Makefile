@@ -1,0 +1,129 @@
+SHELL = /bin/bash
+DESIGN = adelaide_ibp
+BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+MODE ?= func
+
+SYNTH_THREADS ?= 4
+SYNTH_EFFORT ?= medium
+PNR_THREADS ?= 8
+
+include tools/tools.mk
+
+SG13G2 = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_KINDS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export FLOW_TOP = $(DESIGN)
+export FLOW_RTL = $(RTL_FILES)
+export FLOW_SDC = constraints/$(MODE).sdc
+export FLOW_TECH_LEF = $(SG13G2)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export FLOW_CELL_LEFS = $(SG13G2)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_KINDS:%=$(SG13G2)/sg13g2_sram/lef/%.lef)
+export FLOW_LIBS_SLOW = $(SG13G2)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_KINDS:%=$(SG13G2)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+export FLOW_RESULTS = $(BUILD_DIR)
+export FLOW_REPORTS = $(BUILD_DIR)/reports
+export FLOW_HOOKS = $(PNR_HOOKS)
+export SIGNOFF_HELPER_DIR = /opt/signoff
+export SYNTH_THREADS SYNTH_EFFORT PNR_THREADS FLOW_PARAMETERS
+export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*
+
+export FLOOR_UTILIZATION ?= 0.53
+export FLOOR_ASPECT ?= 1.6
+export FLOOR_GROWTH ?= 0.04
+export FLOOR_HALO ?= 20
+export FLOOR_CHANNEL ?= 100
+export FLOOR_STRIP ?= 30
+export PLACE_DENSITY ?= 0.62
+export PLACE_LOOP_SLACK ?= 1.5
+
+STAMPS = $(BUILD_DIR)/stamps
+LOGS = $(BUILD_DIR)/logs
+FLOW_COMMON = flow/setup.tcl $(wildcard constraints/*.sdc) $(PNR_HOOKS) tools/tools.mk
+
+# A stamp holds the hashes of a stage's inputs and settings. It is rewritten only when they
+# change, so a stage is redone when the content of its inputs changes, not their dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(LOGS)
+	FLOW_STAGE=$(1) $(PNR) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: all synth floorplan scan power place image check clean FORCE
+all: place
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan: $(BUILD_DIR)/3_scan.odb
+power: $(BUILD_DIR)/4_power.odb
+place: $(BUILD_DIR)/8_place.odb
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(SYNTH_VERSION) $(FLOW_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(FLOW_LIBS_SLOW))
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS)
+	$(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+
+$(STAMPS)/floorplan.sum: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_GROWTH) $(FLOOR_HALO) $(FLOOR_CHANNEL) $(FLOOR_STRIP))
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_stage,floorplan,flow/floorplan.tcl)
+
+$(STAMPS)/scan.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/scan.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(BUILD_DIR)/3_scan.odb: $(STAMPS)/scan.sum
+	$(call run_stage,scan,flow/scan.tcl)
+
+$(STAMPS)/power.sum: $(BUILD_DIR)/3_scan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(BUILD_DIR)/4_power.odb: $(STAMPS)/power.sum
+	$(call run_stage,power,flow/pdn.tcl)
+
+$(STAMPS)/global.sum: $(BUILD_DIR)/4_power.odb FORCE
+	$(call stamp,$< flow/place.tcl $(FLOW_COMMON),$(PNR_VERSION) $(PLACE_DENSITY))
+
+$(BUILD_DIR)/5_global.odb: $(STAMPS)/global.sum
+	$(call run_stage,global,flow/place.tcl)
+
+$(STAMPS)/stitch.sum: $(BUILD_DIR)/5_global.odb FORCE
+	$(call stamp,$< flow/scan.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(BUILD_DIR)/6_stitch.odb: $(STAMPS)/stitch.sum
+	$(call run_stage,stitch,flow/scan.tcl)
+
+$(STAMPS)/repair.sum: $(BUILD_DIR)/6_stitch.odb FORCE
+	$(call stamp,$< flow/place.tcl $(FLOW_COMMON),$(PNR_VERSION) $(PLACE_LOOP_SLACK))
+
+$(BUILD_DIR)/7_repair.odb: $(STAMPS)/repair.sum
+	$(call run_stage,repair,flow/place.tcl)
+
+$(STAMPS)/detail.sum: $(BUILD_DIR)/7_repair.odb FORCE
+	$(call stamp,$< flow/place.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(BUILD_DIR)/8_place.odb: $(STAMPS)/detail.sum
+	$(call run_stage,detail,flow/place.tcl)
+
+FORCE:
+
+# the placed block against the floorplan and scan targets
+CHECK_DESIGN ?= $(BUILD_DIR)/8_place.odb
+check: $(CHECK_DESIGN)
+	CHECK_DESIGN=$(CHECK_DESIGN) $(PNR) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/check.log | grep -v "^\[INFO\|^read \|^generated-by"; exit $${PIPESTATUS[0]}
+
+# picture of the placed block, drawn by OpenROAD from the DEF
+image: $(BUILD_DIR)/place.png
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/8_place.odb flow/image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/8_place.def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/image.tcl > $(LOGS)/image.log 2>&1 < /dev/null
+	@test -s $@ || { tail -5 $(LOGS)/image.log; exit 1; }
+
+clean:
+	rm -rf $(BUILD_DIR)

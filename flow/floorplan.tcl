@@ -1,0 +1,210 @@
+source [file dirname [info script]]/setup.tcl
+
+read_libraries
+read_verilog $results/1_synth.v
+link_design $::env(FLOW_TOP)
+read_constraints
+set_wire_estimates
+set_flow_cells
+source_hooks
+check_constrained
+
+set utilization $::env(FLOOR_UTILIZATION)
+set aspect $::env(FLOOR_ASPECT)
+set growth $::env(FLOOR_GROWTH)
+set halo $::env(FLOOR_HALO)
+set channel $::env(FLOOR_CHANNEL)
+set strip $::env(FLOOR_STRIP)
+set edge_gap [expr {$strip + $halo}]
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {10 * $site_width}]
+set margin_y $row_height
+
+# measured areas
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set twin [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]
+        set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
+    }
+}
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth)}]
+set core_area [expr {($placed_area + $macro_area) / $utilization}]
+set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
+set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks as the kit lays them
+set tracks [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/sg13g2_stdcell/tracks.info]
+set pitches {}
+while {[gets $tracks line] >= 0} {
+    if {[llength $line] == 4} {
+        lassign $line layer axis offset pitch
+        dict set pitches $layer $axis [list $offset $pitch]
+    }
+}
+close $tracks
+dict for {layer axes} $pitches {
+    lassign [dict get $axes X] x_offset x_pitch
+    lassign [dict get $axes Y] y_offset y_pitch
+    make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
+
+# macros by master and instance name
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [macro_insts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc find_one {master pattern} {
+    set found [find_macro $master $pattern]
+    if {[llength $found] != 1} {
+        flow_fail "[llength $found] instances of $master match $pattern, not one"
+    }
+    return [lindex $found 0]
+}
+
+set seg_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set delay_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set bank_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+set upper_even [find_one $seg_master *seg_upper_even*]
+set upper_odd [find_one $seg_master *seg_upper_odd*]
+set lower_even [find_one $seg_master *seg_lower_even*]
+set lower_odd [find_one $seg_master *seg_lower_odd*]
+
+set delay_lines [find_macro $delay_master *]
+if {[llength $delay_lines] != 2} {
+    flow_fail "[llength $delay_lines] delay line macros, not two"
+}
+
+# ray-table banks by the number in their name
+set banks {}
+foreach inst [find_macro $bank_master *] {
+    if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> number]} {
+        flow_fail "no bank number in [$inst getName]"
+    }
+    dict set banks $number $inst
+}
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3}} {
+    flow_fail "ray-table banks [dict keys $banks], not 0 to 3"
+}
+
+if {[llength [macro_insts]] != 10} {
+    flow_fail "[llength [macro_insts]] macros, not ten"
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+lassign [macro_size $upper_even] seg_width seg_height
+lassign [macro_size [lindex $delay_lines 0]] delay_width delay_height
+lassign [macro_size [dict get $banks 0]] bank_width bank_height
+
+# zones
+set left [expr {$margin_x + $edge_gap}]
+set right [expr {$margin_x + $core_width - $edge_gap}]
+set bottom [expr {$margin_y + $edge_gap}]
+set top [expr {$margin_y + $core_height - $edge_gap}]
+set west_end [expr {$left + $seg_width}]
+set east_start [expr {$right - $bank_width}]
+set middle_start [expr {($west_end + $east_start - $delay_width) / 2}]
+set side_gap [expr {$middle_start - $west_end}]
+if {$side_gap < 2 * $halo + $channel} {
+    flow_fail "the core is too narrow for the zones: [format %.1f $side_gap] um between them"
+}
+set input_band [expr {$top - $bottom - 4 * $seg_height - 2 * $channel}]
+if {$input_band < 2 * $halo + $channel} {
+    flow_fail "the core is too low for the west pairs: [format %.1f $input_band] um between them"
+}
+
+# Each pair stands face to face: the south macro mirrored (MX), its pins on the top edge,
+# the north one in R0 with its pins on the bottom edge, and the channel between them.
+proc place_pair {south north x y_south channel} {
+    set height [lindex [macro_size $south] 1]
+    place_at $south $x $y_south MX
+    place_at $north $x [expr {$y_south + $height + $channel}] R0
+}
+
+proc place_at {inst x y orient} {
+    set x [expr {0.48 * round($x / 0.48)}]
+    set y [expr {$::margin_y + 3.78 * round(($y - $::margin_y) / 3.78)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+place_pair $upper_even $upper_odd $left $bottom $channel
+place_pair $lower_even $lower_odd $left [expr {$top - 2 * $seg_height - $channel}] $channel
+place_pair [lindex $delay_lines 0] [lindex $delay_lines 1] $middle_start $bottom $channel
+place_pair [dict get $banks 0] [dict get $banks 1] $east_start $bottom $channel
+place_pair [dict get $banks 2] [dict get $banks 3] $east_start [expr {$top - 2 * $bank_height - $channel}] $channel
+
+foreach inst [macro_insts] {
+    $inst setPlacementStatus FIRM
+}
+check_macros $halo
+
+# no rows under the macros and their halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# pins
+proc port_names {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+    }
+    if {![llength $names]} {
+        flow_fail "no port matches $pattern"
+    }
+    return $names
+}
+
+set input_band_bottom [expr {$bottom + 2 * $seg_height + $channel + $halo}]
+set input_band_top [expr {$top - 2 * $seg_height - $channel - $halo}]
+set output_band_bottom [expr {$bottom + 2 * $bank_height + $channel + $halo}]
+set output_band_top [expr {$top - 2 * $bank_height - $channel - $halo}]
+set middle_end [expr {$middle_start + $delay_width}]
+
+set_io_pin_constraint -pin_names [concat [port_names clk] [port_names rst_n]] -region left:[expr {$margin_y + 20}]-200
+set_io_pin_constraint -pin_names [port_names smp_*] -region left:$input_band_bottom-$input_band_top
+set_io_pin_constraint -pin_names [port_names snd_*] -region right:$output_band_bottom-$output_band_top
+set_io_pin_constraint -pin_names [port_names apb_*] -region top:$middle_start-$middle_end
+set_io_pin_constraint -pin_names [concat [port_names scan_*] [port_names test_mode]] -region bottom:$middle_start-$middle_end
+place_pins -hor_layers Metal3 -ver_layers Metal4
+
+set report [open $reports/floorplan.rpt w]
+puts $report "standard cells      [format %10.0f $cell_area] um2"
+puts $report "scan flop increase  [format %10.0f $scan_area] um2"
+puts $report "repair allowance    [format %10.1f [expr {100 * $growth}]] %"
+puts $report "macros              [format %10.0f $macro_area] um2"
+puts $report "core                [format %10.1f $core_width] x [format %.1f $core_height] um"
+puts $report "core area           [format %10.0f [expr {$core_width * $core_height}]] um2"
+puts $report "expected utilization [format %9.1f [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]] %"
+puts $report "zone gaps           [format %10.1f $side_gap] um beside the middle zone, [format %.1f $input_band] um input band"
+foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    puts $report [format "%-40s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+close $report
+
+save_stage 2_floorplan
