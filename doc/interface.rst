@@ -123,8 +123,9 @@ Both streams follow the usual valid/ready rules. A beat is transferred in a
 cycle where valid and ready are both high at the rising edge of ``clk``.
 The block never waits for ``smp_valid`` before raising ``smp_ready``, and
 ``snd_valid`` never falls without a transfer. ``smp_ready`` and ``snd_valid``
-come straight from flops, and ``smp_*`` inputs and ``snd_ready`` go straight
-into flops.
+come straight from flops, ``smp_*`` inputs go straight into flops, and
+``snd_ready`` drives only the load enables of the output flops, with no path
+to an output port.
 
 Sample stream
 -------------
@@ -481,7 +482,10 @@ block and no sounding waits at the output.
 * Writes to ``WINDOW`` to ``PHASE_SCALE`` are refused with ``PSLVERR`` unless
   RUN and RUNNING are both 0 and ``CORE_RESET`` is 0. A ``WINDOW`` value
   outside 4 to 32 is refused too.
-* Reads are never refused.
+* Writes to ``ID`` and ``SEGMENTS`` complete without ``PSLVERR`` and have no
+  effect.
+* Reads of registers are never refused. Reads of ``TABLE_DATA`` follow the
+  table access rules below.
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
@@ -539,6 +543,19 @@ clocks must run while either reset is low.
    * - both
      - both of the above
      - both of the above
+
+Where a reset meets other activity the outcome is as follows.
+
+* A core reset that starts during a table write can end the write with
+  ``PSLVERR`` although the entry was stored. Firmware writes the entry again.
+* ``SEGMENTS`` read while the core enters reset can return any value. It
+  reads 0 once ``CORE_RESET`` reads 1.
+* An error that occurs in the four ``apb_pclk`` cycles before an APB reset ends
+  can set its sticky bit after the reset.
+* An APB reset that arrives within two ``apb_pclk`` cycles after RUN was set
+  can leave the core with a configuration mixed of old and reset values for
+  a run that stops again at once. Firmware sets RUN only after its
+  configuration writes have completed, which is the normal order.
 
 The first transfer after a reset ends may come in the first cycle after
 release: a sample beat is accepted once ``smp_ready`` is high, and an APB

@@ -217,7 +217,8 @@ producing unit's output, and all names are of the core clock domain.
    * - cordic
      - coherence
      - ``cd_valid``, ``cd_first``, ``cd_last``, ``cd_phase[15:0]``,
-       ``cd_mag[22:0]``, ``cd_full``, ``cd_nonzero``, ``cd_sum_u[15:0]``,
+       ``cd_mag[22:0]``, ``cd_full``, ``cd_nonzero`` (both scaled sums not zero),
+       ``cd_sum_u[15:0]``,
        ``cd_sum_l[15:0]`` (``sum >> 5``, carried alongside)
    * - coherence
      - unwrap
@@ -282,8 +283,13 @@ Crossings
   ``ibp_sync``. The configuration registers only change while both are 0,
   so the core copies them, as held data, once its synchronized ``RUN`` is
   seen high.
-* ``IDLE`` and the core reset state cross as levels. Error events toggle a
-  core flop, and the APB side sets the sticky bit on each change.
+* ``IDLE`` and the core reset state cross as levels.
+* Each error kind crosses by its own four-phase handshake: the core raises
+  a request for an event and holds it until the APB side acknowledges, and
+  the APB side sets the sticky bit on the request's rising edge. Events that
+  arrive while a request is out are merged into the next one. A toggle was
+  not used because a core reset that clears a toggle flop would show as a
+  false error.
 * ``SEGMENTS`` crosses as a 16-bit Gray count, a synchronizer on each bit.
 * Table access is a four-phase handshake. The address, data and direction
   are held by the APB side from request to acknowledge, and the read data
@@ -318,8 +324,10 @@ of the synthesized cells and the macros and computes the outline from them.
        output band
 
 Each SRAM keeps its pin edge (the long bottom edge in R0) towards the logic
-that uses it, so facing pairs stand MX over R0 with a channel between them,
-where their capture flops and write registers are placed. Halos are at
+that uses it. In each face-to-face pair the southern macro is mirrored (MX),
+so its pins face north, and the northern one stands in R0 with its pins
+facing south. Their capture flops and write registers are placed in the
+channel between them. Halos are at
 least 20 um and channels between facing macros at least 80 um. No macro
 touches the core edge: a strip of rows at least 25 um wide runs between
 each edge macro and the edge, for spare cells and pin entry.
@@ -385,8 +393,60 @@ Size
 ----
 
 The plan's first estimate was about 36,000 cells for the units and about
-2,700 more for spares, clock buffers, hold buffers and ties. The target is
-32,000 placed cells (every standard cell but fill and decap). The
-interpolator's TAPS (2 to 6) is set from the cell count of the first
-synthesis to bring the placed count nearest that target. No unit is padded
-or cut to reach it.
+2,700 more for spares, clock buffers, hold buffers and ties, against a
+target of 32,000 placed cells (every standard cell but fill and decap). The
+interpolator's TAPS (2 to 6) was to be set from the first synthesis to bring
+the placed count nearest that target, with no unit padded or cut.
+
+The first synthesis counted far more (trial ``taps``, flat synthesis at the
+slow corner with registers kept by name, scan flops swapped in at the
+floorplan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - synthesized cells
+     - of them buffers and inverters
+     - registers
+     - cell area (um2)
+     - placed cells
+   * - 2
+     - 44,829
+     - 5,576
+     - 5,869
+     - 658,821
+     - 50,252
+   * - 3
+     - 48,136
+     - 6,135
+     - 6,085
+     - 700,005
+     - not placed
+   * - 4
+     - 50,876
+     - 6,686
+     - 6,231
+     - 732,189
+     - 56,528
+   * - 5
+     - 54,204
+     - 7,244
+     - 6,441
+     - 771,711
+     - not placed
+   * - 6
+     - 56,952
+     - 7,498
+     - 6,587
+     - 804,274
+     - not placed
+
+TAPS is therefore 2, its lower limit, and the planned size is corrected to
+about 50,000 placed cells before the clock tree, and about 55,000 with the
+tree, hold buffers and spares. The units that outgrew the plan are the
+datapath multipliers: coherence (about 5,700 cells), bilinear interpolation
+(6,700), the ray index (4,800), CORDIC (5,400) and the cross product (3,700).
+The cell area of about 0.66 mm2 is below the 0.73 mm2 of the plan, so the
+outline stays near the planned size. The limits keep 64,000 cells as the
+ceiling.

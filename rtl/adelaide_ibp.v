@@ -1,5 +1,5 @@
 module adelaide_ibp #(
-  parameter TAPS = 4
+  parameter TAPS = 2
 ) (
   input clk,
   input rst_n,
