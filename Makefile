@@ -9,6 +9,7 @@ SYNTH_EFFORT ?= medium
 PNR_THREADS ?= 8
 
 include tools/tools.mk
+include tools/equiv.mk
 
 SG13G2 = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_KINDS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -127,3 +128,63 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/8_place.odb flow/image.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# from the clock tree on, stages time the slow, typical and fast corners together
+export FLOW_LIBS_TYP = $(SG13G2)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_KINDS:%=$(SG13G2)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
+export FLOW_LIBS_FAST = $(SG13G2)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_KINDS:%=$(SG13G2)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
+export FLOW_CELL_GDS = $(SG13G2)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_KINDS:%=$(SG13G2)/sg13g2_sram/gds/%.gds)
+
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_MAX_SKEW ?= 0.3
+export CTS_SETUP_MARGIN ?= 0.2
+export SRAM_HOLD_MARGIN ?= 0.1
+export ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_ANTENNA_MARGIN ?= 30
+export CLOCK_MAX_INSERTION ?= 3.0
+export CLOCK_MAX_SKEW ?= 0.6
+PYTHON_EXE ?= python3
+
+LATE_COMMON = flow/corners.tcl $(FLOW_COMMON)
+
+.PHONY: cts groute route final gds clock_check
+cts: $(BUILD_DIR)/9_cts.odb
+groute: $(BUILD_DIR)/10_groute.odb
+route: $(BUILD_DIR)/11_route.odb
+final: $(BUILD_DIR)/12_final.odb
+gds: $(BUILD_DIR)/final/$(DESIGN).gds
+
+$(STAMPS)/cts.sum: $(BUILD_DIR)/8_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK))
+
+$(BUILD_DIR)/9_cts.odb: $(STAMPS)/cts.sum
+	$(call run_stage,cts,flow/cts.tcl)
+
+$(STAMPS)/groute.sum: $(BUILD_DIR)/9_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(LATE_COMMON),$(PNR_VERSION) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ANTENNA_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK))
+
+$(BUILD_DIR)/10_groute.odb: $(STAMPS)/groute.sum
+	$(call run_stage,groute,flow/route.tcl)
+
+$(STAMPS)/route.sum: $(BUILD_DIR)/10_groute.odb FORCE
+	$(call stamp,$< flow/route.tcl $(LATE_COMMON),$(PNR_VERSION))
+
+$(BUILD_DIR)/11_route.odb: $(STAMPS)/route.sum
+	$(call run_stage,route,flow/route.tcl)
+
+$(STAMPS)/final.sum: $(BUILD_DIR)/11_route.odb FORCE
+	$(call stamp,$< flow/final.tcl $(LATE_COMMON),$(PNR_VERSION))
+
+$(BUILD_DIR)/12_final.odb: $(STAMPS)/final.sum
+	$(call run_stage,final,flow/final.tcl)
+
+# the routed DEF with the kit's cell and SRAM layouts, and a picture of it, by KLayout
+$(STAMPS)/gds.sum: $(BUILD_DIR)/12_final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/12_final.def flow/gds.py,$(FLOW_CELL_GDS))
+
+$(BUILD_DIR)/final/$(DESIGN).gds: $(STAMPS)/gds.sum
+	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/12_final.def $@ $(BUILD_DIR)/final.png > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; exit 1; }
+
+# insertion delay and skew at every sink of clk and apb_pclk, SRAM clock pins included, at each corner
+CLOCK_DESIGN ?= $(BUILD_DIR)/12_final.odb
+clock_check: $(CLOCK_DESIGN)
+	CHECK_DESIGN=$(CLOCK_DESIGN) $(PNR) checks/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check.log | grep -v "^\[INFO\|^\[WARNING ODB\|^read \|^generated-by"; exit $${PIPESTATUS[0]}
