@@ -308,13 +308,16 @@ if {[$block getMaxRoutingLayer] > 0} {
 } else {
     fail "the database names no signal routing layers"
 }
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > 5} {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+        if {[$layer getRoutingLevel] > 5} {
             fail "net [$net getName] is routed above Metal5"
             break
         }

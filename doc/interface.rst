@@ -85,7 +85,7 @@ Ports
    * - ``apb_paddr[11:0]``
      - in
      - ``apb_pclk``
-     - byte address, bits 1:0 ignored
+     - byte address of a 32-bit register, bits 1:0 zero
    * - ``apb_pwdata[31:0]``
      - in
      - ``apb_pclk``
@@ -384,7 +384,8 @@ Register map
 
 Registers are 32 bits wide at word addresses. Every transfer completes,
 with ``PSLVERR`` where the table says so, and a refused write has no
-effect. Unmapped addresses complete with ``PSLVERR`` and read zero.
+effect. Unmapped addresses, and addresses whose bits 1:0 are not zero, complete
+with ``PSLVERR`` and read zero.
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,9 @@ module ibp_apb (
   // cycles of the apb reset is taken up in its access phase instead.
   reg transfer_active;
   wire start = apb_psel & ~transfer_active;
-  wire [9:0] word = apb_paddr[11:2];
+  // an address that is not word aligned decodes as unmapped
+  wire aligned = apb_paddr[1:0] == 2'b00;
+  wire [9:0] word = aligned ? apb_paddr[11:2] : 10'h3ff;
 
   wire select_id = word == 10'h000;
   wire select_ctrl = word == 10'h001;
