@@ -10,6 +10,7 @@ PNR_THREADS ?= 8
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 SG13G2 = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_KINDS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -30,11 +31,17 @@ export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* 
 export FLOOR_UTILIZATION ?= 0.53
 export FLOOR_ASPECT ?= 1.6
 export FLOOR_GROWTH ?= 0.04
+export FLOOR_SPARES ?= 0.065
 export FLOOR_HALO ?= 20
 export FLOOR_CHANNEL ?= 100
 export FLOOR_STRIP ?= 30
 export PLACE_DENSITY ?= 0.62
 export PLACE_LOOP_SLACK ?= 1.5
+export SPARE_PITCH ?= 160
+export SPARE_SIDE_PITCH ?= 120
+export SPARE_APB_RADIUS ?= 200
+export SPARE_REACH ?= 150
+export SPARE_SHARE ?= 3
 
 STAMPS = $(BUILD_DIR)/stamps
 LOGS = $(BUILD_DIR)/logs
@@ -70,7 +77,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sum
 	$(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 
 $(STAMPS)/floorplan.sum: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_GROWTH) $(FLOOR_HALO) $(FLOOR_CHANNEL) $(FLOOR_STRIP))
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_GROWTH) $(FLOOR_SPARES) $(FLOOR_HALO) $(FLOOR_CHANNEL) $(FLOOR_STRIP))
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_stage,floorplan,flow/floorplan.tcl)
@@ -93,7 +100,13 @@ $(STAMPS)/global.sum: $(BUILD_DIR)/4_power.odb FORCE
 $(BUILD_DIR)/5_global.odb: $(STAMPS)/global.sum
 	$(call run_stage,global,flow/place.tcl)
 
-$(STAMPS)/stitch.sum: $(BUILD_DIR)/5_global.odb FORCE
+$(STAMPS)/spares.sum: $(BUILD_DIR)/5_global.odb FORCE
+	$(call stamp,$< flow/spares.tcl $(FLOW_COMMON),$(PNR_VERSION) $(SPARE_PITCH) $(SPARE_SIDE_PITCH) $(SPARE_APB_RADIUS))
+
+$(BUILD_DIR)/5_spares.odb: $(STAMPS)/spares.sum
+	$(call run_stage,spares,flow/spares.tcl)
+
+$(STAMPS)/stitch.sum: $(BUILD_DIR)/5_spares.odb FORCE
 	$(call stamp,$< flow/scan.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(BUILD_DIR)/6_stitch.odb: $(STAMPS)/stitch.sum
@@ -146,7 +159,7 @@ PYTHON_EXE ?= python3
 
 LATE_COMMON = flow/corners.tcl $(FLOW_COMMON)
 
-.PHONY: cts groute route final gds clock_check
+.PHONY: cts groute route final gds clock_check spare_check
 cts: $(BUILD_DIR)/9_cts.odb
 groute: $(BUILD_DIR)/10_groute.odb
 route: $(BUILD_DIR)/11_route.odb
@@ -188,3 +201,9 @@ $(BUILD_DIR)/final/$(DESIGN).gds: $(STAMPS)/gds.sum
 CLOCK_DESIGN ?= $(BUILD_DIR)/12_final.odb
 clock_check: $(CLOCK_DESIGN)
 	CHECK_DESIGN=$(CLOCK_DESIGN) $(PNR) checks/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check.log | grep -v "^\[INFO\|^\[WARNING ODB\|^read \|^generated-by"; exit $${PIPESTATUS[0]}
+
+# distance from every core point to the nearest spare cell, and the spares' share of the cells
+SPARE_DESIGN ?= $(BUILD_DIR)/12_final.odb
+spare_check: $(SPARE_DESIGN)
+	@mkdir -p $(LOGS)
+	CHECK_DESIGN=$(SPARE_DESIGN) $(PNR) checks/spare_reach.tcl 2>&1 | tee $(LOGS)/spare_check.log | grep -v "^\[INFO\|^\[WARNING ODB\|^read \|^generated-by"; exit $${PIPESTATUS[0]}

@@ -12,6 +12,7 @@ check_constrained
 set utilization $::env(FLOOR_UTILIZATION)
 set aspect $::env(FLOOR_ASPECT)
 set growth $::env(FLOOR_GROWTH)
+set spares $::env(FLOOR_SPARES)
 set halo $::env(FLOOR_HALO)
 set channel $::env(FLOOR_CHANNEL)
 set strip $::env(FLOOR_STRIP)
@@ -38,7 +39,7 @@ foreach inst [[block] getInsts] {
         set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
     }
 }
-set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth)}]
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth + $spares)}]
 set core_area [expr {($placed_area + $macro_area) / $utilization}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
@@ -195,6 +196,7 @@ set report [open $reports/floorplan.rpt w]
 puts $report "standard cells      [format %10.0f $cell_area] um2"
 puts $report "scan flop increase  [format %10.0f $scan_area] um2"
 puts $report "repair allowance    [format %10.1f [expr {100 * $growth}]] %"
+puts $report "spare allowance     [format %10.1f [expr {100 * $spares}]] %"
 puts $report "macros              [format %10.0f $macro_area] um2"
 puts $report "core                [format %10.1f $core_width] x [format %.1f $core_height] um"
 puts $report "core area           [format %10.0f [expr {$core_width * $core_height}]] um2"

@@ -219,7 +219,7 @@ if {$::env(FLOW_STAGE) eq "scan"} {
     puts "scan flops: $swapped swapped"
     save_stage 3_scan
 } else {
-    load_stage 5_global
+    load_stage 5_spares
     stitch
     check_constrained
     save_stage 6_stitch
