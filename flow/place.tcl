@@ -29,6 +29,32 @@ proc buffer_input_by_hand {name cell} {
     $buffer setPlacementStatus PLACED
 }
 
+# buffer_ports also passes over outputs that case analysis holds constant, such as scan_out
+proc buffer_output_by_hand {name cell} {
+    set bterm [[block] findBTerm $name]
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+            && [llength [$net getITerms]] == 1} {
+        return
+    }
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] "output_buffer_[string map {[ _ ] {}} $name]"]
+    set inner [odb::dbNet_create [block] "[string map {[ _ ] {}} $name]_unbuffered"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    set pin [lindex [$bterm getBPins] 0]
+    set box [$pin getBBox]
+    set core [[block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # Flops wired straight to a macro's pins (read capture, write and address registers) are
 # set into the channel of that macro's face-to-face pair, beside the pins, and held there
 # while the rest is placed around them.
@@ -160,6 +186,11 @@ switch $::env(FLOW_STAGE) {
         buffer_ports -inputs -outputs
         buffer_input_by_hand test_mode sg13g2_buf_4
         buffer_input_by_hand scan_en sg13g2_buf_4
+        foreach bterm [[block] getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} {
+                buffer_output_by_hand [$bterm getName] sg13g2_buf_2
+            }
+        }
         repair_design
 
         # The unwrapper loop keeps 1.5 ns of setup slack for a later change, so repair aims at that
