@@ -224,6 +224,14 @@ def stalls(rng):
                  phase_path=lambda t: 2.2 * math.cos(t / 500),
                  level_path=lambda t: 9000 * math.exp(-t / 2500),
                  noise_rms=600, shadows=((900, 940),))
+
+    # long segments at the largest negative delay, so that a long stall fills the ring
+    # while the reader still needs lower-array words behind its own sample
+    time = plans[-1].time + plans[-1].length
+    for slope in (-2048, 0, -2048):
+        plans.append(Plan(512, -8192, slope, time, level=constant(7000.0),
+                          noise=constant(500.0), phase=lambda n: -0.2 + 0.002 * n))
+        time += 512
     return config, ramp_table(), build(rng, plans, config.carrier)
 
 

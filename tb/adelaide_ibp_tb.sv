@@ -1,0 +1,1710 @@
+`timescale 1ns/1ps
+
+module adelaide_ibp_tb;
+
+  localparam int STIM_DEPTH = 16384;
+  localparam int EXPECT_DEPTH = 16384;
+  localparam int SEGMENT_DEPTH = 1024;
+  localparam int INJECT_ROOM = 1024;
+  localparam int ERROR_LIMIT = 40;
+  localparam int TABLE_WAIT_LIMIT = 12;
+  localparam int GAP_LIMIT = 8;
+  localparam int HOLD_LIMIT = 64;
+  localparam int CORE_RESET_CYCLES = 24;
+  localparam int APB_RESET_CYCLES = 5;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_SEGMENTS = 12'h00C;
+  localparam logic [11:0] ADDR_WINDOW = 12'h020;
+  localparam logic [11:0] ADDR_THRESHOLD = 12'h024;
+  localparam logic [11:0] ADDR_CARRIER = 12'h028;
+  localparam logic [11:0] ADDR_TIME_ORIGIN = 12'h02C;
+  localparam logic [11:0] ADDR_TIME_SCALE = 12'h030;
+  localparam logic [11:0] ADDR_PHASE_ORIGIN = 12'h034;
+  localparam logic [11:0] ADDR_PHASE_SCALE = 12'h038;
+  localparam logic [11:0] ADDR_TABLE_ADDR = 12'h040;
+  localparam logic [11:0] ADDR_TABLE_DATA = 12'h044;
+
+  localparam logic [31:0] ID_VALUE = 32'h1B90_0100;
+  localparam logic [31:0] RUNNING = 32'h001;
+  localparam logic [31:0] IDLE = 32'h002;
+  localparam logic [31:0] CORE_RESET = 32'h004;
+  localparam logic [31:0] FRAME_ERR = 32'h100;
+  localparam logic [31:0] HEADER_ERR = 32'h200;
+  localparam logic [31:0] STICKY = 32'h300;
+  localparam logic [31:0] STATUS_FIELDS = 32'h307;
+
+  localparam int SINK_READY = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_HOLD = 2;
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB = 1;
+  localparam int RESET_BOTH = 2;
+
+  // ports
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic smp_valid = 1'b0;
+  wire smp_ready;
+  logic [63:0] smp_data = 64'd0;
+  logic smp_header = 1'b0;
+  logic smp_last = 1'b0;
+  wire snd_valid;
+  logic snd_ready = 1'b0;
+  wire [63:0] snd_data;
+  wire snd_last;
+  logic apb_pclk = 1'b0;
+  logic apb_presetn = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = 12'd0;
+  logic [31:0] apb_pwdata = 32'd0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  wire [7:0] scan_out;
+
+  adelaide_ibp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .smp_data(smp_data),
+    .smp_header(smp_header),
+    .smp_last(smp_last),
+    .snd_valid(snd_valid),
+    .snd_ready(snd_ready),
+    .snd_data(snd_data),
+    .snd_last(snd_last),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  int seed = 1;
+  real clk_period_ns = 8.51;
+  real pclk_period_ns = 20.0;
+  real watchdog_us = 3000.0;
+  int cycle = 0;
+  int control_errors = 0;
+  int sink_errors = 0;
+  int apb_monitor_errors = 0;
+  bit checks_armed = 1'b0;
+  bit finished = 1'b0;
+
+  // clocks
+
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 8.51;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin : apb_clock
+    int offset_seed;
+    if (!$value$plusargs("seed=%d", offset_seed))
+      offset_seed = 1;
+
+    // the start offset moves the two clocks against each other from one seed to the next
+    #(1.0 + ((offset_seed * 37) % 170) / 10.0);
+    forever #(pclk_period_ns / 2.0) apb_pclk = ~apb_pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // random numbers
+
+  logic [31:0] control_random = 32'h1234_5678;
+  logic [31:0] source_random = 32'h9E37_79B9;
+  logic [31:0] sink_random = 32'h7F4A_7C15;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int pick(input int low, input int high);
+    control_random = next_random(control_random);
+    return low + int'(control_random % (high - low + 1));
+  endfunction
+
+  // error reporting
+
+  task automatic finish_bench();
+    int total;
+    if (!finished) begin
+      finished = 1'b1;
+      total = control_errors + sink_errors + apb_monitor_errors;
+      $display("FIGURE cycles %0d", cycle);
+      if (total == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("%0d errors", total);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    end
+  endtask
+
+  task automatic fail(input string text);
+    control_errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, text);
+  endtask
+
+  task automatic sink_error(input string text);
+    sink_errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, text);
+  endtask
+
+  task automatic apb_monitor_error(input string text);
+    apb_monitor_errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, text);
+  endtask
+
+  always @(control_errors or sink_errors or apb_monitor_errors)
+    if (control_errors + sink_errors + apb_monitor_errors >= ERROR_LIMIT) begin
+      $display("error limit reached, run stopped");
+      finish_bench();
+    end
+
+  task automatic abort(input string text);
+    fail(text);
+    finish_bench();
+  endtask
+
+  initial begin : watchdog
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us))
+      watchdog_us = 3000.0;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));
+    finish_bench();
+  end
+
+  // test case data
+
+  logic [67:0] stim [0:STIM_DEPTH-1];
+  logic [65:0] sounding_expect [0:EXPECT_DEPTH-1];
+  logic [32:0] case_config [0:6];
+  logic [32:0] case_table [0:1023];
+  logic [32:0] case_counts [0:2];
+  logic [31:0] block_table [0:1023];
+  bit block_table_valid = 1'b0;
+
+  string case_name = "";
+  int stim_lines = 0;
+  int expect_lines = 0;
+  logic [31:0] expect_sticky = 32'd0;
+  bit case_clean = 1'b0;
+  int segment_total = 0;
+  int sample_total = 0;
+  int segment_header [0:SEGMENT_DEPTH];
+  int segment_sounding [0:SEGMENT_DEPTH];
+  int segment_length [0:SEGMENT_DEPTH];
+
+  // sample source
+
+  bit source_enable = 1'b0;
+  int source_first = 0;
+  int source_end = 0;
+  int source_idle_percent = 0;
+  int source_position = 0;
+  bit source_in_segment = 1'b0;
+  bit source_wait_first = 1'b0;
+  bit source_seen_sample = 1'b0;
+  int source_last_sample_cycle = 0;
+  int source_gap_max = 0;
+  int source_stall_cycles = 0;
+  int source_hold_run = 0;
+  int source_hold_max = 0;
+  int source_ready_low = 0;
+  int source_accepted = 0;
+  int source_last_accept_cycle = 0;
+
+  always @(posedge clk) begin : source
+    logic accepted;
+    logic idle;
+    logic [67:0] beat;
+    accepted = smp_valid && (smp_ready === 1'b1);
+    if (!source_enable) begin
+      source_position = source_first;
+      smp_valid <= 1'b0;
+      source_in_segment = 1'b0;
+      source_wait_first = 1'b0;
+      source_seen_sample = 1'b0;
+      source_gap_max = 0;
+      source_stall_cycles = 0;
+      source_hold_run = 0;
+      source_hold_max = 0;
+      source_ready_low = 0;
+      source_accepted = 0;
+    end else begin
+
+      // throughput and hold measurements
+      if (smp_valid && !accepted)
+        source_ready_low++;
+      if (smp_valid && !smp_header && source_in_segment && !accepted) begin
+        source_stall_cycles++;
+      end
+      if (smp_valid && smp_header && !accepted) begin
+        source_hold_run++;
+        if (source_hold_run > source_hold_max)
+          source_hold_max = source_hold_run;
+      end else begin
+        source_hold_run = 0;
+      end
+
+      if (accepted) begin
+        source_accepted++;
+        source_last_accept_cycle = cycle;
+        if (smp_header) begin
+          source_in_segment = 1'b1;
+          source_wait_first = 1'b1;
+        end else if (source_in_segment) begin
+          if (source_wait_first && source_seen_sample && cycle - source_last_sample_cycle - 1 > source_gap_max)
+            source_gap_max = cycle - source_last_sample_cycle - 1;
+          source_wait_first = 1'b0;
+          source_seen_sample = 1'b1;
+          source_last_sample_cycle = cycle;
+          if (smp_last)
+            source_in_segment = 1'b0;
+        end
+        source_position++;
+      end
+
+      // next beat, held until taken
+      if (!smp_valid || accepted) begin
+        idle = 1'b0;
+        if (source_idle_percent > 0) begin
+          source_random = next_random(source_random);
+          idle = (source_random % 100) < source_idle_percent;
+        end
+        if (source_position < source_end && !idle) begin
+          beat = stim[source_position];
+          smp_valid <= 1'b1;
+          smp_header <= beat[65];
+          smp_last <= beat[64];
+          smp_data <= beat[63:0];
+        end else begin
+          smp_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // sounding sink and stream checks
+
+  bit sink_enable = 1'b0;
+  int sink_first = 0;
+  int sink_end = 0;
+  int sink_mode = SINK_READY;
+  int sink_position = 0;
+  int sink_segments = 0;
+  int sink_transfers = 0;
+  int sink_last_transfer_cycle = 0;
+  int sink_run = 0;
+  bit sink_stalling = 1'b0;
+  bit sink_previous_valid = 1'b0;
+  bit sink_previous_ready = 1'b0;
+  logic [64:0] sink_previous_beat = 65'd0;
+  int core_reset_edges = 0;
+
+  function automatic string describe(input logic [64:0] beat);
+    return $sformatf("depth %0d across %0d pass %0d range %0d jump %0d u 0x%06h last %0d",
+                     $signed(beat[63:48]), $signed(beat[47:32]), beat[31], beat[30],
+                     $signed(beat[29:24]), beat[23:0], beat[64]);
+  endfunction
+
+  function automatic string locate(input int index);
+    int segment;
+    segment = 0;
+    if (!case_clean)
+      return $sformatf("sounding %0d", index);
+    while (segment + 1 < segment_total && segment_sounding[segment + 1] <= index)
+      segment++;
+    return $sformatf("sounding %0d (segment %0d, sample %0d)", index, segment, index - segment_sounding[segment]);
+  endfunction
+
+  always @(posedge clk) begin : sink
+    logic transfer;
+    logic [64:0] beat;
+    transfer = (snd_valid === 1'b1) && snd_ready;
+    beat = {snd_last, snd_data};
+
+    if (!rst_n)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+
+    // reset behaviour: both stream flags fall within four clk cycles
+    if (core_reset_edges >= 5) begin
+      if (smp_ready !== 1'b0 || snd_valid !== 1'b0)
+        sink_error($sformatf("smp_ready %b snd_valid %b while the core is in reset", smp_ready, snd_valid));
+      sink_segments = 0;
+    end
+
+    if (checks_armed && rst_n && core_reset_edges == 0) begin
+      if ((^{smp_ready, snd_valid}) === 1'bx)
+        sink_error($sformatf("unknown stream flag: smp_ready %b snd_valid %b", smp_ready, snd_valid));
+      if (snd_valid === 1'b1 && (^beat) === 1'bx)
+        sink_error("unknown bits in an offered sounding");
+      if (scan_out !== 8'h00)
+        sink_error($sformatf("scan_out 0x%02h with test_mode low", scan_out));
+    end
+
+    // valid/ready rules, not judged across a core reset
+    if (checks_armed && sink_previous_valid && !sink_previous_ready && rst_n && core_reset_edges == 0) begin
+      if (snd_valid !== 1'b1)
+        sink_error("snd_valid fell without a transfer");
+      else if (beat !== sink_previous_beat)
+        sink_error($sformatf("sounding changed while stalled: %s, then %s", describe(sink_previous_beat), describe(beat)));
+    end
+
+    if (transfer && checks_armed) begin
+      if (!sink_enable || sink_position >= sink_end) begin
+        sink_error($sformatf("unexpected sounding after %0d of case %s: %s", sink_position, case_name, describe(beat)));
+      end else begin
+        if (beat !== sounding_expect[sink_position][64:0])
+          sink_error($sformatf("case %s %s: got %s, expected %s", case_name, locate(sink_position),
+                               describe(beat), describe(sounding_expect[sink_position][64:0])));
+        sink_position++;
+      end
+      if (snd_last)
+        sink_segments++;
+      sink_transfers++;
+      sink_last_transfer_cycle = cycle;
+    end
+    if (!sink_enable)
+      sink_position = sink_first;
+
+    sink_previous_valid = (snd_valid === 1'b1) && rst_n;
+    sink_previous_ready = snd_ready;
+    sink_previous_beat = beat;
+
+    // ready pattern
+    if (sink_mode == SINK_READY) begin
+      snd_ready <= 1'b1;
+    end else if (sink_mode == SINK_HOLD) begin
+      snd_ready <= 1'b0;
+    end else begin
+      if (sink_run > 0) begin
+        sink_run--;
+      end else begin
+        sink_random = next_random(sink_random);
+        if (sink_stalling) begin
+          sink_stalling = 1'b0;
+          sink_run = int'(sink_random % 24);
+        end else begin
+          sink_stalling = 1'b1;
+          if (sink_random[7:0] < 8'd128)
+            sink_run = int'(sink_random[15:8]) % 3;
+          else if (sink_random[7:0] < 8'd205)
+            sink_run = 3 + int'(sink_random[15:8]) % 21;
+          else if (sink_random[7:0] < 8'd246)
+            sink_run = 24 + int'(sink_random[15:8]) % 100;
+          else
+            sink_run = 600 + int'(sink_random[17:8]) % 800;
+        end
+      end
+      snd_ready <= !sink_stalling;
+    end
+  end
+
+  // apb side reset check
+
+  int apb_reset_edges = 0;
+
+  always @(posedge apb_pclk) begin : apb_monitor
+    if (!apb_presetn)
+      apb_reset_edges++;
+    else
+      apb_reset_edges = 0;
+    if (apb_reset_edges >= 2 && apb_pready !== 1'b0)
+      apb_monitor_error("PREADY high while the APB reset is asserted");
+    if (checks_armed && apb_presetn && apb_psel && (^{apb_pready, apb_pslverr}) === 1'bx)
+      apb_monitor_error("unknown PREADY or PSLVERR");
+  end
+
+  // apb master
+
+  logic [31:0] apb_rdata = 32'd0;
+  logic apb_slverr = 1'b0;
+  int apb_waits = 0;
+  bit apb_abandoned = 1'b0;
+  int table_wait_max = 0;
+
+  function automatic string register_name(input logic [11:0] address);
+    case ({address[11:2], 2'b00})
+      ADDR_ID: return "ID";
+      ADDR_CTRL: return "CTRL";
+      ADDR_STATUS: return "STATUS";
+      ADDR_SEGMENTS: return "SEGMENTS";
+      ADDR_WINDOW: return "WINDOW";
+      ADDR_THRESHOLD: return "THRESHOLD";
+      ADDR_CARRIER: return "CARRIER";
+      ADDR_TIME_ORIGIN: return "TIME_ORIGIN";
+      ADDR_TIME_SCALE: return "TIME_SCALE";
+      ADDR_PHASE_ORIGIN: return "PHASE_ORIGIN";
+      ADDR_PHASE_SCALE: return "PHASE_SCALE";
+      ADDR_TABLE_ADDR: return "TABLE_ADDR";
+      ADDR_TABLE_DATA: return "TABLE_DATA";
+      default: return $sformatf("0x%03h", address);
+    endcase
+  endfunction
+
+  // All transfers run in one agent process, so the simulator builds its code once.
+  // With now set, the setup phase is driven at once, and the first rising edge of
+  // apb_pclk after the request already samples it.
+  bit request_write = 1'b0;
+  logic [11:0] request_address = 12'd0;
+  logic [31:0] request_data = 32'd0;
+  bit request_now = 1'b0;
+  int request_count = 0;
+  int done_count = 0;
+
+  initial begin : apb_agent
+    forever begin
+      wait (request_count != done_count);
+      if (!request_now)
+        @(posedge apb_pclk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= request_write;
+      apb_paddr <= request_address;
+      apb_pwdata <= request_data;
+      @(posedge apb_pclk);
+      apb_penable <= 1'b1;
+      @(posedge apb_pclk);
+      apb_waits = 0;
+      apb_abandoned = 1'b0;
+      while (apb_pready !== 1'b1 && apb_presetn && apb_waits < 400) begin
+        apb_waits++;
+        @(posedge apb_pclk);
+      end
+      if (!apb_presetn) begin
+        apb_abandoned = 1'b1;
+        apb_rdata = 32'd0;
+        apb_slverr = 1'b0;
+      end else begin
+        if (apb_pready !== 1'b1)
+          abort($sformatf("APB transfer to %s never completed", register_name(request_address)));
+        apb_rdata = apb_prdata;
+        apb_slverr = apb_pslverr;
+        if ({request_address[11:2], 2'b00} == ADDR_TABLE_DATA && !apb_slverr) begin
+          if (apb_waits > table_wait_max)
+            table_wait_max = apb_waits;
+          if (apb_waits > TABLE_WAIT_LIMIT)
+            fail($sformatf("table access took %0d wait cycles", apb_waits));
+        end
+      end
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'b0;
+
+      // report back once the bus shows idle, so a caller that waits on it sees the next transfer
+      #0.001;
+      done_count++;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit now);
+    request_write = write;
+    request_address = address;
+    request_data = wdata;
+    request_now = now;
+    request_count++;
+    wait (done_count == request_count);
+  endtask
+
+  // for read-only registers, where PSLVERR on a write is left open
+  task automatic reg_write_any(input logic [11:0] address, input logic [31:0] value);
+    apb_transfer(1'b1, address, value, 1'b0);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value, input bit refused);
+    apb_transfer(1'b1, address, value, 1'b0);
+    if (!apb_abandoned && apb_slverr !== refused)
+      fail($sformatf("write of 0x%08h to %s: PSLVERR %b, expected %b", value, register_name(address), apb_slverr, refused));
+  endtask
+
+  task automatic check_status_bits(input logic [31:0] value);
+    if ((value & ~STATUS_FIELDS) != 32'd0)
+      fail($sformatf("STATUS 0x%08h has reserved bits set", value));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, input bit refused);
+    apb_transfer(1'b0, address, 32'd0, 1'b0);
+    if (!apb_abandoned && apb_slverr !== refused)
+      fail($sformatf("read of %s: PSLVERR %b, expected %b", register_name(address), apb_slverr, refused));
+    if ({address[11:2], 2'b00} == ADDR_STATUS)
+      check_status_bits(apb_rdata);
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    reg_read(address, 1'b0);
+    if ((apb_rdata & mask) !== (expected & mask))
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", register_name(address), apb_rdata, expected, mask));
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int polls, input string what);
+    int count;
+    count = 0;
+    reg_read(ADDR_STATUS, 1'b0);
+    while ((apb_rdata & mask) != value && count < polls) begin
+      count++;
+      reg_read(ADDR_STATUS, 1'b0);
+    end
+    if ((apb_rdata & mask) != value)
+      fail($sformatf("STATUS 0x%08h never showed %s", apb_rdata, what));
+  endtask
+
+  // configuration registers
+
+  function automatic logic [11:0] config_address(input int index);
+    case (index)
+      0: return ADDR_WINDOW;
+      1: return ADDR_THRESHOLD;
+      2: return ADDR_CARRIER;
+      3: return ADDR_TIME_ORIGIN;
+      4: return ADDR_TIME_SCALE;
+      5: return ADDR_PHASE_ORIGIN;
+      default: return ADDR_PHASE_SCALE;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] config_mask(input int index);
+    case (index)
+      0: return 32'h0000_003F;
+      3: return 32'h0003_FFFF;
+      5: return 32'hFFFF_FFFF;
+      default: return 32'h0000_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] config_reset(input int index);
+    case (index)
+      0: return 32'd16;
+      1: return 32'h8000;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  task automatic write_config();
+    for (int index = 0; index < 7; index++)
+      reg_write(config_address(index), case_config[index][31:0], 1'b0);
+    for (int index = 0; index < 7; index++)
+      reg_check(config_address(index), case_config[index][31:0], config_mask(index));
+  endtask
+
+  task automatic check_config_kept();
+    for (int index = 0; index < 7; index++)
+      reg_check(config_address(index), case_config[index][31:0], config_mask(index));
+  endtask
+
+  task automatic check_reset_values(input bit with_status);
+    reg_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_check(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF);
+    if (with_status)
+      reg_check(ADDR_STATUS, 32'd0, STICKY);
+    for (int index = 0; index < 7; index++)
+      reg_check(config_address(index), config_reset(index), 32'hFFFF_FFFF);
+    reg_check(ADDR_TABLE_ADDR, 32'd0, 32'hFFFF_FFFF);
+  endtask
+
+  // ray table
+
+  task automatic table_read_check(input int address);
+    reg_write(ADDR_TABLE_ADDR, address, 1'b0);
+    reg_read(ADDR_TABLE_DATA, 1'b0);
+    if (apb_rdata !== block_table[address])
+      fail($sformatf("table entry %0d reads 0x%08h, expected 0x%08h", address, apb_rdata, block_table[address]));
+    reg_check(ADDR_TABLE_ADDR, (address + 1) % 1024, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic table_spot_check(input int count);
+    table_read_check(0);
+    table_read_check(1023);
+    for (int index = 0; index < count; index++)
+      table_read_check(pick(0, 1023));
+  endtask
+
+  task automatic load_table();
+    int next_address;
+    int written;
+    next_address = -1;
+    written = 0;
+    for (int address = 0; address < 1024; address++) begin
+      if (!block_table_valid || block_table[address] !== case_table[address][31:0]) begin
+        if (address != next_address)
+          reg_write(ADDR_TABLE_ADDR, address, 1'b0);
+        reg_write(ADDR_TABLE_DATA, case_table[address][31:0], 1'b0);
+        block_table[address] = case_table[address][31:0];
+        next_address = address + 1;
+        written++;
+      end
+    end
+    block_table_valid = 1'b1;
+    $display("table for %s: %0d entries written", case_name, written);
+    table_spot_check(6);
+  endtask
+
+  // test cases
+
+  task automatic load_case(input string name);
+    string folder;
+    bit open;
+    int length;
+    int count_field;
+    int lasts;
+    folder = {case_root, "/", name, "/"};
+    case_name = name;
+
+    for (int index = 0; index < STIM_DEPTH; index++)
+      stim[index] = {1'b1, 67'd0};
+    for (int index = 0; index < EXPECT_DEPTH; index++)
+      sounding_expect[index] = {1'b1, 65'd0};
+    for (int index = 0; index < 7; index++)
+      case_config[index] = {1'b1, 32'd0};
+    for (int index = 0; index < 1024; index++)
+      case_table[index] = {1'b1, 32'd0};
+    for (int index = 0; index < 3; index++)
+      case_counts[index] = {1'b1, 32'd0};
+
+    $readmemh({folder, "counts.hex"}, case_counts);
+    for (int index = 0; index < 3; index++)
+      if (case_counts[index][32] !== 1'b0 || (^case_counts[index]) === 1'bx)
+        abort($sformatf("case %s: counts.hex missing or short", name));
+    stim_lines = case_counts[0][31:0];
+    expect_lines = case_counts[1][31:0];
+    expect_sticky = case_counts[2][31:0];
+    if (stim_lines < 1 || stim_lines > STIM_DEPTH - INJECT_ROOM || expect_lines > EXPECT_DEPTH - 1)
+      abort($sformatf("case %s: %0d stimulus and %0d expected lines do not fit the bench", name, stim_lines, expect_lines));
+
+    $readmemh({folder, "config.hex"}, case_config);
+    $readmemh({folder, "table.hex"}, case_table);
+    $readmemh({folder, "stim.hex"}, stim);
+    if (expect_lines > 0)
+      $readmemh({folder, "expect.hex"}, sounding_expect);
+
+    for (int index = 0; index < 7; index++)
+      if (case_config[index][32] !== 1'b0 || (^case_config[index]) === 1'bx)
+        abort($sformatf("case %s: config.hex missing or short", name));
+    for (int index = 0; index < 1024; index++)
+      if (case_table[index][32] !== 1'b0 || (^case_table[index]) === 1'bx)
+        abort($sformatf("case %s: table.hex missing or short at line %0d", name, index));
+    for (int index = 0; index < stim_lines; index++)
+      if (stim[index][67:66] !== 2'b00 || (^stim[index]) === 1'bx)
+        abort($sformatf("case %s: stim.hex missing, short or malformed at line %0d", name, index));
+    if (stim[stim_lines][67] !== 1'b1)
+      abort($sformatf("case %s: stim.hex is longer than counts.hex says", name));
+    for (int index = 0; index < expect_lines; index++)
+      if (sounding_expect[index][65] !== 1'b0 || (^sounding_expect[index]) === 1'bx)
+        abort($sformatf("case %s: expect.hex missing or short at line %0d", name, index));
+    if (sounding_expect[expect_lines][65] !== 1'b1)
+      abort($sformatf("case %s: expect.hex is longer than counts.hex says", name));
+
+    // segment map, exact for cases without framing faults
+    case_clean = 1'b1;
+    segment_total = 0;
+    sample_total = 0;
+    open = 0;
+    length = 0;
+    count_field = 0;
+    for (int index = 0; index < stim_lines; index++) begin
+      if (stim[index][65]) begin
+        if (open)
+          case_clean = 1'b0;
+        if (segment_total >= SEGMENT_DEPTH)
+          abort($sformatf("case %s: more than %0d segments", name, SEGMENT_DEPTH));
+        segment_header[segment_total] = index;
+        segment_sounding[segment_total] = sample_total;
+        segment_total++;
+        open = 1;
+        length = 0;
+        count_field = int'(stim[index][9:0]);
+      end else if (!open) begin
+        case_clean = 1'b0;
+      end else begin
+        sample_total++;
+        length++;
+        if (stim[index][64]) begin
+          open = 0;
+          segment_length[segment_total - 1] = length;
+          if (length != count_field || length > 512)
+            case_clean = 1'b0;
+        end
+      end
+    end
+    if (open)
+      case_clean = 1'b0;
+    segment_header[segment_total] = stim_lines;
+    segment_sounding[segment_total] = sample_total;
+
+    lasts = 0;
+    for (int index = 0; index < expect_lines; index++)
+      lasts += sounding_expect[index][64];
+    if (case_clean && (sample_total != expect_lines || lasts != segment_total))
+      abort($sformatf("case %s: %0d samples in %0d segments, but %0d soundings with %0d last flags expected",
+                      name, sample_total, segment_total, expect_lines, lasts));
+    if (!case_clean && expect_sticky[8] !== 1'b1)
+      abort($sformatf("case %s has framing faults but expects no FRAME_ERR", name));
+    $display("case %s: %0d beats, %0d soundings, %0d segments, sticky 0x%03h", name, stim_lines, expect_lines,
+             segment_total, expect_sticky);
+  endtask
+
+  // A case that no longer shows the behaviour it was made for would pass without testing it.
+  task automatic check_case_purpose();
+    int passes;
+    int fails;
+    int ranged;
+    int big_jumps;
+    int small_segments;
+    logic signed [5:0] jump;
+    passes = 0;
+    fails = 0;
+    ranged = 0;
+    big_jumps = 0;
+    small_segments = 0;
+    for (int index = 0; index < expect_lines; index++) begin
+      jump = sounding_expect[index][29:24];
+      passes += sounding_expect[index][31];
+      fails += !sounding_expect[index][31];
+      ranged += sounding_expect[index][30];
+      if (jump >= 2 || jump <= -2)
+        big_jumps++;
+    end
+    for (int segment = 0; segment < segment_total; segment++)
+      if (segment_length[segment] < 32)
+        small_segments++;
+    if (case_name == "slip_bridge" && big_jumps == 0)
+      fail("case slip_bridge has no cycle jump of 2 or more");
+    if (case_name == "slip_zero" && (big_jumps != 0 || fails == 0))
+      fail("case slip_zero needs failing samples and no cycle jump beyond one");
+    if (case_name == "coherence" && (passes == 0 || fails == 0))
+      fail("case coherence needs passing and failing samples");
+    if (case_name == "table_edges" && (ranged == 0 || ranged == expect_lines))
+      fail("case table_edges needs soundings with and without the range flag");
+    if (case_name == "framing" && expect_sticky[9:8] != 2'b11)
+      fail("case framing must expect both FRAME_ERR and HEADER_ERR");
+    if (case_name == "hold" && small_segments < 2)
+      fail("case hold has no short segments");
+    if ((case_name == "workload_512" || case_name == "workload_mix") && (!case_clean || small_segments != 0 || segment_total < 8))
+      fail($sformatf("case %s must be clean, with 8 or more segments of 32 samples or more", case_name));
+    $display("case %s: %0d passing, %0d failing, %0d range flags, %0d jumps beyond one, %0d segments under 32",
+             case_name, passes, fails, ranged, big_jumps, small_segments);
+  endtask
+
+  // block control
+
+  task automatic start_block();
+    reg_write(ADDR_CTRL, 32'd1, 1'b0);
+    wait_status(RUNNING | CORE_RESET, RUNNING, 200, "RUNNING");
+  endtask
+
+  task automatic stop_block();
+    reg_write(ADDR_CTRL, 32'd0, 1'b0);
+    wait_status(RUNNING | IDLE | CORE_RESET, IDLE, 4000, "stopped and idle");
+  endtask
+
+  // loads the table and configuration with the block stopped, then starts it
+  task automatic prepare_case(input string name);
+    load_case(name);
+    check_case_purpose();
+    reg_read(ADDR_CTRL, 1'b0);
+    if (apb_rdata[0])
+      stop_block();
+    load_table();
+    write_config();
+    start_block();
+
+    // the block must not wait for smp_valid before taking a header
+    repeat (4) @(posedge clk);
+    if (smp_ready !== 1'b1)
+      fail("smp_ready low in a running, empty block");
+  endtask
+
+  task automatic stream_beats(input int first_beat, input int end_beat, input int first_sounding, input int end_sounding,
+                              input int mode, input int idle_percent);
+    @(posedge clk);
+    source_enable <= 1'b0;
+    sink_enable <= 1'b0;
+    @(posedge clk);
+    source_first <= first_beat;
+    source_end <= end_beat;
+    sink_first <= first_sounding;
+    sink_end <= end_sounding;
+    source_idle_percent <= idle_percent;
+    sink_mode <= mode;
+    @(posedge clk);
+    source_enable <= 1'b1;
+    sink_enable <= 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic stream(input int first_segment, input int end_segment, input int mode, input int idle_percent);
+    if (first_segment == 0 && end_segment >= segment_total)
+      stream_beats(0, stim_lines, 0, expect_lines, mode, idle_percent);
+    else if (end_segment >= segment_total)
+      stream_beats(segment_header[first_segment], stim_lines, segment_sounding[first_segment], expect_lines, mode, idle_percent);
+    else
+      stream_beats(segment_header[first_segment], segment_header[end_segment], segment_sounding[first_segment],
+                   segment_sounding[end_segment], mode, idle_percent);
+  endtask
+
+  // Waits for the source to run dry and every expected sounding to arrive.
+  task automatic wait_stream(input int patience);
+    int quiet;
+    int last_source;
+    int last_sink;
+    quiet = 0;
+    last_source = source_position;
+    last_sink = sink_position;
+    while (!(source_position >= source_end && !smp_valid && sink_position >= sink_end)) begin
+      @(posedge clk);
+      if (source_position != last_source || sink_position != last_sink)
+        quiet = 0;
+      else
+        quiet++;
+      last_source = source_position;
+      last_sink = sink_position;
+      if (quiet > patience) begin
+        fail($sformatf("case %s stalled: beat %0d of %0d offered, sounding %0d of %0d awaited, smp_ready %b snd_valid %b",
+                       case_name, source_position, source_end, sink_position, sink_end, smp_ready, snd_valid));
+        return;
+      end
+    end
+    repeat (64) @(posedge clk);
+  endtask
+
+  task automatic end_stream();
+    @(posedge clk);
+    source_enable <= 1'b0;
+    sink_enable <= 1'b0;
+    sink_mode <= SINK_READY;
+    source_idle_percent <= 0;
+    @(posedge clk);
+  endtask
+
+  // status after a case: sticky bits, counter, idle, then clear
+  task automatic check_case_end(input logic [31:0] sticky);
+    repeat (8) @(posedge apb_pclk);
+    reg_read(ADDR_STATUS, 1'b0);
+    if ((apb_rdata & STICKY) != (sticky & STICKY))
+      fail($sformatf("case %s: STATUS 0x%08h, expected sticky bits 0x%03h", case_name, apb_rdata, sticky & STICKY));
+    if ((apb_rdata & (RUNNING | IDLE | CORE_RESET)) != (RUNNING | IDLE))
+      fail($sformatf("case %s: STATUS 0x%08h after the case, expected RUNNING and IDLE", case_name, apb_rdata));
+    reg_check(ADDR_SEGMENTS, sink_segments, 32'hFFFF_FFFF);
+    if ((apb_rdata & STICKY) != 32'd0) begin
+      reg_write(ADDR_STATUS, STICKY, 1'b0);
+      reg_check(ADDR_STATUS, 32'd0, STICKY);
+    end
+  endtask
+
+  task automatic run_case(input string name, input int mode, input int idle_percent);
+    prepare_case(name);
+    stream(0, segment_total, mode, idle_percent);
+    wait_stream(mode == SINK_READY ? 4000 : 20000);
+    check_case_end(expect_sticky);
+  endtask
+
+  // first segment whose soundings have not all been received
+  function automatic int resume_segment();
+    int segment;
+    segment = 0;
+    while (segment < segment_total && segment_sounding[segment + 1] <= sink_position)
+      segment++;
+    return segment;
+  endfunction
+
+  // resets
+
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (CORE_RESET_CYCLES + 6) @(posedge clk);
+    repeat (APB_RESET_CYCLES) @(posedge apb_pclk);
+    #(pick(1, 19) * 1.0);
+    apb_presetn = 1'b1;
+    repeat (pick(0, 3)) @(posedge clk);
+    #(pick(1, 8) * 1.0);
+    rst_n = 1'b1;
+    checks_armed = 1'b1;
+    wait_status(CORE_RESET, 32'd0, 100, "CORE_RESET cleared");
+  endtask
+
+  task automatic init_block();
+    initial_reset();
+    check_reset_values(1'b1);
+  endtask
+
+  // rst_n low for the given number of clk cycles, at a moment inside the clk period
+  task automatic pulse_core_reset(input int cycles, input real phase);
+    #(phase);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(phase);
+    rst_n = 1'b1;
+  endtask
+
+  // The source and sink follow a core reset: once the core is cleared they are moved
+  // back to the first segment whose soundings were lost, and the source offers that
+  // header from the release on.
+  task automatic follow_core_reset();
+    int segment;
+    bit active;
+    while (core_reset_edges < 5)
+      @(posedge clk);
+    active = source_enable;
+    segment = resume_segment();
+    if (segment >= segment_total)
+      segment = segment_total - 1;
+    source_enable <= 1'b0;
+    sink_enable <= 1'b0;
+    source_first <= segment_header[segment];
+    sink_first <= segment_sounding[segment];
+    while (!rst_n)
+      @(posedge clk);
+    if (active) begin
+      source_enable <= 1'b1;
+      sink_enable <= 1'b1;
+    end
+  endtask
+
+  task automatic wait_source(input int position);
+    int waited;
+    waited = 0;
+    while (source_position < position && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (source_position < position)
+      abort($sformatf("case %s: beat %0d never accepted, source at %0d", case_name, position, source_position));
+  endtask
+
+  task automatic wait_sink(input int position);
+    int waited;
+    waited = 0;
+    while (sink_position < position && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sink_position < position)
+      abort($sformatf("case %s: sounding %0d never arrived, sink at %0d", case_name, position, sink_position));
+  endtask
+
+  // source stuck on a header with nothing accepted for a while
+  task automatic wait_source_parked(input int cycles);
+    int quiet;
+    int last_source;
+    int last_sink;
+    int polls;
+    quiet = 0;
+    polls = 0;
+    last_source = source_position;
+    last_sink = sink_position;
+    while (quiet < cycles && polls < 200000) begin
+      @(posedge clk);
+      polls++;
+      if (source_position != last_source || sink_position != last_sink)
+        quiet = 0;
+      else
+        quiet++;
+      last_source = source_position;
+      last_sink = sink_position;
+    end
+    if (quiet < cycles)
+      fail("stream never came to rest");
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int gap_512;
+    int gap_mix;
+    int stall_512;
+    int stall_mix;
+    int start_cycle;
+    real start_ns;
+    init_block();
+
+    prepare_case("workload_512");
+    start_cycle = cycle;
+    start_ns = $realtime;
+    stream(0, segment_total, SINK_READY, 0);
+    wait_stream(4000);
+    gap_512 = source_gap_max;
+    stall_512 = source_stall_cycles;
+    $display("workload_512: %0d samples in %0d cycles", source_accepted, source_last_accept_cycle - start_cycle);
+    check_case_end(expect_sticky);
+    end_stream();
+
+    prepare_case("workload_mix");
+    stream(0, segment_total, SINK_READY, 0);
+    wait_stream(4000);
+    gap_mix = source_gap_max;
+    stall_mix = source_stall_cycles;
+    check_case_end(expect_sticky);
+    end_stream();
+
+    $display("FIGURE workload_start_ns %0d", int'(start_ns));
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    $display("FIGURE segment_gap_cycles_seg512 %0d", gap_512);
+    $display("FIGURE segment_gap_cycles_mix %0d", gap_mix);
+    $display("FIGURE sample_stall_cycles_seg512 %0d", stall_512);
+    $display("FIGURE sample_stall_cycles_mix %0d", stall_mix);
+    $display("FIGURE segment_gap_cycles %0d", gap_512 > gap_mix ? gap_512 : gap_mix);
+    $display("FIGURE sample_stall_cycles %0d", stall_512 > stall_mix ? stall_512 : stall_mix);
+    $display("FIGURE table_access_wait_cycles %0d", table_wait_max);
+    if (gap_512 > GAP_LIMIT || gap_mix > GAP_LIMIT)
+      fail($sformatf("segment gap of %0d and %0d cycles, limit %0d", gap_512, gap_mix, GAP_LIMIT));
+    if (stall_512 != 0 || stall_mix != 0)
+      fail($sformatf("%0d and %0d stall cycles inside segments", stall_512, stall_mix));
+  endtask
+
+  task automatic test_stalls();
+    init_block();
+    prepare_case("stalls");
+    stream(0, segment_total, SINK_RANDOM, 10);
+
+    // two long holds fill every buffer, so smp_ready must fall inside a segment
+    wait_sink(expect_lines / 5);
+    sink_mode <= SINK_HOLD;
+    repeat (1500) @(posedge clk);
+    sink_mode <= SINK_RANDOM;
+    wait_sink(expect_lines * 3 / 5);
+    sink_mode <= SINK_HOLD;
+    repeat (1200 + pick(0, 300)) @(posedge clk);
+    sink_mode <= SINK_RANDOM;
+    wait_stream(20000);
+    $display("stalls: smp_ready low for %0d cycles with a beat offered", source_ready_low);
+    if (source_ready_low == 0)
+      fail("the sounding stalls never reached the input");
+    check_case_end(expect_sticky);
+    end_stream();
+  endtask
+
+  task automatic test_short();
+    init_block();
+    run_case("short", SINK_READY, 0);
+    end_stream();
+  endtask
+
+  // register rules with the block stopped
+  task automatic check_register_rules();
+    logic [31:0] value;
+    logic [11:0] unmapped [0:6];
+    unmapped[0] = 12'h010;
+    unmapped[1] = 12'h01C;
+    unmapped[2] = 12'h03C;
+    unmapped[3] = 12'h048;
+    unmapped[4] = 12'h100;
+    unmapped[5] = 12'h800;
+    unmapped[6] = 12'hFFC;
+    for (int index = 0; index < 7; index++) begin
+      reg_read(unmapped[index], 1'b1);
+      if (apb_rdata !== 32'd0)
+        fail($sformatf("unmapped %s reads 0x%08h", register_name(unmapped[index]), apb_rdata));
+      reg_write(unmapped[index], 32'hFFFF_FFFF, 1'b1);
+    end
+
+    // unused bits read zero
+    for (int index = 1; index < 7; index++) begin
+      reg_write(config_address(index), 32'hFFFF_FFFF, 1'b0);
+      reg_check(config_address(index), config_mask(index), 32'hFFFF_FFFF);
+    end
+    reg_write(ADDR_TABLE_ADDR, 32'hFFFF_FFFF, 1'b0);
+    reg_check(ADDR_TABLE_ADDR, 32'h3FF, 32'hFFFF_FFFF);
+
+    // window range
+    reg_write(ADDR_WINDOW, 32'd4, 1'b0);
+    reg_check(ADDR_WINDOW, 32'd4, 32'hFFFF_FFFF);
+    reg_write(ADDR_WINDOW, 32'd32, 1'b0);
+    reg_check(ADDR_WINDOW, 32'd32, 32'hFFFF_FFFF);
+    reg_write(ADDR_WINDOW, 32'd3, 1'b1);
+    reg_write(ADDR_WINDOW, 32'd33, 1'b1);
+    reg_write(ADDR_WINDOW, 32'd0, 1'b1);
+    reg_write(ADDR_WINDOW, 32'd63, 1'b1);
+    reg_check(ADDR_WINDOW, 32'd32, 32'hFFFF_FFFF);
+
+    // byte address bits 1:0 are ignored
+    reg_read(ADDR_WINDOW | 12'h003, 1'b1);
+    if (apb_rdata !== 32'd0)
+      fail($sformatf("a read at an unaligned address returned 0x%08h", apb_rdata));
+
+    // read-only registers keep their values
+    reg_write_any(ADDR_ID, 32'h0);
+    reg_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'h0000_00FF, 1'b0);
+    reg_check(ADDR_STATUS, IDLE, STATUS_FIELDS);
+    reg_read(ADDR_SEGMENTS, 1'b0);
+    value = apb_rdata;
+    reg_write_any(ADDR_SEGMENTS, 32'h1234);
+    reg_check(ADDR_SEGMENTS, value, 32'hFFFF_FFFF);
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE, 1'b0);
+    reg_check(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF);
+    repeat (8) @(posedge apb_pclk);
+    reg_check(ADDR_STATUS, IDLE, RUNNING | IDLE);
+  endtask
+
+  // writes refused while the block runs, with no effect
+  task automatic check_running_refusals();
+    logic [31:0] table_address;
+    for (int index = 0; index < 7; index++) begin
+      reg_write(config_address(index), ~case_config[index][31:0] & config_mask(index), 1'b1);
+      reg_write(config_address(index), 32'd5, 1'b1);
+    end
+    check_config_kept();
+    reg_read(ADDR_TABLE_ADDR, 1'b0);
+    table_address = apb_rdata;
+    reg_write(ADDR_TABLE_DATA, 32'hDEAD_BEEF, 1'b1);
+    reg_read(ADDR_TABLE_DATA, 1'b1);
+    reg_check(ADDR_TABLE_ADDR, table_address, 32'hFFFF_FFFF);
+    reg_write(ADDR_CTRL, 32'd1, 1'b0);
+    reg_check(ADDR_STATUS, RUNNING, RUNNING | IDLE | CORE_RESET);
+  endtask
+
+  task automatic test_config();
+    int last_segment;
+    init_block();
+    check_register_rules();
+
+    // refusals while running
+    prepare_case("config_a");
+    stream(0, segment_total, SINK_READY, 0);
+    wait_sink(expect_lines / 4);
+    check_running_refusals();
+
+    // stop with soundings still waiting: RUNNING stays, RUN cannot rise again
+    last_segment = segment_total - 1;
+    wait_source(segment_header[last_segment] + 1);
+    sink_mode <= SINK_HOLD;
+    wait_source(source_end);
+    reg_write(ADDR_CTRL, 32'd0, 1'b0);
+    repeat (6) @(posedge apb_pclk);
+    reg_check(ADDR_STATUS, RUNNING, RUNNING | IDLE);
+    reg_write(ADDR_CTRL, 32'd1, 1'b1);
+    reg_check(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF);
+    reg_write(ADDR_WINDOW, 32'd8, 1'b1);
+    reg_write(ADDR_TABLE_DATA, 32'h0, 1'b1);
+    check_config_kept();
+    sink_mode <= SINK_READY;
+    wait_stream(4000);
+    wait_status(RUNNING | IDLE, IDLE, 200, "stopped and idle");
+    reg_check(ADDR_SEGMENTS, sink_segments, 32'hFFFF_FFFF);
+    reg_check(ADDR_STATUS, 32'd0, STICKY);
+    end_stream();
+
+    // new configuration after the stop
+    run_case("config_b", SINK_READY, 0);
+    end_stream();
+  endtask
+
+  task automatic test_hold();
+    init_block();
+    prepare_case("hold");
+    stream(0, segment_total, SINK_READY, 0);
+    wait_stream(4000);
+    $display("FIGURE header_hold_cycles %0d", source_hold_max);
+    if (source_hold_max > HOLD_LIMIT)
+      fail($sformatf("a header was held for %0d cycles", source_hold_max));
+    check_case_end(expect_sticky);
+    end_stream();
+  endtask
+
+  task automatic test_slip();
+    init_block();
+    run_case("slip_zero", SINK_READY, 0);
+    end_stream();
+    run_case("slip_bridge", SINK_READY, 0);
+    end_stream();
+  endtask
+
+  task automatic test_coherence();
+    init_block();
+    run_case("coherence", SINK_RANDOM, 0);
+    end_stream();
+  endtask
+
+  task automatic test_table_edges();
+    init_block();
+    run_case("table_edges", SINK_READY, 0);
+    end_stream();
+  endtask
+
+  // extra beats placed after the case's own lines
+  task automatic inject(input int count);
+    @(posedge clk);
+    source_enable <= 1'b0;
+    sink_enable <= 1'b0;
+    @(posedge clk);
+    source_first <= stim_lines;
+    source_end <= stim_lines + count;
+    sink_first <= 0;
+    sink_end <= 0;
+    @(posedge clk);
+    source_enable <= 1'b1;
+    sink_enable <= 1'b1;
+    wait_source(stim_lines + count);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic test_framing();
+    int stray_count;
+    init_block();
+    prepare_case("framing");
+    stream(0, segment_total, SINK_READY, 0);
+    wait_stream(4000);
+    repeat (8) @(posedge apb_pclk);
+
+    // clear one sticky bit at a time
+    reg_check(ADDR_STATUS, (expect_sticky & STICKY) | RUNNING | IDLE, STICKY | RUNNING | IDLE);
+    reg_check(ADDR_SEGMENTS, sink_segments, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, FRAME_ERR, 1'b0);
+    reg_check(ADDR_STATUS, HEADER_ERR, STICKY);
+    reg_write(ADDR_STATUS, 32'd0, 1'b0);
+    reg_check(ADDR_STATUS, HEADER_ERR, STICKY);
+    reg_write(ADDR_STATUS, HEADER_ERR, 1'b0);
+    reg_check(ADDR_STATUS, 32'd0, STICKY);
+
+    // two stray samples in consecutive cycles still set FRAME_ERR
+    for (int index = 0; index < 2; index++)
+      stim[stim_lines + index] = {4'b0000, next_random(control_random + index), 32'h0BAD_0000 + index};
+    inject(2);
+    repeat (8) @(posedge apb_pclk);
+    reg_check(ADDR_STATUS, FRAME_ERR, STICKY);
+    reg_write(ADDR_STATUS, STICKY, 1'b0);
+    reg_check(ADDR_STATUS, 32'd0, STICKY);
+
+    // a clear that meets a steady run of errors leaves the bit set
+    stray_count = 400;
+    for (int index = 0; index < stray_count; index++)
+      stim[stim_lines + index] = {4'b0000, 32'h5A5A_0000 + index, 32'h0BAD_1000 + index};
+    @(posedge clk);
+    source_enable <= 1'b0;
+    @(posedge clk);
+    source_first <= stim_lines;
+    source_end <= stim_lines + stray_count;
+    @(posedge clk);
+    source_enable <= 1'b1;
+    wait_source(stim_lines + 40);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_write(ADDR_STATUS, FRAME_ERR, 1'b0);
+      repeat (attempt) @(posedge apb_pclk);
+      reg_read(ADDR_STATUS, 1'b0);
+      if (!apb_rdata[8]) begin
+        repeat (4) @(posedge apb_pclk);
+        reg_read(ADDR_STATUS, 1'b0);
+      end
+      if (!apb_rdata[8])
+        fail("FRAME_ERR stayed clear under a steady run of framing errors");
+    end
+    if (source_position >= stim_lines + stray_count)
+      fail("error run ended before the clear was tested");
+    wait_source(stim_lines + stray_count);
+    repeat (8) @(posedge apb_pclk);
+    reg_check(ADDR_STATUS, FRAME_ERR, STICKY);
+    reg_write(ADDR_STATUS, FRAME_ERR, 1'b0);
+    repeat (8) @(posedge apb_pclk);
+    reg_check(ADDR_STATUS, 32'd0, STICKY);
+
+    // two bad headers in consecutive cycles set HEADER_ERR, the second also FRAME_ERR
+    stim[stim_lines] = {2'b00, 1'b1, 1'b0, 16'd0, 16'd0, 16'd0, 16'd0};
+    stim[stim_lines + 1] = {2'b00, 1'b1, 1'b0, 16'd0, 16'd0, 16'd0, 16'd0};
+    inject(2);
+    repeat (8) @(posedge apb_pclk);
+    reg_check(ADDR_STATUS, HEADER_ERR | FRAME_ERR, STICKY);
+    reg_write(ADDR_STATUS, STICKY, 1'b0);
+    reg_check(ADDR_STATUS, 32'd0, STICKY);
+
+    // the open empty segment is closed by the case's first header, with no sounding
+    stream_beats(segment_header[0], stim_lines, 0, expect_lines, SINK_RANDOM, 5);
+    wait_stream(20000);
+    check_case_end(expect_sticky | FRAME_ERR);
+    end_stream();
+    $display("framing: sticky bits, W1C and back-to-back errors checked");
+  endtask
+
+  // core reset in mid-traffic, then the following segments must still match
+  task automatic core_reset_in_traffic(input int cycles, input real phase);
+    logic [31:0] status;
+    fork
+      pulse_core_reset(cycles, phase);
+      follow_core_reset();
+      begin
+        repeat (5) @(posedge apb_pclk);
+        reg_read(ADDR_STATUS, 1'b0);
+        status = apb_rdata;
+        wait (rst_n === 1'b1);
+        apb_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1);
+        if (apb_slverr)
+          fail("STATUS read in the first apb_pclk cycle after the core reset refused");
+        reg_check(ADDR_SEGMENTS, 32'd0, 32'hFFFF_FFFF);
+        if (!status[2])
+          fail($sformatf("STATUS 0x%08h during the core reset, CORE_RESET expected", status));
+      end
+    join
+  endtask
+
+  // A table access that meets a core reset ends with PSLVERR and leaves TABLE_ADDR.
+  // When the reset falls just as the access starts, an acknowledge already on its way
+  // can still complete it, so a read that completes must then return the right entry.
+  task automatic table_access_with_core_reset(input bit write, input int address, input int delay, input bit early);
+    bit completed_before;
+    bit refused;
+    reg_write(ADDR_TABLE_ADDR, address, 1'b0);
+    completed_before = 1'b0;
+    fork
+      begin
+        if (early)
+          repeat (3) @(posedge apb_pclk);
+        apb_transfer(write, ADDR_TABLE_DATA, block_table[address], 1'b0);
+      end
+      begin
+        if (!early) begin
+          wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_paddr == ADDR_TABLE_DATA);
+          repeat (delay) @(posedge clk);
+          completed_before = (apb_psel === 1'b0);
+        end
+        pulse_core_reset(CORE_RESET_CYCLES, pick(1, 8) * 1.0);
+      end
+    join
+    if (completed_before)
+      fail($sformatf("table access ended within %0d clk cycles, before the core reset could meet it", delay));
+    else if (early && !apb_slverr)
+      fail($sformatf("table %s at %0d started while the core was in reset, yet no PSLVERR", write ? "write" : "read", address));
+    else if (!apb_slverr && !write && apb_rdata !== block_table[address])
+      fail($sformatf("table read at %0d that met the core reset returned 0x%08h, no PSLVERR", address, apb_rdata));
+    else if (!apb_slverr)
+      $display("table %s at %0d completed before the core reset reached it", write ? "write" : "read", address);
+    refused = apb_slverr;
+    wait_status(CORE_RESET, 32'd0, 100, "CORE_RESET cleared");
+    reg_check(ADDR_TABLE_ADDR, refused ? address : (address + 1) % 1024, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_core_reset();
+    int target;
+    init_block();
+    prepare_case("stalls");
+    stream(0, segment_total, SINK_RANDOM, 0);
+    target = pick(expect_lines / 3, expect_lines / 2);
+    wait_source(target);
+    core_reset_in_traffic(CORE_RESET_CYCLES, pick(1, 8) * 1.0);
+    $display("core reset at beat %0d, resumed at segment %0d", target, resume_segment());
+
+    // the configuration is fetched again with RUN still set
+    wait_status(RUNNING | CORE_RESET, RUNNING, 200, "RUNNING again after the core reset");
+    reg_check(ADDR_CTRL, 32'd1, 32'hFFFF_FFFF);
+    check_config_kept();
+    wait_stream(20000);
+    check_case_end(32'd0);
+    end_stream();
+
+    // table accesses against the core reset
+    stop_block();
+    table_access_with_core_reset(1'b0, 100, 0, 1'b0);
+    table_access_with_core_reset(1'b0, 200, 1, 1'b0);
+    table_access_with_core_reset(1'b1, 300, 2, 1'b0);
+    table_access_with_core_reset(1'b0, 400, 0, 1'b1);
+    table_access_with_core_reset(1'b1, 500, 0, 1'b1);
+    check_config_kept();
+    reg_check(ADDR_STATUS, IDLE, STATUS_FIELDS);
+    table_spot_check(8);
+    for (int address = 98; address < 102; address++)
+      table_read_check(address);
+
+    // the table was not reloaded
+    start_block();
+    stream(0, 4, SINK_READY, 0);
+    wait_stream(4000);
+    check_case_end(32'd0);
+    end_stream();
+  endtask
+
+  task automatic test_apb_reset();
+    int target;
+    int segment;
+    init_block();
+    prepare_case("stalls");
+    stream(0, segment_total, SINK_RANDOM, 0);
+    target = pick(expect_lines / 3, expect_lines / 2);
+    wait_source(target);
+
+    // abandon a transfer, hold the minimum time, access in the first cycle after
+    fork
+      begin
+        apb_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b0);
+        if (!apb_abandoned)
+          fail("transfer completed although the APB reset fell during it");
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        #(3.0);
+        apb_presetn = 1'b0;
+        #(APB_RESET_CYCLES * pclk_period_ns);
+        apb_presetn = 1'b1;
+        sink_mode <= SINK_READY;
+        apb_transfer(1'b0, ADDR_CTRL, 32'd0, 1'b1);
+        if (apb_slverr || apb_rdata !== 32'd0)
+          fail($sformatf("CTRL read in the first cycle after the APB reset: 0x%08h PSLVERR %b", apb_rdata, apb_slverr));
+      end
+    join
+    check_reset_values(1'b1);
+
+    // the open segment completes, then the next header waits
+    wait_source_parked(300);
+    segment = resume_segment();
+    if (source_position != segment_header[segment] && source_position < source_end)
+      fail($sformatf("after the APB reset the source rests at beat %0d, expected the header at %0d",
+                     source_position, segment_header[segment]));
+    if (smp_valid && smp_ready)
+      fail("smp_ready high after the stop");
+    wait_status(RUNNING | IDLE, IDLE, 400, "RUNNING cleared after the APB reset");
+    reg_check(ADDR_SEGMENTS, sink_segments, 32'hFFFF_FFFF);
+    $display("apb reset: stopped at segment %0d of %0d", segment, segment_total);
+
+    // run on with a fresh configuration
+    write_config();
+    start_block();
+    wait_stream(20000);
+    check_case_end(32'd0);
+    end_stream();
+
+    // a table access that meets the APB reset, and one in the first cycle after it
+    stop_block();
+    reg_write(ADDR_TABLE_ADDR, 32'd700, 1'b0);
+    fork
+      apb_transfer(1'b0, ADDR_TABLE_DATA, 32'd0, 1'b0);
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_paddr == ADDR_TABLE_DATA);
+        repeat (pick(0, 3)) @(posedge clk);
+        #(1.0);
+        apb_presetn = 1'b0;
+        #(APB_RESET_CYCLES * pclk_period_ns);
+        apb_presetn = 1'b1;
+        while (apb_psel === 1'b1)
+          @(posedge apb_pclk);
+        apb_transfer(1'b0, ADDR_TABLE_DATA, 32'd0, 1'b1);
+        if (apb_slverr || apb_rdata !== block_table[0])
+          fail($sformatf("table read in the first cycle after the APB reset: 0x%08h PSLVERR %b, expected 0x%08h",
+                         apb_rdata, apb_slverr, block_table[0]));
+      end
+    join
+    reg_check(ADDR_TABLE_ADDR, 32'd1, 32'hFFFF_FFFF);
+    table_spot_check(4);
+
+    // table kept, configuration written again
+    write_config();
+    start_block();
+    stream(0, 3, SINK_READY, 0);
+    wait_stream(4000);
+    check_case_end(32'd0);
+    end_stream();
+  endtask
+
+  // one reset of the given kind; both together start at the same moment
+  task automatic pulse_reset(input int kind);
+    int core_cycles;
+    int apb_cycles;
+    real phase;
+    core_cycles = CORE_RESET_CYCLES + (pick(0, 3) == 0 ? pick(1, 6) : 0);
+    apb_cycles = APB_RESET_CYCLES + (pick(0, 3) == 0 ? pick(1, 3) : 0);
+    phase = pick(1, 80) / 10.0;
+    if (kind == RESET_CORE) begin
+      fork
+        pulse_core_reset(core_cycles, phase);
+        follow_core_reset();
+      join
+    end else begin
+      #(phase);
+      fork
+        begin
+          apb_presetn = 1'b0;
+          repeat (apb_cycles) @(posedge apb_pclk);
+          #(pick(1, 19) * 1.0);
+          apb_presetn = 1'b1;
+        end
+        if (kind == RESET_BOTH) begin
+          rst_n = 1'b0;
+          repeat (core_cycles) @(posedge clk);
+          #(pick(1, 8) * 1.0);
+          rst_n = 1'b1;
+        end
+        if (kind == RESET_BOTH)
+          follow_core_reset();
+      join
+    end
+  endtask
+
+  task automatic test_resets();
+    int kind;
+    int scenario;
+    int delay;
+    int address;
+    bit write;
+    int segment;
+    int last;
+    int hits [0:2];
+    string kinds [0:2];
+    string scenarios [0:3];
+    kinds[0] = "core";
+    kinds[1] = "apb";
+    kinds[2] = "both";
+    scenarios[0] = "run start";
+    scenarios[1] = "table access";
+    scenarios[2] = "stop";
+    scenarios[3] = "traffic";
+    hits[0] = 0;
+    hits[1] = 0;
+    hits[2] = 0;
+
+    // from the simulator's start state, with both resets released at random moments
+    initial_reset();
+    reg_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    load_case("stalls");
+    load_table();
+    write_config();
+    segment = 0;
+
+    for (int iteration = 0; iteration < 12; iteration++) begin
+      kind = iteration % 3;
+      scenario = (iteration / 3) % 4;
+      last = segment + 3 > segment_total ? segment_total : segment + 3;
+      $display("reset %0d: %s reset during %s, segments %0d to %0d", iteration, kinds[kind], scenarios[scenario], segment, last - 1);
+
+      if (scenario == 0) begin
+        reg_write(ADDR_CTRL, 32'd1, 1'b0);
+        stream(segment, last, SINK_READY, 0);
+        repeat (pick(0, 60)) @(posedge clk);
+        pulse_reset(kind);
+      end else if (scenario == 1) begin
+        delay = pick(0, 30);
+        address = pick(0, 1023);
+        write = pick(0, 1) == 1;
+        reg_write(ADDR_TABLE_ADDR, address, 1'b0);
+        fork
+          apb_transfer(write, ADDR_TABLE_DATA, block_table[address], 1'b0);
+          begin
+            wait (apb_psel === 1'b1 && apb_paddr == ADDR_TABLE_DATA);
+            repeat (delay) @(posedge clk);
+            pulse_reset(kind);
+          end
+        join
+        if (!apb_abandoned && !apb_slverr && !write && apb_rdata !== block_table[address])
+          fail($sformatf("table read at %0d around a reset returned 0x%08h without PSLVERR", address, apb_rdata));
+      end else begin
+        start_block();
+        stream(segment, last, SINK_RANDOM, 5);
+        wait_source((segment_header[segment] + segment_header[last]) / 2);
+        if (scenario == 2)
+          reg_write(ADDR_CTRL, 32'd0, 1'b0);
+        repeat (pick(0, 40)) @(posedge clk);
+        pulse_reset(kind);
+      end
+      hits[kind]++;
+      sink_mode <= SINK_READY;
+
+      // let the stream settle and bring the block to a stop
+      wait_status(CORE_RESET, 32'd0, 100, "CORE_RESET cleared");
+      wait_source_parked(300);
+      reg_write(ADDR_CTRL, 32'd0, 1'b0);
+      wait_status(RUNNING | IDLE | CORE_RESET, IDLE, 4000, "stopped and idle after the reset");
+      if (kind != RESET_CORE)
+        check_reset_values(1'b0);
+      segment = resume_segment();
+      if (kind == RESET_APB && source_position != segment_header[segment] && source_position < source_end)
+        fail($sformatf("after the APB reset the source rests at beat %0d, expected the header at %0d",
+                       source_position, segment_header[segment]));
+      end_stream();
+      reg_check(ADDR_STATUS, 32'd0, STICKY);
+
+      // a short run afterwards must be exact
+      if (segment >= segment_total)
+        segment = 0;
+      last = segment + 2 > segment_total ? segment_total : segment + 2;
+      if (pick(0, 3) == 0)
+        table_spot_check(2);
+      write_config();
+      start_block();
+      stream(segment, last, SINK_READY, 0);
+      wait_stream(4000);
+      check_case_end(32'd0);
+      end_stream();
+      reg_write(ADDR_CTRL, 32'd0, 1'b0);
+      wait_status(RUNNING | IDLE, IDLE, 4000, "stopped and idle");
+      segment = last >= segment_total ? 0 : last;
+    end
+    $display("resets: %0d core, %0d apb, %0d both", hits[0], hits[1], hits[2]);
+  endtask
+
+  // run selection
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    control_random = next_random(32'h1234_5678 ^ seed);
+    source_random = next_random(32'h9E37_79B9 ^ (seed * 3));
+    sink_random = next_random(32'h7F4A_7C15 ^ (seed * 5));
+    #0.1;
+    $display("test %s seed %0d clk %0.3f ns apb_pclk %0.3f ns", test_name, seed, clk_period_ns, pclk_period_ns);
+
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "stalls")
+      test_stalls();
+    else if (test_name == "short")
+      test_short();
+    else if (test_name == "config")
+      test_config();
+    else if (test_name == "hold")
+      test_hold();
+    else if (test_name == "slip")
+      test_slip();
+    else if (test_name == "coherence")
+      test_coherence();
+    else if (test_name == "framing")
+      test_framing();
+    else if (test_name == "table_edges")
+      test_table_edges();
+    else if (test_name == "core_reset")
+      test_core_reset();
+    else if (test_name == "apb_reset")
+      test_apb_reset();
+    else if (test_name == "resets")
+      test_resets();
+    else
+      fail($sformatf("unknown test %s", test_name));
+    finish_bench();
+  end
+
+endmodule
