@@ -207,3 +207,24 @@ SPARE_DESIGN ?= $(BUILD_DIR)/12_final.odb
 spare_check: $(SPARE_DESIGN)
 	@mkdir -p $(LOGS)
 	CHECK_DESIGN=$(SPARE_DESIGN) $(PNR) checks/spare_reach.tcl 2>&1 | tee $(LOGS)/spare_check.log | grep -v "^\[INFO\|^\[WARNING ODB\|^read \|^generated-by"; exit $${PIPESTATUS[0]}
+
+# continuous integration: model, sources and bench, placement, equivalence, early sign-off
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT = build/signoff
+
+.PHONY: test model_test function early signoff
+test: model_test function check equiv early
+
+model_test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(BUILD_DIR)/8_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/8_place.def --out $(SIGNOFF_OUT)/early
+
+# the whole block from the sources to GDS, the sign-off command and the project's own checks
+signoff: gds check clock_check spare_check scan_check reset_check
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)
