@@ -72,7 +72,7 @@ are named by their plusargs.
      - serious
      - The unwrapper's spare flops are clocked from its stage clock gate and
        have a reset, and both changes are mapped onto spares as a trial.
-     - trial mapping in ``runs/`` (not yet done)
+     - trial mapping in ``runs/respin_trial.rst``; respin bench not yet written
    * - R8
      - The cell estimate cannot reach 32,000: units 36,100 plus 2,700 of
        overheads, and two taps save only 3,500.
@@ -86,7 +86,7 @@ are named by their plusargs.
      - minor
      - No macro touches the core edge: rows of at least 25 um run under
        each edge macro.
-     - floorplan check; spare reach script (not yet written)
+     - floorplan check; spare reach check (``make spare_check``)
    * - R10
      - The stated outline gives 51.4%, not 53%.
      - minor
@@ -153,7 +153,9 @@ are named by their plusargs.
      - The ring is full when the writer reaches 1,024 samples beyond a
        release pointer that trails the reader's sample by 64, the largest
        negative reach.
-     - ``test=stalls`` with long stalls at negative delay
+     - ``test=stalls``: three 512-sample segments at the largest negative
+       delay behind a long stall; with the release pointer at the reader's
+       own sample the run fails
    * - S4
      - RUN cleared after 200 of 512 samples: if ``smp_ready`` falls at once,
        ``smp_last`` never arrives, the datapath never becomes idle, and every
