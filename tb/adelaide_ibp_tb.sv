@@ -109,6 +109,9 @@ module adelaide_ibp_tb;
   real pclk_period_ns = 20.0;
   real watchdog_us = 3000.0;
   int cycle = 0;
+  int config_count = 7;
+  int reset_rounds = 12;
+  int clear_attempts = 4;
   int control_errors = 0;
   int sink_errors = 0;
   int apb_monitor_errors = 0;
@@ -479,12 +482,19 @@ module adelaide_ibp_tb;
     endcase
   endfunction
 
-  // All transfers run in one agent process, so the simulator builds its code once.
-  // With now set, the setup phase is driven at once, and the first rising edge of
-  // apb_pclk after the request already samples it.
+  // Every transfer and its checks run in one agent process, so the simulator builds
+  // that code once rather than at each of the many register accesses.
+  localparam int OP_TRANSFER = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_CHECK = 3;
+
+  int request_kind = OP_TRANSFER;
   bit request_write = 1'b0;
   logic [11:0] request_address = 12'd0;
   logic [31:0] request_data = 32'd0;
+  logic [31:0] request_mask = 32'd0;
+  bit request_refused = 1'b0;
   bit request_now = 1'b0;
   int request_count = 0;
   int done_count = 0;
@@ -492,6 +502,9 @@ module adelaide_ibp_tb;
   initial begin : apb_agent
     forever begin
       wait (request_count != done_count);
+
+      // With request_now set, the setup phase is driven at once, so the first rising
+      // edge of apb_pclk after the request already samples it.
       if (!request_now)
         @(posedge apb_pclk);
       apb_psel <= 1'b1;
@@ -528,49 +541,56 @@ module adelaide_ibp_tb;
       apb_penable <= 1'b0;
       apb_pwrite <= 1'b0;
 
+      // checks
+      if (!apb_abandoned && request_kind != OP_TRANSFER) begin
+        if (apb_slverr !== request_refused)
+          fail($sformatf("%s of %s: PSLVERR %b, expected %b", request_write ? "write" : "read",
+                         register_name(request_address), apb_slverr, request_refused));
+        if (!request_write && {request_address[11:2], 2'b00} == ADDR_STATUS && (apb_rdata & ~STATUS_FIELDS) != 32'd0)
+          fail($sformatf("STATUS 0x%08h has reserved bits set", apb_rdata));
+        if (request_kind == OP_CHECK && (apb_rdata & request_mask) !== (request_data & request_mask))
+          fail($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", register_name(request_address), apb_rdata,
+                         request_data, request_mask));
+      end
+
       // report back once the bus shows idle, so a caller that waits on it sees the next transfer
       #0.001;
       done_count++;
     end
   end
 
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit now);
+  task automatic apb_request(input int kind, input bit write, input logic [11:0] address, input logic [31:0] data,
+                             input logic [31:0] mask, input bit refused, input bit now);
+    request_kind = kind;
     request_write = write;
     request_address = address;
-    request_data = wdata;
+    request_data = data;
+    request_mask = mask;
+    request_refused = refused;
     request_now = now;
     request_count++;
     wait (done_count == request_count);
   endtask
 
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit now);
+    apb_request(OP_TRANSFER, write, address, wdata, 32'd0, 1'b0, now);
+  endtask
+
   // for read-only registers, where PSLVERR on a write is left open
   task automatic reg_write_any(input logic [11:0] address, input logic [31:0] value);
-    apb_transfer(1'b1, address, value, 1'b0);
+    apb_request(OP_TRANSFER, 1'b1, address, value, 32'd0, 1'b0, 1'b0);
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value, input bit refused);
-    apb_transfer(1'b1, address, value, 1'b0);
-    if (!apb_abandoned && apb_slverr !== refused)
-      fail($sformatf("write of 0x%08h to %s: PSLVERR %b, expected %b", value, register_name(address), apb_slverr, refused));
-  endtask
-
-  task automatic check_status_bits(input logic [31:0] value);
-    if ((value & ~STATUS_FIELDS) != 32'd0)
-      fail($sformatf("STATUS 0x%08h has reserved bits set", value));
+    apb_request(OP_WRITE, 1'b1, address, value, 32'd0, refused, 1'b0);
   endtask
 
   task automatic reg_read(input logic [11:0] address, input bit refused);
-    apb_transfer(1'b0, address, 32'd0, 1'b0);
-    if (!apb_abandoned && apb_slverr !== refused)
-      fail($sformatf("read of %s: PSLVERR %b, expected %b", register_name(address), apb_slverr, refused));
-    if ({address[11:2], 2'b00} == ADDR_STATUS)
-      check_status_bits(apb_rdata);
+    apb_request(OP_READ, 1'b0, address, 32'd0, 32'd0, refused, 1'b0);
   endtask
 
   task automatic reg_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
-    reg_read(address, 1'b0);
-    if ((apb_rdata & mask) !== (expected & mask))
-      fail($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", register_name(address), apb_rdata, expected, mask));
+    apb_request(OP_CHECK, 1'b0, address, expected, mask, 1'b0, 1'b0);
   endtask
 
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int polls, input string what);
@@ -617,14 +637,14 @@ module adelaide_ibp_tb;
   endfunction
 
   task automatic write_config();
-    for (int index = 0; index < 7; index++)
+    for (int index = 0; index < config_count; index++)
       reg_write(config_address(index), case_config[index][31:0], 1'b0);
-    for (int index = 0; index < 7; index++)
+    for (int index = 0; index < config_count; index++)
       reg_check(config_address(index), case_config[index][31:0], config_mask(index));
   endtask
 
   task automatic check_config_kept();
-    for (int index = 0; index < 7; index++)
+    for (int index = 0; index < config_count; index++)
       reg_check(config_address(index), case_config[index][31:0], config_mask(index));
   endtask
 
@@ -633,7 +653,7 @@ module adelaide_ibp_tb;
     reg_check(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF);
     if (with_status)
       reg_check(ADDR_STATUS, 32'd0, STICKY);
-    for (int index = 0; index < 7; index++)
+    for (int index = 0; index < config_count; index++)
       reg_check(config_address(index), config_reset(index), 32'hFFFF_FFFF);
     reg_check(ADDR_TABLE_ADDR, 32'd0, 32'hFFFF_FFFF);
   endtask
@@ -1127,15 +1147,30 @@ module adelaide_ibp_tb;
     unmapped[4] = 12'h100;
     unmapped[5] = 12'h800;
     unmapped[6] = 12'hFFC;
-    for (int index = 0; index < 7; index++) begin
+    for (int index = 0; index < config_count; index++) begin
       reg_read(unmapped[index], 1'b1);
       if (apb_rdata !== 32'd0)
         fail($sformatf("unmapped %s reads 0x%08h", register_name(unmapped[index]), apb_rdata));
       reg_write(unmapped[index], 32'hFFFF_FFFF, 1'b1);
     end
 
+    // every register address with one more address bit set decodes as unmapped
+    for (int index = 0; index < 13; index++) begin
+      logic [11:0] base;
+      logic [11:0] probe;
+      base = index < 4 ? 12'(index * 4) : index < 11 ? 12'h020 + 12'((index - 4) * 4) : 12'h040 + 12'((index - 11) * 4);
+      for (int bit_index = 2; bit_index < 12; bit_index++) begin
+        probe = base | (12'd1 << bit_index);
+        if (probe != base && register_name(probe) == $sformatf("0x%03h", probe)) begin
+          reg_read(probe, 1'b1);
+          if (apb_rdata !== 32'd0)
+            fail($sformatf("unmapped %s reads 0x%08h", register_name(probe), apb_rdata));
+        end
+      end
+    end
+
     // unused bits read zero
-    for (int index = 1; index < 7; index++) begin
+    for (int index = 1; index < config_count; index++) begin
       reg_write(config_address(index), 32'hFFFF_FFFF, 1'b0);
       reg_check(config_address(index), config_mask(index), 32'hFFFF_FFFF);
     end
@@ -1176,7 +1211,7 @@ module adelaide_ibp_tb;
   // writes refused while the block runs, with no effect
   task automatic check_running_refusals();
     logic [31:0] table_address;
-    for (int index = 0; index < 7; index++) begin
+    for (int index = 0; index < config_count; index++) begin
       reg_write(config_address(index), ~case_config[index][31:0] & config_mask(index), 1'b1);
       reg_write(config_address(index), 32'd5, 1'b1);
     end
@@ -1314,7 +1349,7 @@ module adelaide_ibp_tb;
     @(posedge clk);
     source_enable <= 1'b1;
     wait_source(stim_lines + 40);
-    for (int attempt = 0; attempt < 4; attempt++) begin
+    for (int attempt = 0; attempt < clear_attempts; attempt++) begin
       reg_write(ADDR_STATUS, FRAME_ERR, 1'b0);
       repeat (attempt) @(posedge apb_pclk);
       reg_read(ADDR_STATUS, 1'b0);
@@ -1436,7 +1471,7 @@ module adelaide_ibp_tb;
     check_config_kept();
     reg_check(ADDR_STATUS, IDLE, STATUS_FIELDS);
     table_spot_check(8);
-    for (int address = 98; address < 102; address++)
+    for (int address = 98; address < 98 + clear_attempts; address++)
       table_read_check(address);
 
     // the table was not reloaded
@@ -1592,7 +1627,7 @@ module adelaide_ibp_tb;
     write_config();
     segment = 0;
 
-    for (int iteration = 0; iteration < 12; iteration++) begin
+    for (int iteration = 0; iteration < reset_rounds; iteration++) begin
       kind = iteration % 3;
       scenario = (iteration / 3) % 4;
       last = segment + 3 > segment_total ? segment_total : segment + 3;
