@@ -33,12 +33,10 @@ module ibp_ingest (
   reg [63:0] in_data;
   reg in_header;
   reg in_last;
-  reg in_run;
   reg skid_valid;
   reg [63:0] skid_data;
   reg skid_header;
   reg skid_last;
-  reg skid_run;
   reg input_open;
 
   // segment state
@@ -61,7 +59,6 @@ module ibp_ingest (
   wire [63:0] head_data = skid_valid ? skid_data : in_data;
   wire head_header = skid_valid ? skid_header : in_header;
   wire head_last = skid_valid ? skid_last : in_last;
-  wire head_run = skid_valid ? skid_run : in_run;
 
   // header decode and clamping
   wire [9:0] head_count = head_data[9:0];
@@ -84,9 +81,8 @@ module ibp_ingest (
   wire ring_room = ring_used < 11'd1024;
 
   // beat handling
-  // a header that came in after core_run fell is held until the next run
   wire sample_kept = open & ~sample_count[9];
-  wire header_go = (head_run | core_run) & ~reader_full & ~unwrap_full & ~desc_push;
+  wire header_go = ~reader_full & ~unwrap_full & ~desc_push;
   wire take = head_valid & (head_header ? header_go : (~sample_kept | ring_room));
   wire header_take = take & head_header;
   wire write = head_valid & ~head_header & sample_kept & ring_room;
@@ -113,8 +109,9 @@ module ibp_ingest (
   wire accept = smp_valid & smp_ready;
   wire in_to_skid = in_valid & ~skid_valid & ~take & smp_ready;
   wire skid_valid_next = skid_valid ? ~take : in_to_skid;
-  wire held_header_take = header_take & ~head_run;
-  wire input_open_next = accept ? (smp_header ? core_run : (input_open & ~smp_last)) : (input_open | held_header_take);
+  // an accepted header opens its segment even in the cycle in which core_run falls, since
+  // smp_ready was already high; the segment then runs through its smp_last
+  wire input_open_next = accept ? (smp_header | (input_open & ~smp_last)) : input_open;
 
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -137,13 +134,11 @@ module ibp_ingest (
       in_data <= smp_data;
       in_header <= smp_header;
       in_last <= smp_last;
-      in_run <= core_run;
     end
     if (in_to_skid) begin
       skid_data <= in_data;
       skid_header <= in_header;
       skid_last <= in_last;
-      skid_run <= in_run;
     end
   end
 

@@ -1531,28 +1531,62 @@ module adelaide_ibp_tb;
     check_case_end(32'd0);
     end_stream();
 
-    // a table access that meets the APB reset, and one in the first cycle after it
+    // Table accesses that meet the APB reset every 1.3 ns along the handshake, each followed by
+    // a read in the first cycle after release. A write carries the entry's own value,
+    // so whether it completes or not, the table must read unchanged everywhere.
     stop_block();
-    reg_write(ADDR_TABLE_ADDR, 32'd700, 1'b0);
-    fork
-      apb_transfer(1'b0, ADDR_TABLE_DATA, 32'd0, 1'b0);
-      begin
-        wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_paddr == ADDR_TABLE_DATA);
-        repeat (pick(0, 3)) @(posedge clk);
-        #(1.0);
-        apb_presetn = 1'b0;
-        #(APB_RESET_CYCLES * pclk_period_ns);
-        apb_presetn = 1'b1;
-        while (apb_psel === 1'b1)
-          @(posedge apb_pclk);
-        apb_transfer(1'b0, ADDR_TABLE_DATA, 32'd0, 1'b1);
-        if (apb_slverr || apb_rdata !== block_table[0])
-          fail($sformatf("table read in the first cycle after the APB reset: 0x%08h PSLVERR %b, expected 0x%08h",
-                         apb_rdata, apb_slverr, block_table[0]));
-      end
-    join
-    reg_check(ADDR_TABLE_ADDR, 32'd1, 32'hFFFF_FFFF);
+    for (int offset = 0; offset < 12 * clear_attempts; offset++) begin
+      reg_write(ADDR_TABLE_ADDR, 700 + offset, 1'b0);
+      fork
+        apb_transfer(offset % 2 == 1, ADDR_TABLE_DATA, block_table[700 + offset], 1'b0);
+        begin
+          wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_paddr == ADDR_TABLE_DATA);
+          #(1.0 + 1.3 * offset);
+          apb_presetn = 1'b0;
+          #(APB_RESET_CYCLES * pclk_period_ns);
+          apb_presetn = 1'b1;
+          while (apb_psel === 1'b1)
+            @(posedge apb_pclk);
+          apb_transfer(1'b0, ADDR_TABLE_DATA, 32'd0, 1'b1);
+          if (apb_slverr || apb_rdata !== block_table[0])
+            fail($sformatf("%s of entry %0d met by the APB reset %0.0f ns into its access phase, then entry 0 reads 0x%08h PSLVERR %b, expected 0x%08h",
+                           offset % 2 == 1 ? "write" : "read", 700 + offset, 1.0 + 1.3 * offset, apb_rdata, apb_slverr, block_table[0]));
+        end
+      join
+      reg_check(ADDR_TABLE_ADDR, 32'd1, 32'hFFFF_FFFF);
+      table_read_check(700 + offset);
+
+      // entry 0 is written back, so each offset is judged on its own
+      reg_write(ADDR_TABLE_ADDR, 32'd0, 1'b0);
+      reg_write(ADDR_TABLE_DATA, block_table[0], 1'b0);
+    end
     table_spot_check(4);
+
+    // An APB reset that meets a header on its way in: a header that is taken opens its
+    // segment, which must then be taken to its last beat.
+    segment = 0;
+    for (int offset = 0; offset < 4 * clear_attempts; offset++) begin
+      write_config();
+      start_block();
+      fork
+        stream(segment, segment + 1, SINK_READY, 0);
+        begin
+          #(1.0 + 3.0 * offset);
+          apb_presetn = 1'b0;
+          #(APB_RESET_CYCLES * pclk_period_ns);
+          apb_presetn = 1'b1;
+        end
+      join
+      wait_source_parked(300);
+      if (source_position != segment_header[segment] && source_position < source_end)
+        fail($sformatf("APB reset %0.0f ns after segment %0d was offered: header taken, segment stopped at beat %0d of %0d",
+                       3.0 * offset + 1.0, segment, source_position - segment_header[segment], segment_length[segment]));
+      wait_status(RUNNING | IDLE, IDLE, 400, "stopped and idle after the APB reset");
+      reg_check(ADDR_STATUS, 32'd0, STICKY);
+      if (source_position >= source_end)
+        segment = (segment + 1) % segment_total;
+      end_stream();
+    end
 
     // table kept, configuration written again
     write_config();
