@@ -220,7 +220,7 @@ model_test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD_DIR)/8_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/8_place.def --out $(SIGNOFF_OUT)/early
