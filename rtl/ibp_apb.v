@@ -36,8 +36,11 @@ module ibp_apb (
 
   // decode in the setup phase. a transfer whose setup phase fell in the last
   // cycles of the apb reset is taken up in its access phase instead.
+  // nothing starts while the apb reset is held, so the table request registers, which
+  // keep their value through a reset for the core, are not loaded from a cleared TABLE_ADDR
   reg transfer_active;
-  wire start = apb_psel & ~transfer_active;
+  reg live;
+  wire start = apb_psel & ~transfer_active & live;
   // an address that is not word aligned decodes as unmapped
   wire aligned = apb_paddr[1:0] == 2'b00;
   wire [9:0] word = aligned ? apb_paddr[11:2] : 10'h3ff;
@@ -117,6 +120,13 @@ module ibp_apb (
   end
 
   // response
+  always @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n)
+      live <= 1'b0;
+    else
+      live <= 1'b1;
+  end
+
   always @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n)
       transfer_active <= 1'b0;
