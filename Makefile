@@ -228,3 +228,41 @@ early: $(BUILD_DIR)/8_place.odb
 # the whole block from the sources to GDS, the sign-off command and the project's own checks
 signoff: gds check clock_check spare_check scan_check reset_check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)
+
+# views of the finished block for the SoC: abstract, netlist, constraints, and Liberty and SPEF at each corner
+HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF_WORK = $(BUILD_DIR)/handoff_work
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF)/%,$(wildcard constraints/*.sdc))
+
+.PHONY: handoff
+handoff: $(FLOW_REPORTS)/handoff.rpt $(HANDOFF_SDC)
+
+# The views take 12_final.odb as it stands and never rebuild it, so the stamp hashes the
+# database without a rule behind it and fails if there is none.
+$(STAMPS)/handoff.sum: FORCE
+	$(call stamp,$(BUILD_DIR)/12_final.odb flow/handoff.tcl $(LATE_COMMON),$(PNR_VERSION) $(FLOW_LIBS_SLOW) $(FLOW_LIBS_TYP) $(FLOW_LIBS_FAST))
+
+$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff.sum
+	@mkdir -p $(LOGS)
+	HANDOFF_CORNER=abstract FLOW_STAGE=handoff_abstract $(PNR) flow/handoff.tcl > $(LOGS)/handoff_abstract.log 2>&1 || { tail -20 $(LOGS)/handoff_abstract.log; exit 1; }
+
+# The clock port's driving cell would be counted into every arc of a timing view, so the views
+# are timed from a copy of the constraints without set_driving_cell.
+$(HANDOFF_WORK)/ports.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(dir $@)
+	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(HANDOFF_WORK)/$$(basename $$file); done
+	! grep -n 'set_driving_cell' $(HANDOFF_WORK)/*.sdc
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(STAMPS)/handoff.sum $(HANDOFF_WORK)/ports.sdc
+	@mkdir -p $(LOGS)
+	HANDOFF_CORNER=$* FLOW_SDC=$(HANDOFF_WORK)/$(MODE).sdc FLOW_STAGE=handoff_$* $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || { tail -20 $(LOGS)/handoff_$*.log; exit 1; }
+
+# the views read back by OpenROAD, all corners together
+$(FLOW_REPORTS)/handoff.rpt: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
+	HANDOFF_CORNER=readback HANDOFF_WORK=$(HANDOFF_WORK) openroad -no_init -threads $(PNR_THREADS) -exit flow/handoff.tcl > $(LOGS)/handoff_readback.log 2>&1 < /dev/null || { tail -20 $(LOGS)/handoff_readback.log; exit 1; }
+	@cat $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
