@@ -9,7 +9,7 @@ rest on the kit's SRAM Liberty models.
 Outline and pins
 ----------------
 
-The die of run ``route3`` is 2350.1 by 1470.4 um with the core 4.8 um inside
+The die of run ``route3`` is 2356.3 by 1474.2 um with the core 4.8 um inside
 it on the sides and one row (3.78 um) at the top and bottom. Samples enter
 on the west edge, soundings leave on the east edge, APB is on the north edge
 and the test ports are on the south edge. ``clk`` and ``rst_n`` enter on the

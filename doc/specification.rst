@@ -450,3 +450,29 @@ datapath multipliers: coherence (about 5,700 cells), bilinear interpolation
 The cell area of about 0.66 mm2 is below the 0.73 mm2 of the plan, so the
 outline stays near the planned size. The limits keep 64,000 cells as the
 ceiling.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 06e9579, after the first whole sign-offs of the
+routed block showed no architectural fault: timing, structure and crossings
+passed, and the last two changes mended run control at an APB reset that the
+bench had caught. The RTL bench reaches the sign-off's coverage bar of 90% of
+lines and branches, and CI runs the coverage check from this commit on. Later
+RTL changes need a reason from a report, a review or a failing test, given in
+the commit.
+
+The final outline follows these measured areas of the layout of the frozen
+RTL (run ``route3``), with spares, clock tree, hold buffers and ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - um2
+   * - standard cells (fill and decap left out)
+     - 858,794
+   * - macros (ten SRAMs)
+     - 993,088
+   * - core (2346.7 by 1466.6 um)
+     - 3,441,793

@@ -1,0 +1,77 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is setup slack in mode
+``func`` at the slow corner with 5% derates and 250 ps uncertainty, and hold
+slack at the fast corner; before the clock tree it is taken with ideal
+clocks. Figures of runs that reached GDS come from the flow's own extraction
+unless the record names a sign-off run. Area is standard-cell area without
+macros; overflow is global-route overflow after repair and DRC the
+router's markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - ``taps``
+     - synthesis, TAPS 2 to 6
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 658,821 to 804,274
+     - :doc:`taps`
+   * - ``place-t4``
+     - detailed placement, TAPS 4
+     - +0.909
+     - 0
+     - not judged (ideal clocks)
+     - not routed
+     - not routed
+     - 859,129
+     - :doc:`taps`
+   * - ``place-t2``
+     - detailed placement, TAPS 2
+     - +0.798
+     - 0
+     - not judged (ideal clocks)
+     - not routed
+     - not routed
+     - 780,455
+     - :doc:`place_t2`
+   * - ``signoff1``
+     - GDS, whole sign-off, no spares
+     - +1.022
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 807,288
+     - :doc:`signoff1`
+   * - ``spares``
+     - GDS, with 1,968 spare cells (trial folder)
+     - +0.899
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - not recorded
+     - :doc:`respin_trial`
+   * - ``route2``
+     - GDS, with 2,045 spare cells and buffered scan outputs
+     - +0.735
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 855,609
+     - :doc:`route2`
