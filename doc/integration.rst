@@ -28,7 +28,7 @@ die's bottom edge, and to land on every TopMetal1 strap of their own net that
 they cross: 217 landing points for each net. Those points are the power
 sources of the block's IR-drop check (``signoff/power_sources.toml``,
 written from the routed DEF by ``flow/power_sources.py``). On them, sign-off
-run ``signoff2`` measured a static drop of 1.03 mV (0.09%) at 45 mW of
+run ``signoff3`` measured a static drop of 2.25 mV (0.19%) at 50.5 mW of
 workload power, so nearly all of the 3% budget of each rail is left to the
 chip's own grid. A wider TopMetal2 pitch must be checked again with the same
 script.
@@ -38,7 +38,7 @@ Clocks and resets
 
 ``clk`` is 117.5 MHz and ``apb_pclk`` 50 MHz, asynchronous to each other,
 each driven by the equivalent of an sg13g2_buf_8. The block's clock trees
-start at the pins: insertion delay at the slow corner is about 1.6 ns on
+start at the pins: insertion delay at the slow corner is about 1.75 ns on
 ``clk`` and 0.5 ns on ``apb_pclk`` (``make clock_check``). Both clocks must run
 while either reset is low. ``rst_n`` must stay low for at least 24 ``clk``
 cycles and ``apb_presetn`` for at least 5 ``apb_pclk`` cycles. In test mode

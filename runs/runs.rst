@@ -75,3 +75,21 @@ router's markers.
      - 0
      - 855,609
      - :doc:`route2`
+   * - ``signoff2``
+     - whole sign-off of ``route2``: SIGNOFF PASS
+     - +1.035
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 855,609
+     - :doc:`signoff2`
+   * - ``route3``, ``signoff3``
+     - GDS of the frozen RTL, whole sign-off: SIGNOFF PASS
+     - +1.025
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff3`
