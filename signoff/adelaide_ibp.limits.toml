@@ -78,3 +78,10 @@ max = 8                            # idle cycles between segments, header beat i
 [[goal]]
 figure = "bench_sample_stall_cycles"
 max = 0                            # one sample pair per cycle inside a segment
+
+# outline, from the frozen RTL's 1.852 mm2 of standard cells and SRAMs at 53% utilization
+# in a 1.6:1 core: about 3.526 mm2 of die, held within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 3455000
+max = 3597000
