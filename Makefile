@@ -55,9 +55,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# each stage's wall time goes to $(LOGS)/times.txt
 define run_stage
 	@mkdir -p $(LOGS)
-	FLOW_STAGE=$(1) $(PNR) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@start=$$(date +%s); FLOW_STAGE=$(1) $(PNR) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 endef
 
 .PHONY: all synth floorplan scan power place image check clean FORCE
@@ -74,7 +76,8 @@ $(STAMPS)/synth.sum: FORCE
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
-	$(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@start=$$(date +%s); $(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }; \
+		echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 
 $(STAMPS)/floorplan.sum: $(BUILD_DIR)/1_synth.v FORCE
 	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_GROWTH) $(FLOOR_SPARES) $(FLOOR_HALO) $(FLOOR_CHANNEL) $(FLOOR_STRIP))
@@ -195,7 +198,8 @@ $(STAMPS)/gds.sum: $(BUILD_DIR)/12_final.odb FORCE
 	$(call stamp,$(BUILD_DIR)/12_final.def flow/gds.py,$(FLOW_CELL_GDS))
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(STAMPS)/gds.sum
-	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/12_final.def $@ $(BUILD_DIR)/final.png > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; exit 1; }
+	@start=$$(date +%s); $(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/12_final.def $@ $(BUILD_DIR)/final.png > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; exit 1; }; \
+		echo "gds $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 
 # insertion delay and skew at every sink of clk and apb_pclk, SRAM clock pins included, at each corner
 CLOCK_DESIGN ?= $(BUILD_DIR)/12_final.odb
@@ -225,9 +229,16 @@ function:
 early: $(BUILD_DIR)/8_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/8_place.def --out $(SIGNOFF_OUT)/early
 
-# the whole block from the sources to GDS, the sign-off command and the project's own checks
-signoff: gds check clock_check spare_check scan_check reset_check
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)
+# equivalence of the routed netlist with the RTL, in a folder of its own
+.PHONY: equiv_final
+equiv_final: $(BUILD_DIR)/12_final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/12_final.v EQUIV_DIR=$(BUILD_DIR)/equiv_final
+
+# the whole block from the sources to GDS, the sign-off command and the project's own checks;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff: gds check clock_check spare_check scan_check reset_check equiv_final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 # views of the finished block for the SoC: abstract, netlist, constraints, and Liberty and SPEF at each corner
 HANDOFF = $(BUILD_DIR)/handoff
