@@ -7,6 +7,19 @@ across-track range for every sample. This page gives everything that is
 seen at the ports and registers, fully enough to verify the block from.
 Arithmetic is given bit-exact, and the reference model follows it.
 
+Revisions
+---------
+
+The block comes in two revisions with the same ports, timing at the ports
+and layout below Metal1. ``adelaide_ibp`` is the base. ``adelaide_ibp_eco``
+is a respin made in metal alone, from spare cells of the base, and adds two
+changes: a hysteresis in the unwrapper's reference (see Unwrapping) and the
+sticky ``STATUS.CYCLE_SLIP`` bit (see Status and counters). Everything else
+is the same. ``ID`` reads 0x1B90_0100 in both, because the identifier is
+spread through the read logic and changing it in metal would take more
+spare gates than both changes together. Software tells the revisions apart
+by the revision of the chip.
+
 Conventions
 -----------
 
@@ -340,6 +353,24 @@ cycle, taken modulo 2^32, and is ``start`` at sample 0. For each sample::
     r = u + rho     if pass
     r = r + rho     otherwise
 
+In the respin (``adelaide_ibp_eco``) the reference follows a sample only
+once the coherence has held for two samples in a row. A passing sample that
+comes right after a failing one of the same segment is treated as failing
+for the reference alone::
+
+    hold  = 0                at sample 0 of each segment
+    hold  = not pass(n-1)    at sample n > 0
+    r = u + rho     if pass and not hold
+    r = r + rho     otherwise
+
+After a failing sample, the first passing sample leaves the reference on
+its course and the second one in a row updates it. The first sample of a
+segment updates the reference whenever it passes, since it has no sample
+before it. A core reset and a stop leave nothing behind, because every
+segment starts afresh at its first sample. The coherence pass in the
+sounding (bit 31), ``u`` itself and the cycle jump below keep their
+definitions, and in the base (``adelaide_ibp``) ``hold`` is always 0.
+
 ``u`` is the unwrapped phase. Its whole cycles ``N = u >>> 16`` are those
 that the unwrapper added to the wrapped phase. The cycle jump of a passing
 sample is ``N`` minus the ``N`` of the previous passing sample of the same
@@ -411,8 +442,9 @@ with ``PSLVERR`` and read zero.
      - R, W1C
      - see below
      - bit 0 ``RUNNING``, bit 1 ``IDLE``, bit 2 ``CORE_RESET`` (read only);
-       bit 8 ``FRAME_ERR``, bit 9 ``HEADER_ERR`` (write one to clear);
-       bit 10 reserved for a later revision, reads 0
+       bit 8 ``FRAME_ERR``, bit 9 ``HEADER_ERR``, bit 10 ``CYCLE_SLIP``
+       (write one to clear); ``CYCLE_SLIP`` exists in the respin only, and
+       in the base bit 10 reads 0 and ignores writes
    * - 0x00C
      - ``SEGMENTS``
      - R
@@ -495,7 +527,19 @@ Status and counters
 synchronizers and lag the core by up to three ``apb_pclk`` cycles. Errors set
 their sticky bit in the APB domain within four ``apb_pclk`` cycles. A write
 of one clears a sticky bit; where an error arrives in the cycle of that
-write, the bit stays set. ``SEGMENTS`` crosses in Gray code, so a read while
+write, the bit stays set. ``CYCLE_SLIP`` (respin only) is set by every sounding whose cycle jump lies
+outside -1 to +1. Such a sounding is a passing sample that is not the first
+passing sample of its segment, so a new segment never sets the bit. The
+bit crosses to ``apb_pclk`` like the error bits and is set within four
+``apb_pclk`` cycles after the sample leaves the unwrapper, which is before
+its sounding is offered at ``snd_valid``. A read that starts four
+``apb_pclk`` cycles or more after that sounding is transferred returns 1.
+A slip that comes while the crossing still carries the one before sets the
+bit once that crossing is done, within 12 ``apb_pclk`` cycles. A write of
+one to bit 10 clears it, and a slip whose set arrives in the cycle of the
+write leaves it set.
+
+``SEGMENTS`` crosses in Gray code, so a read while
 it changes returns either the old or the new count, never a mix. It is 0
 after a core reset.
 
@@ -553,6 +597,14 @@ Where a reset meets other activity the outcome is as follows.
   reads 0 once ``CORE_RESET`` reads 1.
 * An error that occurs in the four ``apb_pclk`` cycles before an APB reset ends
   can set its sticky bit after the reset.
+* ``CYCLE_SLIP`` (respin) keeps its value through a core reset, and a read
+  in the first ``apb_pclk`` cycle after the core reset ends returns it. A
+  slip whose set has not reached the APB domain when the core reset starts
+  is lost. An APB reset clears the bit, and a read in the first cycle after
+  the APB reset ends returns 0. A slip in the four ``apb_pclk`` cycles
+  before an APB reset ends can set the bit after the reset. When both
+  resets are low together for their minimum times, the bit reads 0
+  afterwards.
 * An APB reset that arrives within two ``apb_pclk`` cycles after RUN was set
   can leave the core with a configuration mixed of old and reset values for
   a run that stops again at once. Firmware sets RUN only after its
