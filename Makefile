@@ -277,3 +277,6 @@ $(FLOW_REPORTS)/handoff.rpt: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CORNERS:%=$(HAND
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# the respin level
+include eco/eco.mk
