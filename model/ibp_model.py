@@ -14,6 +14,8 @@ SLOPE_LIMIT = 2048
 TABLE_CELLS = 32
 FRAME_ERR = 1 << 8
 HEADER_ERR = 1 << 9
+CYCLE_SLIP = 1 << 10
+REVISIONS = ("base", "eco")
 CONFIG_NAMES = ("window", "threshold", "carrier", "time_origin", "time_scale",
                 "phase_origin", "phase_scale")
 
@@ -238,10 +240,18 @@ def segment_reference(carrier, delay, slope, window):
     return r0, rho, start
 
 
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision!r}, expected {' or '.join(REVISIONS)}")
+
+
 class Unwrapper:
-    def __init__(self, start, rho):
+    def __init__(self, start, rho, revision="base"):
+        check_revision(revision)
         self.reference = to_signed(start, 32)
         self.rho = rho
+        self.hysteresis = revision == "eco"
+        self.hold = False
         self.last_cycles = None
 
     def step(self, phase, passed):
@@ -253,10 +263,18 @@ class Unwrapper:
             if self.last_cycles is not None:
                 jump = cycles - self.last_cycles
             self.last_cycles = cycles
+
+        # respin: a pass right after a failing sample leaves the reference on its course
+        if passed and not self.hold:
             self.reference = to_signed(unwrapped + self.rho, 32)
         else:
             self.reference = to_signed(self.reference + self.rho, 32)
+        self.hold = self.hysteresis and not passed
         return unwrapped, cycles, jump
+
+
+def is_slip(jump):
+    return not -1 <= jump <= 1
 
 
 # ray table
@@ -373,7 +391,7 @@ class SegmentTrace:
     start: int
 
 
-def process_segment(index, segment, config, table, taps):
+def process_segment(index, segment, config, table, taps, revision="base"):
     header = segment.header
     words = segment.samples
     length = len(words)
@@ -382,7 +400,7 @@ def process_segment(index, segment, config, table, taps):
     lower_q = [to_signed(w, 16) for w in words]
     window = config.window
     r0, rho, start = segment_reference(config.carrier, header.delay, header.slope, window)
-    unwrapper = Unwrapper(start, rho)
+    unwrapper = Unwrapper(start, rho, revision)
     terms = []
     traces = []
 
@@ -425,16 +443,20 @@ class Result:
     open_segment: bool
 
 
-def run(beats, config, table, taps):
+def run(beats, config, table, taps, revision="base"):
+    check_revision(revision)
     if len(table) != TABLE_CELLS * TABLE_CELLS:
         raise ValueError("the ray table holds 1024 entries")
     segments, events, status, open_segment = frame(beats)
     samples = []
     traces = []
     for index, segment in enumerate(segments):
-        segment_trace, sample_traces = process_segment(index, segment, config, table, taps)
+        segment_trace, sample_traces = process_segment(index, segment, config, table, taps,
+                                                       revision)
         traces.append(segment_trace)
         samples.extend(sample_traces)
+    if revision == "eco" and any(is_slip(s.jump) for s in samples):
+        status |= CYCLE_SLIP
     soundings = [(s.last, s.sounding) for s in samples]
     return Result(soundings, status, samples, traces, events, open_segment is not None)
 
@@ -485,9 +507,9 @@ def compare(expected, actual, limit=10):
     return problems
 
 
-def check_case(folder, taps):
+def check_case(folder, taps, revision="base"):
     case = load_case(folder)
-    result = run(case.beats, case.config, case.table, taps)
+    result = run(case.beats, case.config, case.table, taps, revision)
     problems = compare(case.expect, result.soundings)
     expected_counts = [len(case.beats), len(result.soundings), result.status]
     if case.counts != expected_counts:
@@ -516,6 +538,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Check a test case against the reference model.")
     parser.add_argument("cases", nargs="+", type=Path, help="case folders")
     parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="adelaide_ibp (base) or the respin adelaide_ibp_eco (eco)")
     parser.add_argument("--trace", type=Path, help="write per-sample values (one case only)")
     args = parser.parse_args(argv)
 
@@ -525,7 +549,7 @@ def main(argv=None):
             print(f"{folder}: not a case folder, FAIL")
             failed += 1
             continue
-        problems, result = check_case(folder, args.taps)
+        problems, result = check_case(folder, args.taps, args.revision)
         if args.trace:
             write_trace(args.trace, result)
         passes = sum(s.passed for s in result.samples)

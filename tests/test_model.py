@@ -13,6 +13,9 @@ import ibp_model as model  # noqa: E402
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ("workload_512", "workload_mix", "stalls", "short", "config_a", "config_b",
               "hold", "slip_zero", "slip_bridge", "coherence", "framing", "table_edges")
+ECO_CASES = CASES / "eco"
+ECO_ONLY_NAMES = ("hysteresis", "start_fail", "slip_one", "slip_two", "slip_last")
+ECO_CASE_NAMES = CASE_NAMES + ECO_ONLY_NAMES
 RTL_TOP = ROOT / "rtl" / "adelaide_ibp.v"
 
 
@@ -207,6 +210,193 @@ def test_jump_is_saturated_in_sounding():
     assert model.unpack_sounding(model.pack_sounding(0, 0, True, False, -3, 0))["jump"] == -3
 
 
+# respin: hysteresis and cycle slips
+
+def test_revision_names():
+    assert model.REVISIONS == ("base", "eco")
+    with pytest.raises(ValueError):
+        model.Unwrapper(0, 0, "respin")
+    with pytest.raises(ValueError):
+        model.run([], model.Config(), [0] * 1024, 4, "ECO")
+
+
+def steps(unwrapper, samples):
+    results = []
+    for phase, passed in samples:
+        results.append((*unwrapper.step(phase, passed), unwrapper.reference))
+    return results
+
+
+def test_eco_holds_a_pass_after_a_fail():
+    samples = [(0, False), (30000, True), (60000, False), (20000, True), (40000, True),
+               (50000, True)]
+
+    # start 0 and rho 1000; each row is u, cycles, jump and the reference after the sample
+    assert steps(model.Unwrapper(0, 1000, "eco"), samples) == [
+        (0, 0, 0, 1000),
+        (30000, 0, 0, 2000),            # held: 1000 + rho, not 30000 + rho
+        (-5536, -1, 0, 3000),           # 60000 - 2000 wraps to -7536 from 2000
+        (20000, 0, 0, 4000),            # held again after the fail
+        (-25536, -1, -1, -24536),       # second pass in a row: 36000 wraps to -29536, followed
+        (-15536, -1, 0, -14536),        # 74536 wraps to 9000 from -24536
+    ]
+    assert steps(model.Unwrapper(0, 1000), samples) == [
+        (0, 0, 0, 1000),
+        (30000, 0, 0, 31000),
+        (60000, 0, 0, 32000),
+        (20000, 0, 0, 21000),
+        (40000, 0, 0, 41000),
+        (50000, 0, 0, 51000),
+    ]
+
+
+def test_eco_first_sample_failing():
+    samples = [(0, False), (20000, True), (40000, True)]
+    assert steps(model.Unwrapper(0, 0, "eco"), samples) == [
+        (0, 0, 0, 0), (20000, 0, 0, 0), (-25536, -1, -1, -25536)]
+    assert steps(model.Unwrapper(0, 0), samples) == [
+        (0, 0, 0, 0), (20000, 0, 0, 20000), (40000, 0, 0, 40000)]
+
+
+def test_eco_first_sample_passing_then_failing():
+    # sample 0 has no sample before it, so it is followed; sample 2 is held
+    samples = [(10000, True), (45000, False), (45000, True), (30000, True)]
+    assert steps(model.Unwrapper(0, 0, "eco"), samples) == [
+        (10000, 0, 0, 10000), (-20536, -1, 0, 10000), (-20536, -1, -1, 10000),
+        (30000, 0, 1, 30000)]
+    assert steps(model.Unwrapper(0, 0), samples) == [
+        (10000, 0, 0, 10000), (-20536, -1, 0, 10000), (-20536, -1, -1, -20536),
+        (-35536, -1, 0, -35536)]
+
+
+SLOPE_UP = (12, 2048)
+SLOPE_DOWN = (-12, -2048)
+FLAT = (0, 0)
+
+
+def test_scripted_segment_references():
+    # CARRIER 0x8000 and W = 4: the delays of 12 and -12 centre the start at 0
+    assert model.segment_reference(0x8000, *SLOPE_UP, 4) == (24576, 16384, 0)
+    assert model.segment_reference(0x8000, *SLOPE_DOWN, 4) == (-24576, -16384, 0)
+    assert model.segment_reference(0x8000, *FLAT, 4) == (0, 0, 0)
+
+
+def scripted_run(monkeypatch, segments, revision="base"):
+    # the wrapped phase and the pass of each sample replace the cordic and the
+    # coherence test, so that the unwrapper sees exactly these values
+    beats = []
+    script = []
+    for (delay, slope), samples in segments:
+        beats.append(header_beat(len(samples), delay, slope))
+        beats += [sample_beat(0, 0, 0, 0, n == len(samples) - 1) for n in range(len(samples))]
+        script += samples
+    phases = iter([phase for phase, _ in script])
+    passes = iter([passed for _, passed in script])
+    monkeypatch.setattr(model, "cordic", lambda sum_i, sum_q: (next(phases), 0))
+    monkeypatch.setattr(model, "coherence",
+                        lambda mag, sum_u, sum_l, full, threshold: (next(passes), 0, 0))
+    return model.run(beats, model.Config(window=4, carrier=0x8000), [0] * 1024, 4, revision)
+
+
+def fields(result, name):
+    return [model.unpack_sounding(data)[name] for _, data in result.soundings]
+
+
+def test_eco_new_segment_forgets_a_failing_last_sample(monkeypatch):
+    segments = [(FLAT, [(0, True), (0, False)]), (FLAT, [(20000, True), (40000, True)])]
+
+    # were the hold carried over, sample 0 of the second segment would leave the
+    # reference at 0 and 40000 would unwrap to -25536 (0xff9c40)
+    for revision in model.REVISIONS:
+        result = scripted_run(monkeypatch, segments, revision)
+        assert [s.unwrapped for s in result.samples] == [0, 0, 20000, 40000]
+        assert fields(result, "phase") == [0, 0, 20000, 40000]
+        assert result.status == 0
+
+
+def slip_segment(slope, fails, then=()):
+    # with rho a quarter cycle and phase 0 throughout, the pass after the failing
+    # samples unwraps to the whole cycle nearest (fails + 1) / 4
+    return (slope, [(0, True)] + [(0, False)] * fails + [(0, True)] + list(then))
+
+
+def test_slip_of_one_cycle_sets_nothing(monkeypatch):
+    segments = [slip_segment(SLOPE_UP, 3), slip_segment(SLOPE_DOWN, 3)]
+    for revision in model.REVISIONS:
+        result = scripted_run(monkeypatch, segments, revision)
+
+        # reference 4 * 16384 = 65536 at the fifth sample, so u = 65536 and N = 1
+        assert [s.jump for s in result.samples] == [0, 0, 0, 0, 1, 0, 0, 0, 0, -1]
+        assert [s.unwrapped for s in result.samples if s.passed] == [0, 65536, 0, -65536]
+        assert fields(result, "jump") == [0, 0, 0, 0, 1, 0, 0, 0, 0, -1]
+        assert result.status == 0
+
+
+def test_slip_of_two_cycles_sets_cycle_slip(monkeypatch):
+    segments = [slip_segment(SLOPE_UP, 7, then=[(0, True)])]
+
+    # reference 8 * 16384 = 131072 at the ninth sample: u = 131072, N = 2
+    result = scripted_run(monkeypatch, segments, "eco")
+    assert [s.jump for s in result.samples] == [0] * 8 + [2, 0]
+    assert result.samples[8].unwrapped == 131072 and not result.samples[8].last
+    assert result.status == model.CYCLE_SLIP
+    assert scripted_run(monkeypatch, segments).status == 0
+
+
+def test_slip_in_last_sample_sets_cycle_slip(monkeypatch):
+    segments = [slip_segment(SLOPE_DOWN, 7), (FLAT, [(0, True), (0, True)])]
+
+    # -2 cycles at the last sample of the first segment, then a segment at cycle 0
+    result = scripted_run(monkeypatch, segments, "eco")
+    assert [(s.jump, s.last) for s in result.samples if s.jump] == [(-2, True)]
+    assert result.soundings[8][0] and fields(result, "jump")[8] == -2
+    assert result.status == model.CYCLE_SLIP
+    assert scripted_run(monkeypatch, segments).status == 0
+
+
+def test_new_segment_never_slips(monkeypatch):
+    # the first segment climbs to cycle 2 by quarter cycles, the second starts at
+    # cycle 0; a jump taken across the boundary would be -2
+    climb = [(16384 * k % 65536, True) for k in range(9)]
+    segments = [(FLAT, climb), (FLAT, [(0, True), (16384, True)])]
+    result = scripted_run(monkeypatch, segments, "eco")
+    assert [s.cycles for s in result.samples] == [0] * 4 + [1] * 4 + [2, 0, 0]
+    assert [s.jump for s in result.samples] == [0, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0]
+    assert result.status == 0
+
+
+@pytest.mark.parametrize("slope, jump, field", [(SLOPE_UP, 40, 31), (SLOPE_DOWN, -40, -32)])
+def test_saturated_jump_sets_cycle_slip(monkeypatch, slope, jump, field):
+    # 159 failing samples carry the reference 160 quarter cycles, 40 cycles
+    segments = [slip_segment(slope, 159)]
+    result = scripted_run(monkeypatch, segments, "eco")
+    assert result.samples[160].jump == jump
+    assert result.samples[160].unwrapped == jump * 65536
+    assert fields(result, "jump")[160] == field
+    assert fields(result, "phase")[160] == (jump * 65536) & 0xFFFFFF
+    assert result.status == model.CYCLE_SLIP
+
+
+def test_base_ignores_the_respin(monkeypatch):
+    streams = [
+        [slip_segment(SLOPE_UP, 7, then=[(0, True)])],
+        [slip_segment(SLOPE_DOWN, 159)],
+        [(FLAT, [(0, False), (30000, True), (60000, False), (20000, True), (40000, True)])],
+    ]
+    for segments in streams:
+        base = scripted_run(monkeypatch, segments, "base")
+        default = scripted_run(monkeypatch, segments)
+        eco = scripted_run(monkeypatch, segments, "eco")
+        assert base.soundings == default.soundings and base.status == default.status == 0
+        assert eco.status & model.CYCLE_SLIP or eco.soundings != base.soundings
+
+    # the hysteresis stream by hand: base follows the pass at 30000, eco does not
+    result = scripted_run(monkeypatch, streams[2])
+    assert [s.unwrapped for s in result.samples] == [0, 30000, 60000, 20000, 40000]
+    result = scripted_run(monkeypatch, streams[2], "eco")
+    assert [s.unwrapped for s in result.samples] == [0, 30000, -5536, 20000, -25536]
+
+
 # ray table
 
 def test_table_index_clamps():
@@ -350,9 +540,7 @@ def test_case_matches_model(name, taps):
     assert not result.open_segment
 
 
-@pytest.mark.parametrize("name", CASE_NAMES)
-def test_case_format(name):
-    folder = CASES / name
+def check_case_format(folder):
     lines = {f: (folder / f).read_text().splitlines()
              for f in ("config.hex", "table.hex", "stim.hex", "expect.hex", "counts.hex")}
     widths = {"config.hex": 8, "table.hex": 8, "stim.hex": 17, "expect.hex": 17, "counts.hex": 8}
@@ -366,9 +554,59 @@ def test_case_format(name):
     assert all(int(line, 16) >> 65 == 0 for line in lines["expect.hex"])
 
 
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_format(name):
+    check_case_format(CASES / name)
+
+
 def test_case_budget():
     total = sum(len((CASES / name / "stim.hex").read_text().splitlines()) for name in CASE_NAMES)
     assert total < 40000, total
+
+
+# respin cases
+
+@pytest.mark.parametrize("name", ECO_CASE_NAMES)
+def test_eco_case_matches_model(name, taps):
+    folder = ECO_CASES / name
+    assert folder.is_dir(), f"case eco/{name} is missing, run tests/cases/generate.py --revision eco"
+    problems, result = model.check_case(folder, taps, "eco")
+    assert not problems, problems
+    assert not result.open_segment
+
+
+@pytest.mark.parametrize("name", ECO_CASE_NAMES)
+def test_eco_case_format(name):
+    check_case_format(ECO_CASES / name)
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_eco_case_keeps_base_stimulus(name):
+    for file in ("config.hex", "table.hex", "stim.hex"):
+        assert (ECO_CASES / name / file).read_bytes() == (CASES / name / file).read_bytes(), file
+
+
+def test_eco_cases_show_the_respin(taps):
+    # the base model must reject the hysteresis cases, and bit 10 is as each slip case claims
+    for name in ("hysteresis", "start_fail"):
+        problems, _ = model.check_case(ECO_CASES / name, taps, "base")
+        assert any(problem.startswith("sounding") for problem in problems), name
+    slips = {name: model.read_hex(ECO_CASES / name / "counts.hex")[2] & model.CYCLE_SLIP
+             for name in ("slip_one", "slip_two", "slip_last")}
+    assert slips == {"slip_one": 0, "slip_two": model.CYCLE_SLIP,
+                     "slip_last": model.CYCLE_SLIP}
+
+
+def test_eco_case_budget():
+    for name in ECO_ONLY_NAMES:
+        assert len((ECO_CASES / name / "stim.hex").read_text().splitlines()) < 3000, name
+
+
+def test_model_command_revision(taps, capsys):
+    folder = str(ECO_CASES / "slip_two")
+    assert model.main(["--taps", str(taps), "--revision", "eco", folder]) == 0
+    assert model.main(["--taps", str(taps), folder]) == 1
+    assert "status 0x400, ok" in capsys.readouterr().out
 
 
 def test_wrong_expectation_is_caught(tmp_path):
@@ -410,3 +648,14 @@ def test_generator_reproduces_cases(tmp_path, taps):
         for file in ("config.hex", "table.hex", "stim.hex", "expect.hex", "counts.hex"):
             assert (tmp_path / name / file).read_text() == (CASES / name / file).read_text(), \
                 (name, file)
+
+
+def test_generator_reproduces_eco_cases(tmp_path, taps):
+    import generate
+
+    names = ("coherence", "hysteresis", "slip_last")
+    generate.main(["--taps", str(taps), "--revision", "eco", "--out", str(tmp_path), *names])
+    for name in names:
+        for file in ("config.hex", "table.hex", "stim.hex", "expect.hex", "counts.hex"):
+            assert (tmp_path / "eco" / name / file).read_text() == \
+                (ECO_CASES / name / file).read_text(), (name, file)

@@ -545,8 +545,8 @@ def table_edges(rng):
 
 # output
 
-def write_case(folder, config, table, beats, taps):
-    result = model.run(beats, config, table, taps)
+def write_case(folder, config, table, beats, taps, revision="base"):
+    result = model.run(beats, config, table, taps, revision)
     if result.open_segment:
         raise RuntimeError(f"{folder.name} ends inside an open segment")
     folder.mkdir(parents=True, exist_ok=True)
@@ -572,15 +572,270 @@ def summary(name, beats, result):
             f"{clipped:5d} {near:5d}   {result.status:#05x}")
 
 
+# respin cases
+
+ECO_CASES = {}
+ECO_CHECKS = {}
+
+
+def eco_case(seed, check):
+    def register(builder):
+        ECO_CASES[builder.__name__] = (seed, builder)
+        ECO_CHECKS[builder.__name__] = check
+        return builder
+    return register
+
+
+def require(condition, message):
+    if not condition:
+        raise RuntimeError(message)
+
+
+def pass_pattern(rng, length, window, start=""):
+    text = "F" * (window - 1) + start
+    while len(text) < length:
+        text += rng.choice(("FPF", "FPP", "FPPP", "FFFPP", "FPFPP", "PP", "PPPP"))
+    return [letter == "P" for letter in text[:length]]
+
+
+def turning_words(rng, passes, amplitude, window, threshold, turn):
+    # the cross product turns by turn cycles a sample, and every full window is
+    # steered to the pass or fail that passes asks for
+    frequency = rng.uniform(-0.05, 0.05)
+    offset = rng.random()
+    terms = []
+    words = []
+    for n, wanted in enumerate(passes):
+        upper = amplitude * cmath.exp(2j * math.pi * frequency * n)
+        lower = (upper * cmath.exp(-2j * math.pi * (offset + turn * n))
+                 + gaussian(rng, amplitude / 2))
+        lower = complex(max(-2047, min(2047, lower.real)), max(-2047, min(2047, lower.imag)))
+        values = (round(upper.real), round(upper.imag), round(lower.real), round(lower.imag))
+        if n >= window - 1:
+            previous = terms[n - window + 1:]
+            sums = [sum(v) for v in zip(*previous)]
+            for target in ((0, 1, 2, 4) if wanted else (-1, -2, -4, -8)):
+                values = steer(previous, upper, lower, threshold, target)
+                if (margin(sums, model.cross_terms(*values), threshold) >= 0) == wanted:
+                    break
+        terms.append(model.cross_terms(*values))
+        word = 0
+        for value in values:
+            word = word << 16 | (low_bits(rng, value) & 0xFFFF)
+        words.append(word)
+    return words
+
+
+def turning_segments(rng, config, layout, time):
+    # zero delay and slope keep the steering exact for every TAPS
+    beats = []
+    for length, start, turn, amplitude in layout:
+        passes = pass_pattern(rng, length, config.window, start)
+        plan = Plan(length, 0, 0, time)
+
+        # a window far from the boundary cannot be steered back in one sample,
+        # so a segment that misses its pattern is drawn again
+        for _ in range(10):
+            plan.words = turning_words(rng, passes, amplitude, config.window,
+                                       config.threshold, turn)
+            segment = segment_beats(plan)
+            result = model.run(segment, config, [0] * 1024, 2)
+            if [s.passed for s in result.samples] == passes:
+                break
+        else:
+            raise RuntimeError(f"segment at time {time}: the steered passes miss their pattern")
+        beats.extend(segment)
+        time += length
+    return beats
+
+
+def segments_of(result):
+    groups = {}
+    for sample in result.samples:
+        groups.setdefault(sample.segment, []).append(sample)
+    return list(groups.values())
+
+
+def reference_paths(result, revision):
+    # the reference after each sample, replayed from the wrapped phases and passes
+    paths = []
+    for samples in segments_of(result):
+        trace = result.segments[samples[0].segment]
+        unwrapper = model.Unwrapper(trace.start, trace.rho, revision)
+        for sample in samples:
+            unwrapper.step(sample.phase, sample.passed)
+            paths.append(unwrapper.reference)
+    return paths
+
+
+def references_apart(base, eco):
+    return [b != e for b, e in zip(reference_paths(base, "base"), reference_paths(eco, "eco"))]
+
+
+def held_passes(base, eco):
+    single = double = 0
+    for samples in segments_of(eco):
+        for n in range(1, len(samples) - 1):
+            if samples[n].passed and not samples[n - 1].passed:
+                if samples[n + 1].passed:
+                    double += 1
+                else:
+                    single += 1
+    apart = sum(references_apart(base, eco))
+    segments = {e.segment for b, e in zip(base.samples, eco.samples) if b.sounding != e.sounding}
+    require(single >= 3 and double >= 3, f"{single} lone passes and {double} pass pairs after a fail")
+    require(apart > 0, "the base and respin references never differ")
+    require(len(segments) >= 3, f"soundings differ in {len(segments)} segments only")
+    return (f"{single} lone and {double} paired passes after a fail, "
+            f"references apart at {apart} samples")
+
+
+def segment_starts(base, eco):
+    apart = references_apart(base, eco)
+    short = held = late = after_fail = moved = 0
+    previous = None
+    first = 0
+    for samples in segments_of(eco):
+        full = [s for s in samples if s.full]
+        if not full:
+            short += 1
+        elif full[0].passed:
+            held += len(full) > 1 and not full[1].passed
+            after_fail += previous is not None and not previous[-1].passed
+            moved += apart[first + full[0].n]
+        else:
+            late += any(s.passed for s in full)
+        previous = samples
+        first += len(samples)
+    require(short and held >= 2 and late >= 2 and after_fail >= 2,
+            f"{short} short, {held} held, {late} late, {after_fail} after a failing sample")
+    require(moved >= 2, "the first full window never leaves the references apart")
+    return (f"{short} without a full window, {held} first passes followed by a fail, "
+            f"{late} starting with failures, {after_fail} after a failing last sample")
+
+
+def jump_counts(result):
+    jumps = [s.jump for s in result.samples if s.jump]
+    return ", ".join(f"{jump:+d} x{jumps.count(jump)}" for jump in sorted(set(jumps)))
+
+
+def single_cycle_slips(base, eco):
+    jumps = [s.jump for s in eco.samples]
+    bridged = sum(1 for before, sample in zip(eco.samples, eco.samples[1:])
+                  if sample.jump and sample.segment == before.segment and not before.passed)
+    require(set(jumps) == {-1, 0, 1}, f"jumps {jump_counts(eco)}")
+    require(bridged >= 3, f"{bridged} jumps across a failing stretch")
+    require(not eco.status & model.CYCLE_SLIP, "CYCLE_SLIP set")
+    return f"jumps {jump_counts(eco)}, {bridged} across a failing stretch"
+
+
+def two_cycle_slip(base, eco):
+    slips = [s for s in eco.samples if model.is_slip(s.jump)]
+    require([s.jump for s in slips] == [2], f"jumps {jump_counts(eco)}")
+    require(eco.status & model.CYCLE_SLIP, "CYCLE_SLIP clear")
+    return f"jumps {jump_counts(eco)}, the slip at segment {slips[0].segment} sample {slips[0].n}"
+
+
+def last_sample_slip(base, eco):
+    slips = [s for s in eco.samples if model.is_slip(s.jump)]
+    require(len(slips) == 1 and slips[0].last and slips[0].segment < len(eco.segments) - 1,
+            f"slips at {[(s.segment, s.n) for s in slips]}")
+    require(eco.status & model.CYCLE_SLIP, "CYCLE_SLIP clear")
+    return (f"jumps {jump_counts(eco)}, the slip of {slips[0].jump:+d} at the last sample "
+            f"of segment {slips[0].segment}")
+
+
+def turning_config(window, threshold):
+    return model.Config(window=window, threshold=threshold, carrier=0x0200,
+                        time_origin=0, time_scale=0x0100,
+                        phase_origin=-10 * 65536, phase_scale=0x0180)
+
+
+@eco_case(6001, check=held_passes)
+def hysteresis(rng):
+    # the cross product turns fast enough that a reference held for one more pass
+    # often unwraps the next sample to another cycle
+    config = turning_config(5, 0x7000)
+    layout = [(37, "", 0.0, 300), (120, "", 0.12, 500), (9, "", 0.2, 200),
+              (260, "", 0.18, 400), (64, "", -0.15, 150), (180, "", 0.08, 350)]
+    return config, ramp_table(), turning_segments(rng, config, layout, 600)
+
+
+@eco_case(6002, check=segment_starts)
+def start_fail(rng):
+    # the first W-1 samples always fail, so the first full window is the earliest pass
+    config = turning_config(4, 0x6000)
+    starts = [(3, ""), (30, "PFPP"), (5, "PF"), (24, "PFFP"), (4, "P"), (40, "FFFPP"),
+              (7, "FPPF"), (30, "PPPPP"), (5, "FF"), (33, "PFPP"), (12, "FPFPP"), (9, "PP")]
+    layout = [(length, start, 0.15, 400) for length, start in starts]
+    return config, ramp_table(), turning_segments(rng, config, layout, 600)
+
+
+def gap_plans(layout, time):
+    # a gap in the lower array fails the samples whose window lies inside it,
+    # while the reference runs on by rho
+    plans = []
+    for length, delay, slope, gaps in layout:
+        plans.append(Plan(length, delay, slope, time, level=constant(7000.0),
+                          noise=constant(500.0), phase=lambda n: -0.1 + 0.001 * n,
+                          lower_gaps=gaps))
+        time += length
+    return plans
+
+
+def slip_config():
+    return model.Config(window=4, threshold=0x6000, carrier=0x8000,
+                        time_origin=0, time_scale=0x0100,
+                        phase_origin=-12 * 65536, phase_scale=0x0100)
+
+
+@eco_case(6003, check=single_cycle_slips)
+def slip_one(rng):
+    config = slip_config()
+    layout = [(200, 0, 256, ((60, 84),)), (200, 50, -256, ((44, 70),)),
+              (150, -30, 128, ((30, 70),)), (120, 20, -128, ((34, 90),))]
+    return config, ramp_table(), build(rng, gap_plans(layout, 1000), config.carrier)
+
+
+@eco_case(6004, check=two_cycle_slip)
+def slip_two(rng):
+    config = slip_config()
+    layout = [(120, 0, 256, ((40, 60),)), (150, 0, 256, ((40, 110),)),
+              (100, 40, -256, ((30, 45),))]
+    return config, ramp_table(), build(rng, gap_plans(layout, 1000), config.carrier)
+
+
+@eco_case(6005, check=last_sample_slip)
+def slip_last(rng):
+    config = slip_config()
+    layout = [(100, 0, 256, ((30, 50),)), (120, 0, -256, ((40, 119),)),
+              (100, -40, 256, ())]
+    return config, ramp_table(), build(rng, gap_plans(layout, 1000), config.carrier)
+
+
+def eco_remark(name, config, table, beats, taps):
+    base = model.run(beats, config, table, taps)
+    eco = model.run(beats, config, table, taps, "eco")
+    apart = sum(b != e for b, e in zip(base.soundings, eco.soundings))
+    remark = f"{apart} soundings apart from base"
+    if name in ECO_CHECKS:
+        remark += ", " + ECO_CHECKS[name](base, eco)
+    return remark
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the Adelaide-IBP test cases.")
     parser.add_argument("--taps", type=int, default=4, help="interpolator TAPS of the RTL top")
     parser.add_argument("--out", type=Path, default=HERE, help="folder that receives the cases")
+    parser.add_argument("--revision", choices=model.REVISIONS, default="base",
+                        help="eco writes the respin's expectations and cases under eco/")
     parser.add_argument("cases", nargs="*", help="case names (all by default)")
     args = parser.parse_args(argv)
 
-    names = args.cases or list(CASES)
-    unknown = set(names) - set(CASES)
+    cases = CASES if args.revision == "base" else {**CASES, **ECO_CASES}
+    root = args.out if args.revision == "base" else args.out / "eco"
+    names = args.cases or list(cases)
+    unknown = set(names) - set(cases)
     if unknown:
         parser.error(f"unknown case {', '.join(sorted(unknown))}")
 
@@ -588,11 +843,14 @@ def main(argv=None):
           f"{'jmin':>5s} {'jmax':>5s} {'sat12':>5s} {'near':>5s}   status")
     total = 0
     for name in names:
-        seed, builder = CASES[name]
+        seed, builder = cases[name]
         config, table, beats = builder(random.Random(seed))
-        result = write_case(args.out / name, config, table, beats, args.taps)
+        remark = ""
+        if args.revision == "eco":
+            remark = "   " + eco_remark(name, config, table, beats, args.taps)
+        result = write_case(root / name, config, table, beats, args.taps, args.revision)
         total += len(beats)
-        print(summary(name, beats, result))
+        print(summary(name, beats, result) + remark)
     print(f"{len(names)} cases, {total} beats, TAPS {args.taps}")
 
 

@@ -1,0 +1,3 @@
+0000025c
+00000258
+00000000

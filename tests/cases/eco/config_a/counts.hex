@@ -1,0 +1,3 @@
+00000552
+0000054d
+00000000

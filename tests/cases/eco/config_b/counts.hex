@@ -1,0 +1,3 @@
+00000526
+00000521
+00000000

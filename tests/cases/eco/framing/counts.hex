@@ -1,0 +1,3 @@
+0000046d
+00000448
+00000300

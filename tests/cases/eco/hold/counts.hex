@@ -1,0 +1,3 @@
+00000507
+00000502
+00000000

@@ -1,0 +1,3 @@
+000002a4
+0000029e
+00000000

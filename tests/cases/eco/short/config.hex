@@ -1,0 +1,7 @@
+00000020
+00008000
+00000700
+00000000
+000000c0
+ffec0000
+000000c0

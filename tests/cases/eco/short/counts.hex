@@ -1,0 +1,3 @@
+000006ac
+000006a1
+00000000

@@ -1,0 +1,3 @@
+00000931
+0000092c
+00000400

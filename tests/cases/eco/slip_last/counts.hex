@@ -1,0 +1,3 @@
+00000143
+00000140
+00000400

@@ -1,0 +1,3 @@
+000002a2
+0000029e
+00000000

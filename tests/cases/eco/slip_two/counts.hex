@@ -1,0 +1,3 @@
+00000175
+00000172
+00000400

@@ -1,0 +1,3 @@
+00000644
+00000640
+00000000

@@ -1,0 +1,3 @@
+00000cdd
+00000cd0
+00000000

@@ -1,0 +1,7 @@
+00000004
+00006000
+00000200
+00000000
+00000100
+fff60000
+00000180

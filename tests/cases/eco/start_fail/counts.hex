@@ -1,0 +1,3 @@
+000000d6
+000000ca
+00000000

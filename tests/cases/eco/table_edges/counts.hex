@@ -1,0 +1,3 @@
+000009e4
+000009dc
+00000400

@@ -1,0 +1,3 @@
+00001008
+00001000
+00000000

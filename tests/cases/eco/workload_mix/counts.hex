@@ -1,0 +1,3 @@
+00000b05
+00000af7
+00000000
