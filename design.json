@@ -48,7 +48,10 @@
       "+test=table_edges",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=capture",
+      "+test=reader_queue",
+      "+test=error_pair"
     ]
   },
   "spec": "doc/specification.rst",

@@ -250,6 +250,7 @@ module adelaide_ibp_tb;
   int source_ready_low = 0;
   int source_accepted = 0;
   int source_last_accept_cycle = 0;
+  int beat_cycle [0:STIM_DEPTH-1];
 
   always @(posedge clk) begin : source
     logic accepted;
@@ -287,6 +288,7 @@ module adelaide_ibp_tb;
       if (accepted) begin
         source_accepted++;
         source_last_accept_cycle = cycle;
+        beat_cycle[source_position] = cycle;
         if (smp_header) begin
           source_in_segment = 1'b1;
           source_wait_first = 1'b1;
@@ -378,8 +380,6 @@ module adelaide_ibp_tb;
         sink_error($sformatf("unknown stream flag: smp_ready %b snd_valid %b", smp_ready, snd_valid));
       if (snd_valid === 1'b1 && (^beat) === 1'bx)
         sink_error("unknown bits in an offered sounding");
-      if (scan_out !== 8'h00)
-        sink_error($sformatf("scan_out 0x%02h with test_mode low", scan_out));
     end
 
     // valid/ready rules, not judged across a core reset
@@ -439,6 +439,11 @@ module adelaide_ibp_tb;
       snd_ready <= !sink_stalling;
     end
   end
+
+  // scan outputs, judged mid-cycle once a scan_in change made at the rising edge has settled
+  always @(negedge clk)
+    if (checks_armed && rst_n && core_reset_edges == 0 && scan_out !== (test_mode ? scan_in : 8'h00))
+      sink_error($sformatf("scan_out 0x%02h with test_mode %b and scan_in 0x%02h", scan_out, test_mode, scan_in));
 
   // apb side reset check
 
@@ -835,6 +840,10 @@ module adelaide_ibp_tb;
       fail("case framing must expect both FRAME_ERR and HEADER_ERR");
     if (case_name == "hold" && small_segments < 2)
       fail("case hold has no short segments");
+    if (case_name == "reader_queue" && (case_clean || small_segments < 8))
+      fail("case reader_queue needs a run of short segments and a header inside an open segment");
+    if (case_name == "header_pair" && expect_sticky[9:8] != 2'b10)
+      fail("case header_pair must expect HEADER_ERR alone");
     if ((case_name == "workload_512" || case_name == "workload_mix") && (!case_clean || small_segments != 0 || segment_total < 8))
       fail($sformatf("case %s must be clean, with 8 or more segments of 32 samples or more", case_name));
     $display("case %s: %0d passing, %0d failing, %0d range flags, %0d jumps beyond one, %0d segments under 32",
@@ -934,14 +943,16 @@ module adelaide_ibp_tb;
 
   // status after a case: sticky bits, counter, idle, then clear
   task automatic check_case_end(input logic [31:0] sticky);
+    logic [31:0] status;
     repeat (8) @(posedge apb_pclk);
     reg_read(ADDR_STATUS, 1'b0);
-    if ((apb_rdata & STICKY) != (sticky & STICKY))
-      fail($sformatf("case %s: STATUS 0x%08h, expected sticky bits 0x%03h", case_name, apb_rdata, sticky & STICKY));
-    if ((apb_rdata & (RUNNING | IDLE | CORE_RESET)) != (RUNNING | IDLE))
-      fail($sformatf("case %s: STATUS 0x%08h after the case, expected RUNNING and IDLE", case_name, apb_rdata));
+    status = apb_rdata;
+    if ((status & STICKY) != (sticky & STICKY))
+      fail($sformatf("case %s: STATUS 0x%08h, expected sticky bits 0x%03h", case_name, status, sticky & STICKY));
+    if ((status & (RUNNING | IDLE | CORE_RESET)) != (RUNNING | IDLE))
+      fail($sformatf("case %s: STATUS 0x%08h after the case, expected RUNNING and IDLE", case_name, status));
     reg_check(ADDR_SEGMENTS, sink_segments, 32'hFFFF_FFFF);
-    if ((apb_rdata & STICKY) != 32'd0) begin
+    if ((status & STICKY) != 32'd0) begin
       reg_write(ADDR_STATUS, STICKY, 1'b0);
       reg_check(ADDR_STATUS, 32'd0, STICKY);
     end
@@ -1732,6 +1743,202 @@ module adelaide_ibp_tb;
     $display("resets: %0d core, %0d apb, %0d both", hits[0], hits[1], hits[2]);
   endtask
 
+  // runs on cases that keep to row 0 of the table
+
+  task automatic table_rows_check(input int rows);
+    reg_write(ADDR_TABLE_ADDR, 32'd0, 1'b0);
+    for (int address = 0; address < rows * 32; address++) begin
+      reg_read(ADDR_TABLE_DATA, 1'b0);
+      if (apb_rdata !== block_table[address])
+        fail($sformatf("table entry %0d reads 0x%08h, expected 0x%08h", address, apb_rdata, block_table[address]));
+    end
+    reg_check(ADDR_TABLE_ADDR, rows * 32, 32'hFFFF_FFFF);
+  endtask
+
+  // Writes the first rows of the case's table only, so the rest of the table is unknown
+  // and a later full load must write every entry again.
+  task automatic load_table_rows(input int rows);
+    reg_write(ADDR_TABLE_ADDR, 32'd0, 1'b0);
+    for (int address = 0; address < rows * 32; address++) begin
+      reg_write(ADDR_TABLE_DATA, case_table[address][31:0], 1'b0);
+      block_table[address] = case_table[address][31:0];
+    end
+    block_table_valid = 1'b0;
+    table_rows_check(rows);
+    $display("table for %s: rows 0 to %0d written", case_name, rows - 1);
+  endtask
+
+  task automatic prepare_rows_case(input string name, input int rows);
+    load_case(name);
+    check_case_purpose();
+    reg_read(ADDR_CTRL, 1'b0);
+    if (apb_rdata[0])
+      stop_block();
+    load_table_rows(rows);
+    write_config();
+    start_block();
+  endtask
+
+  // scan_in changes every clk cycle while set, and the sink compares scan_out with it
+  bit scan_stir = 1'b0;
+  logic [31:0] scan_random = 32'h2545_F491;
+
+  always @(posedge clk)
+    if (scan_stir) begin
+      scan_random = next_random(scan_random);
+      scan_in <= scan_random[7:0];
+    end
+
+  // each scan_in bit alone high and alone low, then random patterns
+  task automatic check_scan_path();
+    logic [7:0] pattern;
+    logic [7:0] expected;
+    for (int step = 0; step < 24; step++) begin
+      if (step < 8)
+        pattern = 8'd1 << step;
+      else if (step < 16)
+        pattern = ~(8'd1 << (step - 8));
+      else
+        pattern = 8'(pick(0, 255));
+      @(posedge clk);
+      scan_in <= pattern;
+      @(posedge clk);
+      #1;
+      expected = test_mode ? pattern : 8'h00;
+      if (scan_out !== expected)
+        fail($sformatf("scan_out 0x%02h for scan_in 0x%02h with test_mode %b, expected 0x%02h",
+                       scan_out, pattern, test_mode, expected));
+    end
+    @(posedge clk);
+    scan_in <= 8'h00;
+  endtask
+
+  // Capture mode from power-up: both resets act straight from their ports, and otherwise
+  // the block works as in normal operation.
+  task automatic test_capture();
+    test_mode = 1'b1;
+    init_block();
+    check_scan_path();
+    prepare_rows_case("capture", 2);
+    scan_stir = 1'b1;
+    stream(0, segment_total, SINK_READY, 5);
+    wait_stream(4000);
+    check_case_end(expect_sticky);
+    end_stream();
+
+    // The core reset is held longer than its minimum, so that the refused table read
+    // still falls inside it.
+    stop_block();
+    fork
+      pulse_core_reset(4 * CORE_RESET_CYCLES, pick(1, 8) * 1.0);
+      begin
+        wait_status(CORE_RESET, CORE_RESET, 10, "CORE_RESET during the core reset");
+        reg_read(ADDR_TABLE_DATA, 1'b1);
+        if (rst_n !== 1'b0)
+          fail("the core reset ended before the table read was refused");
+      end
+    join
+    wait_status(CORE_RESET, 32'd0, 100, "CORE_RESET cleared");
+    reg_check(ADDR_SEGMENTS, 32'd0, 32'hFFFF_FFFF);
+    table_rows_check(2);
+    start_block();
+    stream(0, 3, SINK_READY, 0);
+    wait_stream(4000);
+    check_case_end(32'd0);
+    end_stream();
+    scan_stir = 1'b0;
+
+    // back to normal operation under both resets
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (2) @(posedge clk);
+    test_mode = 1'b0;
+    init_block();
+    check_scan_path();
+    table_rows_check(2);
+  endtask
+
+  // A long segment keeps its place in the reader's queue until its last sample is read,
+  // so the short segments behind it fill that queue alone.
+  task automatic test_reader_queue();
+    init_block();
+    prepare_rows_case("reader_queue", 2);
+    stream(0, segment_total, SINK_READY, 0);
+    wait_stream(4000);
+    $display("reader_queue: a header held for up to %0d cycles", source_hold_max);
+    if (source_hold_max == 0)
+      fail("no header was held, so the descriptor queues never filled");
+    if (source_hold_max > HOLD_LIMIT)
+      fail($sformatf("a header was held for %0d cycles", source_hold_max));
+    check_case_end(expect_sticky);
+    end_stream();
+
+    // again, with the output held while the long segment is read
+    stream(0, segment_total, SINK_READY, 0);
+    wait_sink(segment_length[0] / 4);
+    sink_mode <= SINK_HOLD;
+    wait_source_parked(300);
+    $display("reader_queue: output held, input at rest at beat %0d of %0d", source_position, source_end);
+    sink_mode <= SINK_READY;
+    wait_stream(4000);
+    check_case_end(expect_sticky);
+    end_stream();
+  endtask
+
+  // Reads STATUS back to back until the sticky bit shows, clears it in the next transfer,
+  // and expects the second error of a close pair to set it again.
+  task automatic clear_between_errors(input logic [31:0] sticky, input string name);
+    int polls;
+    polls = 0;
+    do begin
+      apb_request(OP_READ, 1'b0, ADDR_STATUS, 32'd0, 32'd0, 1'b0, 1'b1);
+      polls++;
+    end while ((apb_rdata & sticky) == 32'd0 && polls < 6);
+    if ((apb_rdata & sticky) == 32'd0) begin
+      fail($sformatf("%s not set %0d reads after the first error", name, polls));
+      return;
+    end
+    apb_request(OP_WRITE, 1'b1, ADDR_STATUS, sticky, 32'd0, 1'b0, 1'b1);
+    repeat (16) @(posedge apb_pclk);
+    reg_read(ADDR_STATUS, 1'b0);
+    if ((apb_rdata & sticky) == 32'd0)
+      fail($sformatf("%s cleared after the first of two close errors, and the second never set it again", name));
+  endtask
+
+  task automatic test_error_pair();
+    int apart;
+    init_block();
+    prepare_rows_case("header_pair", 2);
+    stream(0, segment_total, SINK_READY, 0);
+    wait_source(segment_header[1] + 1);
+    clear_between_errors(HEADER_ERR, "HEADER_ERR");
+    wait_stream(4000);
+    apart = beat_cycle[segment_header[2]] - beat_cycle[segment_header[1]];
+    $display("error_pair: clamped headers accepted %0d cycles apart", apart);
+    if (apart >= 8)
+      fail($sformatf("the clamped headers were accepted %0d cycles apart, fewer than 8 needed", apart));
+    check_case_end(expect_sticky);
+    end_stream();
+
+    // two stray samples in consecutive cycles, for FRAME_ERR
+    for (int index = 0; index < 2; index++)
+      stim[stim_lines + index] = {4'b0000, 32'h0BAD_2000 + index, 32'h5A5A_0000 + index};
+    fork
+      inject(2);
+      begin
+        wait_source(stim_lines + 1);
+        clear_between_errors(FRAME_ERR, "FRAME_ERR");
+      end
+    join
+    apart = beat_cycle[stim_lines + 1] - beat_cycle[stim_lines];
+    if (apart >= 8)
+      fail($sformatf("the stray samples were accepted %0d cycles apart, fewer than 8 needed", apart));
+    repeat (8) @(posedge apb_pclk);
+    reg_check(ADDR_STATUS, FRAME_ERR, STICKY);
+    reg_write(ADDR_STATUS, STICKY, 1'b0);
+    reg_check(ADDR_STATUS, 32'd0, STICKY);
+  endtask
+
   // run selection
 
   initial begin : main
@@ -1771,6 +1978,12 @@ module adelaide_ibp_tb;
       test_apb_reset();
     else if (test_name == "resets")
       test_resets();
+    else if (test_name == "capture")
+      test_capture();
+    else if (test_name == "reader_queue")
+      test_reader_queue();
+    else if (test_name == "error_pair")
+      test_error_pair();
     else
       fail($sformatf("unknown test %s", test_name));
     finish_bench();

@@ -543,6 +543,60 @@ def table_edges(rng):
     return config, table, beats
 
 
+# cases for runs that load only rows 0 and 1 of the table
+
+def first_row_only(name, config, table, beats):
+    # the row depends on the time alone, so this holds for every TAPS
+    rows = {s.row for s in model.run(beats, config, table, 2).samples}
+    if rows != {0}:
+        raise RuntimeError(f"{name} looks up rows {sorted(rows)}, only rows 0 and 1 are loaded")
+    return config, table, beats
+
+
+@case(5132)
+def capture(rng):
+    config = model.Config(window=8, threshold=0x8000, carrier=0x0600,
+                          time_origin=1380, time_scale=0x0060,
+                          phase_origin=-2 * 65536, phase_scale=0x0600)
+    plans = ping([48, 3, 64, 1, 24], 700,
+                 delay_path=lambda t: 300 * math.sin(t / 90) + 300,
+                 phase_path=lambda t: 0.8 * math.sin(t / 40),
+                 level_path=constant(8000.0), noise_rms=500)
+    return first_row_only("capture", config, ramp_table(), build(rng, plans, config.carrier))
+
+
+@case(5133)
+def reader_queue(rng):
+    # Short segments right behind a long one fill the reader's queue, which keeps the
+    # long segment until its last sample is read, while the unwrapper's has room. The
+    # fourth is left open, so the next header comes inside a segment and is taken at the
+    # port whatever the queues hold.
+    config = model.Config(window=10, threshold=0x8000, carrier=0x0500,
+                          time_origin=830, time_scale=0x0040,
+                          phase_origin=-2 * 65536, phase_scale=0x0600)
+    plans = ping([320, 1, 2, 5, 3, 1, 4, 1, 96, 2, 1, 3, 1, 40], 420,
+                 delay_path=lambda t: 200 - 900 * math.cos(t / 300),
+                 phase_path=lambda t: 0.6 * math.sin(t / 70),
+                 level_path=constant(7000.0), noise_rms=600)
+    plans[3].close = False
+    return first_row_only("reader_queue", config, ramp_table(), build(rng, plans, config.carrier))
+
+
+@case(5134)
+def header_pair(rng):
+    # two clamped headers a few cycles apart, each with one sample
+    config = model.Config(window=6, threshold=0x8000, carrier=0x0400,
+                          time_origin=1800, time_scale=0x0100,
+                          phase_origin=-2 * 65536, phase_scale=0x0600)
+
+    def plan(length, time, delay=1500, slope=0):
+        return Plan(length, delay, slope, time, level=constant(7000.0),
+                    noise=constant(400.0), phase=lambda n: 0.1 + 0.003 * n)
+
+    plans = [plan(40, 900), plan(1, 940, delay=9000), plan(1, 941, slope=-3000), plan(30, 942)]
+    return first_row_only("header_pair", config, ramp_table(), build(rng, plans, config.carrier))
+
+
 # output
 
 def write_case(folder, config, table, beats, taps, revision="base"):
