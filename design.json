@@ -41,17 +41,14 @@
       "+test=stalls +seed=1",
       "+test=short",
       "+test=config",
-      "+test=hold",
-      "+test=slip",
+      "+test=hold,slip",
       "+test=coherence",
       "+test=framing",
       "+test=table_edges",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets +seed=3",
-      "+test=capture",
-      "+test=reader_queue",
-      "+test=error_pair"
+      "+test=capture,reader_queue,error_pair"
     ]
   },
   "spec": "doc/specification.rst",

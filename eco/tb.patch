@@ -613,15 +613,14 @@
    // extra beats placed after the case's own lines
    task automatic inject(input int count);
      @(posedge clk);
-@@ -1954,7 +2542,10 @@
-     #0.1;
-     $display("test %s seed %0d clk %0.3f ns apb_pclk %0.3f ns", test_name, seed, clk_period_ns, pclk_period_ns);
+@@ -1958,6 +2546,10 @@
  
--    if (test_name == "workload")
+     // a list of runs (+test=NAME,NAME) shares one simulation
+     first = 0;
 +    if (respin_run(test_name)) begin
 +      respin_go = 1'b1;
 +      wait (respin_done);
-+    end else if (test_name == "workload")
-       test_workload();
-     else if (test_name == "stalls")
-       test_stalls();
++    end else
+     for (int index = 0; index <= test_name.len(); index++)
+       if (index == test_name.len() || test_name[index] == ",") begin
+         name = test_name.substr(first, index - 1);

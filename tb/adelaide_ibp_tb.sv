@@ -1942,6 +1942,8 @@ module adelaide_ibp_tb;
   // run selection
 
   initial begin : main
+    string name;
+    int first;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1954,38 +1956,45 @@ module adelaide_ibp_tb;
     #0.1;
     $display("test %s seed %0d clk %0.3f ns apb_pclk %0.3f ns", test_name, seed, clk_period_ns, pclk_period_ns);
 
-    if (test_name == "workload")
-      test_workload();
-    else if (test_name == "stalls")
-      test_stalls();
-    else if (test_name == "short")
-      test_short();
-    else if (test_name == "config")
-      test_config();
-    else if (test_name == "hold")
-      test_hold();
-    else if (test_name == "slip")
-      test_slip();
-    else if (test_name == "coherence")
-      test_coherence();
-    else if (test_name == "framing")
-      test_framing();
-    else if (test_name == "table_edges")
-      test_table_edges();
-    else if (test_name == "core_reset")
-      test_core_reset();
-    else if (test_name == "apb_reset")
-      test_apb_reset();
-    else if (test_name == "resets")
-      test_resets();
-    else if (test_name == "capture")
-      test_capture();
-    else if (test_name == "reader_queue")
-      test_reader_queue();
-    else if (test_name == "error_pair")
-      test_error_pair();
-    else
-      fail($sformatf("unknown test %s", test_name));
+    // a list of runs (+test=NAME,NAME) shares one simulation
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        name = test_name.substr(first, index - 1);
+        first = index + 1;
+        if (name == "workload")
+          test_workload();
+        else if (name == "stalls")
+          test_stalls();
+        else if (name == "short")
+          test_short();
+        else if (name == "config")
+          test_config();
+        else if (name == "hold")
+          test_hold();
+        else if (name == "slip")
+          test_slip();
+        else if (name == "coherence")
+          test_coherence();
+        else if (name == "framing")
+          test_framing();
+        else if (name == "table_edges")
+          test_table_edges();
+        else if (name == "core_reset")
+          test_core_reset();
+        else if (name == "apb_reset")
+          test_apb_reset();
+        else if (name == "resets")
+          test_resets();
+        else if (name == "capture")
+          test_capture();
+        else if (name == "reader_queue")
+          test_reader_queue();
+        else if (name == "error_pair")
+          test_error_pair();
+        else
+          fail($sformatf("unknown test %s", name));
+      end
     finish_bench();
   end
 
