@@ -12,7 +12,8 @@ import ibp_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ("workload_512", "workload_mix", "stalls", "short", "config_a", "config_b",
-              "hold", "slip_zero", "slip_bridge", "coherence", "framing", "table_edges")
+              "hold", "slip_zero", "slip_bridge", "coherence", "framing", "table_edges",
+              "capture", "reader_queue", "header_pair")
 ECO_CASES = CASES / "eco"
 ECO_ONLY_NAMES = ("hysteresis", "start_fail", "slip_one", "slip_two", "slip_last")
 ECO_CASE_NAMES = CASE_NAMES + ECO_ONLY_NAMES

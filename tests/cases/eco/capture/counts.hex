@@ -1,0 +1,3 @@
+00000091
+0000008c
+00000000

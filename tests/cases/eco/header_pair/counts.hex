@@ -1,0 +1,3 @@
+0000004c
+00000048
+00000200

@@ -1,0 +1,3 @@
+000001ee
+000001e0
+00000100
