@@ -278,5 +278,7 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# the respin level
+# the respin level; its own calls of the base rules leave it out, so that no rule is named twice
+ifndef ECO_NESTED
 include eco/eco.mk
+endif
