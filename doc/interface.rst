@@ -212,7 +212,10 @@ Stream gaps and stalls
 
 With ``snd_ready`` held high:
 
-* Inside a segment, ``smp_ready`` stays high (no stall cycle).
+* Inside a segment, ``smp_ready`` stays high (no stall cycle). The one
+  exception follows a framing error: a header inside an open segment is
+  taken even while a descriptor queue is full, and then waits inside the
+  block, so ``smp_ready`` can fall inside the new segment.
 * Between two segments of 32 samples or more, in any mix of lengths, at most
   8 cycles pass without an accepted sample beat, the header beat included.
 * Segments shorter than 32 samples are processed in full, but the header of
@@ -366,7 +369,9 @@ for the reference alone::
 After a failing sample, the first passing sample leaves the reference on
 its course and the second one in a row updates it. The first sample of a
 segment updates the reference whenever it passes, since it has no sample
-before it. A core reset and a stop leave nothing behind, because every
+before it. Because a sample fails while its window is not full, the first
+passing sample of a segment always follows a failing one, so in the respin
+it never updates the reference. A core reset and a stop leave nothing behind, because every
 segment starts afresh at its first sample. The coherence pass in the
 sounding (bit 31), ``u`` itself and the cycle jump below keep their
 definitions, and in the base (``adelaide_ibp``) ``hold`` is always 0.
@@ -527,17 +532,24 @@ Status and counters
 synchronizers and lag the core by up to three ``apb_pclk`` cycles. Errors set
 their sticky bit in the APB domain within four ``apb_pclk`` cycles. A write
 of one clears a sticky bit; where an error arrives in the cycle of that
-write, the bit stays set. ``CYCLE_SLIP`` (respin only) is set by every sounding whose cycle jump lies
+write, the bit stays set. A STATUS write acts at the ``apb_pclk`` edge at
+which a read in its place would take its data. An error that arrives while
+the crossing still carries the one before of the same kind sets its bit
+again once that crossing ends, six to eight ``apb_pclk`` cycles after the
+earlier set, so a write of one that cleared the earlier set sees the bit set
+again and no error is lost to a clear.
+
+``CYCLE_SLIP`` (respin only) is set by every sounding whose cycle jump lies
 outside -1 to +1. Such a sounding is a passing sample that is not the first
 passing sample of its segment, so a new segment never sets the bit. The
 bit crosses to ``apb_pclk`` like the error bits and is set within four
 ``apb_pclk`` cycles after the sample leaves the unwrapper, which is before
-its sounding is offered at ``snd_valid``. A read that starts four
-``apb_pclk`` cycles or more after that sounding is transferred returns 1.
-A slip that comes while the crossing still carries the one before sets the
-bit once that crossing is done, within 12 ``apb_pclk`` cycles. A write of
-one to bit 10 clears it, and a slip whose set arrives in the cycle of the
-write leaves it set.
+its sounding is offered at ``snd_valid``. A read whose ``PSEL`` rises four
+``apb_pclk`` periods or more after the ``clk`` edge at which that sounding
+is transferred returns 1. A slip during the crossing of the one before sets
+the bit again once that crossing ends, as an error does. A write of one to
+bit 10 clears it, and a slip whose set arrives in the cycle of the write
+leaves it set.
 
 ``SEGMENTS`` crosses in Gray code, so a read while
 it changes returns either the old or the new count, never a mix. It is 0
@@ -618,6 +630,10 @@ Test mode
 ---------
 
 With ``test_mode`` at 1 both resets bypass their synchronizers and the scan
-chains reach ``scan_out``. With ``scan_en`` at 1 the flops shift. Chains 0 to 6
+chains reach ``scan_out``. With ``test_mode`` at 1 and ``scan_en`` at 0 the
+block works as in normal operation, except that ``rst_n`` and
+``apb_presetn`` act on the flops at once. The chains are stitched at
+layout, so in the RTL every chain is empty and ``scan_out[i]`` follows
+``scan_in[i]`` while ``test_mode`` is 1. With ``scan_en`` at 1 the flops shift. Chains 0 to 6
 hold the ``clk`` flops and chain 7 the ``apb_pclk`` flops. In normal
 operation ``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is 0.

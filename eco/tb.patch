@@ -613,7 +613,7 @@
    // extra beats placed after the case's own lines
    task automatic inject(input int count);
      @(posedge clk);
-@@ -1958,6 +2546,10 @@
+@@ -1963,6 +2551,10 @@
  
      // a list of runs (+test=NAME,NAME) shares one simulation
      first = 0;

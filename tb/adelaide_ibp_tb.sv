@@ -1937,6 +1937,11 @@ module adelaide_ibp_tb;
     reg_check(ADDR_STATUS, FRAME_ERR, STICKY);
     reg_write(ADDR_STATUS, STICKY, 1'b0);
     reg_check(ADDR_STATUS, 32'd0, STICKY);
+
+    // no slip here, so bit 10 reads 0, and a write of one leaves it 0
+    reg_check(ADDR_STATUS, 32'd0, 32'h400);
+    reg_write(ADDR_STATUS, 32'h400, 1'b0);
+    reg_check(ADDR_STATUS, 32'd0, 32'h400);
   endtask
 
   // run selection
