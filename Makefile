@@ -212,13 +212,22 @@ spare_check: $(SPARE_DESIGN)
 	@mkdir -p $(LOGS)
 	CHECK_DESIGN=$(SPARE_DESIGN) $(PNR) checks/spare_reach.tcl 2>&1 | tee $(LOGS)/spare_check.log | grep -v "^\[INFO\|^\[WARNING ODB\|^read \|^generated-by"; exit $${PIPESTATUS[0]}
 
+# every spare cell with its kind, domain, clock and place, and the function of those in use
+SPARE_NEAR ?= 300
+.PHONY: spare_list
+spare_list: $(FLOW_REPORTS)/spare_list.rpt
+
+$(FLOW_REPORTS)/spare_list.rpt: $(BUILD_DIR)/12_final.odb checks/spare_list.tcl
+	CHECK_DESIGN=$< SPARE_LIST=$@ SPARE_NEAR=$(SPARE_NEAR) $(PNR) checks/spare_list.tcl > $(LOGS)/spare_list.log 2>&1 || { tail -5 $(LOGS)/spare_list.log; exit 1; }
+	@sed -n '/^kind/,$$p' $@
+
 # continuous integration: model, sources and bench, placement, equivalence, early sign-off
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
 
 .PHONY: test model_test function early signoff
-test: model_test function check equiv early
+test: model_test function eco_function check equiv early
 
 model_test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -237,8 +246,11 @@ equiv_final: $(BUILD_DIR)/12_final.v
 # the whole block from the sources to GDS, the sign-off command and the project's own checks;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: gds check clock_check spare_check scan_check reset_check equiv_final
+# Both levels are built and checked first, then each is signed off in a run of its own.
+signoff: gds check clock_check spare_check scan_check reset_check equiv_final spare_list \
+		eco_gds eco_equiv eco_checks eco_spare_list gds_compare
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_DESIGN)
 
 # views of the finished block for the SoC: abstract, netlist, constraints, and Liberty and SPEF at each corner
 HANDOFF = $(BUILD_DIR)/handoff

@@ -1,21 +1,33 @@
 Integration notes
 =================
 
-Adelaide-IBP is delivered as one hardened block, ``adelaide_ibp``, for the
-sonar SoC's top level in IHP SG13G2. This page gives what the chip needs to
-place, supply, clock and time it. Figures name the run that made them, and
-rest on the kit's SRAM Liberty models.
+Adelaide-IBP is delivered as one hardened block for the sonar SoC's top
+level in IHP SG13G2, in two revisions with the same outline, pins, cells and
+clock tree. ``adelaide_ibp`` is the base. ``adelaide_ibp_eco`` is its
+metal-only respin, built from the base's final database by rewiring 39
+spare cells, and it can replace the base in the chip with a change of the
+metal and via masks alone. Both carry the module name ``adelaide_ibp``.
+Figures name the run that made them and rest on the kit's SRAM Liberty
+models.
 
 Outline and pins
 ----------------
 
-The die of run ``route3`` is 2356.3 by 1474.2 um with the core 4.8 um inside
+The die is 2356.3 by 1474.2 um (3,473,690 um2) with the core 4.8 um inside
 it on the sides and one row (3.78 um) at the top and bottom. Samples enter
 on the west edge, soundings leave on the east edge, APB is on the north edge
 and the test ports are on the south edge. ``clk`` and ``rst_n`` enter on the
 west edge within 250 um of the south-west corner, next to the SoC's clock
 generator. Signal pins are on Metal3 (west and east) and Metal4 (north and
-south). Signals inside the block use Metal2 to Metal5.
+south). Signals inside the block use Metal2 to Metal5. The respin keeps
+every pin shape and the pin order, which its sign-off checks against the
+base.
+
+The abstract's pins carry antenna figures for the chip's router: every
+signal input has ``ANTENNAGATEAREA`` (129 pins) and every output
+``ANTENNADIFFAREA`` (109 pins), each with the partial metal areas of the
+block's own wire to the pin. The chip's router can therefore check the
+antenna ratio of its wires to the block's pins without further data.
 
 Supply
 ------
@@ -24,26 +36,42 @@ The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide,
 VDD and VSS alternating, each net every 75.6 um. TopMetal2 is left to the
 chip. The chip's TopMetal2 straps are taken to run horizontally across the
 block, each supply every 200 um, VDD at 50 um and VSS at 150 um above the
-die's bottom edge, and to land on every TopMetal1 strap of their own net that
-they cross: 217 landing points for each net. Those points are the power
-sources of the block's IR-drop check (``signoff/power_sources.toml``,
-written from the routed DEF by ``flow/power_sources.py``). On them, sign-off
-run ``signoff3`` measured a static drop of 2.25 mV (0.19%) at 50.5 mW of
-workload power, so nearly all of the 3% budget of each rail is left to the
-chip's own grid. A wider TopMetal2 pitch must be checked again with the same
-script.
+die's bottom edge, and to land on every TopMetal1 strap of their own net
+that they cross: 217 landing points for each net. Those points are the
+power sources of the block's IR-drop check (``signoff/power_sources.toml``,
+written from the routed DEF by ``flow/power_sources.py``). On them the
+sign-off measured a static drop of 2.25 mV (0.19% of 1.2 V) at 50.5 mW of
+workload power, so the block takes 0.19 points of the chip's 3% budget on
+each rail and leaves the rest to the chip's grid. A wider TopMetal2 pitch
+must be checked again with the same script. The respin adds 39 cells' worth
+of switching to the same grid, which does not move the figure at the
+precision given.
 
 Clocks and resets
 -----------------
 
 ``clk`` is 117.5 MHz and ``apb_pclk`` 50 MHz, asynchronous to each other,
 each driven by the equivalent of an sg13g2_buf_8. The block's clock trees
-start at the pins: insertion delay at the slow corner is about 1.75 ns on
-``clk`` and 0.5 ns on ``apb_pclk`` (``make clock_check``). Both clocks must run
-while either reset is low. ``rst_n`` must stay low for at least 24 ``clk``
-cycles and ``apb_presetn`` for at least 5 ``apb_pclk`` cycles. In test mode
-both clocks come from the tester at 25 MHz and both resets bypass their
-synchronizers.
+start at the pins. ``make clock_check`` measured, at the slow corner, an
+insertion delay of 1.752 ns on ``clk`` (5,970 sinks, skew 0.291 ns) and
+0.507 ns on ``apb_pclk`` (308 sinks), and 0.831 ns and 0.234 ns at the fast
+corner. The respin leaves the tree as it is. Both clocks must run while
+either reset is low. ``rst_n`` must stay low for at least 24 ``clk`` cycles
+and ``apb_presetn`` for at least 5 ``apb_pclk`` cycles. The core reset is
+synchronized on ``clk`` for its assertion and release (three stages), and
+the APB reset is asserted at once and released through two ``apb_pclk``
+flops.
+
+Test
+----
+
+In test mode (``test_mode`` 1) both clocks come from the tester at 25 MHz
+and both resets bypass their synchronizers. With ``scan_en`` 1 the flops
+shift through eight chains: chains 0 to 6 hold 848 or 849 ``clk`` flops each
+and chain 7 the 308 ``apb_pclk`` flops, spare flops included. None ends on a
+synchronizer's first stage, and no chain mixes clocks, so there is no lockup
+latch. ``scan_out`` is held low while ``test_mode`` is 0. The respin keeps
+the chains as they are, and its rewired spare flops stay in their chains.
 
 Timing
 ------
@@ -53,13 +81,64 @@ each mode (``func.sdc``, ``capture.sdc``, ``shift.sdc``). Port budgets count
 from the mean arrival of the block's own clock at its registers: 3.8 ns
 outside for the sample stream, 3.4 ns for the sounding stream and 10 ns on
 each side for APB, with 20 fF loads and sg13g2_buf_2 drivers. ``smp_ready``
-and ``snd_valid`` come from flops, APB outputs come from flops, and scan
-outputs are held low while ``test_mode`` is 0.
+and ``snd_valid`` come from flops, APB outputs come from flops.
 
-Hand-off
---------
+The Liberty views hold the arcs at the pins and leave out what a timing
+view cannot carry. Between ``clk`` and ``apb_pclk`` every path passes a
+synchronizer or is held stable by a handshake, and the constraints bound
+those paths to one core period and drop their hold check. The views are
+valid only with propagated clocks, since their clock-to-output arcs include
+the block's insertion delay. The chip must time the two clocks as
+asynchronous and must not time the resets as synchronous inputs. The
+respin adds one such crossing both ways (the cycle-slip request and its
+acknowledge, each through two flops).
 
-``make gds`` gives the GDS (``build/adelaide_ibp/final/adelaide_ibp.gds``),
-the routed DEF and the final netlist (``12_final.v``); sign-off writes the
-extracted parasitics of each corner. Abstract LEF and Liberty views of the
-block are not written yet.
+Fill
+----
+
+The block's rows are filled with the kit's filler cells, without decap.
+It carries no metal or active density fill, and the density rules were not
+run at block level. The chip's fill covers the block, and the chip's density
+check includes it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the base under
+``build/adelaide_ibp/handoff/`` and ``make eco_handoff`` those of the respin
+under ``build/adelaide_ibp_eco/handoff/``: the GDS (``final/adelaide_ibp.gds``
+beside them), the abstract LEF, the netlist, SPEF and Liberty at the slow,
+typical and fast corners, and the SDC of each mode. Each Liberty view is
+written in a session that has its own corner alone, from a copy of the
+constraints without ``set_driving_cell``, so that the fast view keeps fast
+delays and no driver is counted into its arcs. A read-back of all three
+views in one session checks that the pins agree with the abstract and that
+the clock-to-output of ``snd_valid`` falls from slow to fast.
+
+What differs between the revisions
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``adelaide_ibp``
+     - ``adelaide_ibp_eco``
+   * - unwrapper reference
+     - follows every passing sample
+     - after a failing sample, follows only from the second pass in a row
+   * - ``STATUS`` bit 10
+     - reads 0, ignores writes
+     - ``CYCLE_SLIP``, sticky, write one to clear
+   * - ``ID``
+     - 0x1B90_0100
+     - 0x1B90_0100
+   * - cells, places, clock tree, scan chains, pins
+     - as built
+     - the same
+   * - spare cells in use
+     - none
+     - 39 of 1,656 gates and 378 flops
+   * - masks that change
+     -
+     - Metal2 to Metal5 and Via1 to Via4

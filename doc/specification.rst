@@ -300,8 +300,16 @@ Floorplan
 
 The core is a rectangle 1.6 times as wide as tall, at 53% utilization
 (standard cells, spares, buffers and ties included, fill and decap left out,
-plus macros, over the core area). The floorplan script measures the areas
-of the synthesized cells and the macros and computes the outline from them.
+plus macros, over the core area). On the areas of the frozen RTL's layout
+(run ``route3``), 858,794 um2 of standard cells and 993,088 um2 of SRAMs
+give a core of 3,494,117 um2 at 53%, 2364.4 by 1477.8 um in 1.6:1. With the
+core 4.8 um inside the die on the sides and one row (3.78 um) at the top and
+bottom, the die is about 3.526 mm2, and the outline is held within 2% of
+it (3,455,000 to 3,597,000 um2). The floorplan script computes the outline
+before placement, from the synthesized cell area with allowances of 4% for
+scan and 6.5% for spares, plus the macros. That gave a core of 2346.7 by
+1466.6 um and a die of 3,473,690 um2, 1.5% under the derived figure and
+inside the band.
 
 .. list-table::
    :header-rows: 1

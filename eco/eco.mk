@@ -70,3 +70,44 @@ $(ECO_DIR)/final/$(DESIGN).gds: $(ECO_DIR)/stamps/gds.sum
 eco_equiv: $(ECO_DIR)/12_final.v $(ECO_DIR)/synth/1_synth.v
 	$(MAKE) --no-print-directory equiv ECO_NESTED=1 BUILD_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)" EQUIV_THREADS=8 EQUIV_WALL_S=1500 \
 		EQUIV_NETLIST=$(ECO_DIR)/12_final.v EQUIV_DIR=$(ECO_DIR)/equiv_final
+
+# the two revisions' GDS layer by layer: nothing below Metal1 may differ
+.PHONY: gds_compare gds_compare_fault
+gds_compare: $(ECO_DIR)/reports/gds_compare.rpt
+
+$(ECO_DIR)/reports/gds_compare.rpt: $(BUILD_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/$(DESIGN).gds checks/gds_compare.py
+	$(PYTHON_EXE) checks/gds_compare.py $^ --report $@.new > $(ECO_LOGS)/gds_compare.log 2>&1; status=$$?; \
+		tail -4 $@.new; if [ $$status -ne 0 ]; then echo "gds comparison failed, see $@.new"; exit 1; fi
+	mv $@.new $@
+
+# the comparison must fail on the respin's GDS with one cell moved by a site
+gds_compare_fault: $(BUILD_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/$(DESIGN).gds checks/gds_compare.py checks/move_cell.py
+	@mkdir -p $(ECO_DIR)/fault
+	$(PYTHON_EXE) checks/move_cell.py $(ECO_DIR)/final/$(DESIGN).gds $(ECO_DIR)/fault/moved.gds
+	if $(PYTHON_EXE) checks/gds_compare.py $(BUILD_DIR)/final/$(DESIGN).gds $(ECO_DIR)/fault/moved.gds \
+		--report $(ECO_DIR)/fault/gds_compare.rpt > $(ECO_LOGS)/gds_compare_fault.log 2>&1; then \
+		echo "the comparison passed a GDS with a moved cell"; exit 1; fi
+	grep -A3 "^placements" $(ECO_DIR)/fault/gds_compare.rpt; tail -1 $(ECO_DIR)/fault/gds_compare.rpt
+
+.PHONY: eco_spare_list
+eco_spare_list: $(ECO_DIR)/reports/spare_list.rpt
+
+$(ECO_DIR)/reports/spare_list.rpt: $(ECO_DIR)/12_final.odb checks/spare_list.tcl
+	CHECK_DESIGN=$< SPARE_LIST=$@ SPARE_NEAR=$(SPARE_NEAR) $(PNR) checks/spare_list.tcl > $(ECO_LOGS)/spare_list.log 2>&1 || { tail -5 $(ECO_LOGS)/spare_list.log; exit 1; }
+	@sed -n '/^kind/,$$p' $@
+
+# the project's own checks on the respin's routed netlist and database
+.PHONY: eco_checks eco_handoff
+eco_checks: $(ECO_DIR)/12_final.odb $(ECO_DIR)/sources.sum
+	$(MAKE) --no-print-directory clock_check CLOCK_DESIGN=$(ECO_DIR)/12_final.odb LOGS=$(ECO_LOGS)
+	$(MAKE) --no-print-directory scan_check SCAN_NETLIST=$(ECO_DIR)/12_final.v SCAN_DIR=$(ECO_DIR)/scan_check
+	$(MAKE) --no-print-directory reset_check RESET_RTL="$(ECO_RTL)" RESET_NETLIST=$(ECO_DIR)/12_final.v RESET_DIR=$(ECO_DIR)/reset_check
+
+# views of the respin, from its own final database, as for the base
+eco_handoff: $(ECO_DIR)/12_final.odb
+	$(MAKE) --no-print-directory handoff ECO_NESTED=1 BUILD_DIR=$(ECO_DIR)
+
+# continuous integration: sources and bench of the respin on the patched RTL
+.PHONY: eco_function
+eco_function: $(ECO_DIR)/sources.sum
+	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
