@@ -172,3 +172,58 @@ are named by their plusargs.
      - serious
      - The cycle jump is 0 for the first passing sample of each segment.
      - model tests; ``test=slip``
+
+Listed weaknesses
+-----------------
+
+These points of verification stay open. Each names why no test at the
+ports covers it, or what is left untested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - no.
+     - point
+     - reason
+   * - W1
+     - Mutant 96 of the mutation check (``access_done`` held true as the
+       condition that loads ``PRDATA`` from a table read) survives.
+     - ``PRDATA`` is loaded at a register read's setup edge or at a table
+       read's completion edge and is sampled at the next edge. The mutant
+       changes it only at edges between which APB samples nothing, so only
+       a master that broke the protocol would see it.
+   * - W2
+     - Mutant 98 (bit 2 of the unwrapper's ``calc_ptr`` inverted on each
+       step) survives.
+     - It changes ``pending`` only when four descriptors wait uncomputed.
+       Headers come at least five cycles apart and each start value takes
+       six, and a descriptor reaches the unwrapper 26 cycles or more after
+       its push, so the queue was never more than two behind in any run.
+   * - W3
+     - Mutant 23 (a header accepted while the reader's queue is full) is
+       killed only through a framing error.
+     - In a well-framed stream a header waits outside the block while a
+       queue is full, so ``test=capture,reader_queue,error_pair`` reaches it
+       with a header inside an open segment.
+   * - W4
+     - The ``capture`` run checks ``scan_out`` against ``scan_in``.
+     - That holds for the RTL, whose chains are empty. The stitched chains
+       of the routed netlist are flushed by ``make scan_check`` instead.
+   * - W5
+     - Respin: a slip during the crossing of the one before, a slip lost
+       to a core reset that starts before its set arrives, and a slip in the
+       four cycles before an APB reset ends are not exercised by the bench.
+     - No case has two slips that close together, and the reset runs set
+       the bit well before each reset.
+   * - W6
+     - Respin: ``hold`` at sample 0 and its clearing at a segment start
+       cannot be seen at the ports.
+     - A sample fails while its window is not full, so the first passing
+       sample of a segment always follows a failing one. Model tests cover
+       the rule.
+   * - W7
+     - Respin: ``ID`` is the same in both revisions.
+     - The identifier is spread through the read logic, and changing it in
+       metal would take more spare gates than both changes. Software tells
+       the revisions apart by the chip's revision.
