@@ -76,8 +76,9 @@ eco_equiv: $(ECO_DIR)/12_final.v $(ECO_DIR)/synth/1_synth.v
 gds_compare: $(ECO_DIR)/reports/gds_compare.rpt
 
 $(ECO_DIR)/reports/gds_compare.rpt: $(BUILD_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/$(DESIGN).gds checks/gds_compare.py
-	$(PYTHON_EXE) checks/gds_compare.py $^ --report $@.new > $(ECO_LOGS)/gds_compare.log 2>&1; status=$$?; \
-		tail -4 $@.new; if [ $$status -ne 0 ]; then echo "gds comparison failed, see $@.new"; exit 1; fi
+	$(PYTHON_EXE) checks/gds_compare.py $(BUILD_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/$(DESIGN).gds \
+		--report $@.new > $(ECO_LOGS)/gds_compare.log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ]; then tail -5 $(ECO_LOGS)/gds_compare.log; echo "gds comparison failed"; exit 1; fi; tail -1 $@.new
 	mv $@.new $@
 
 # the comparison must fail on the respin's GDS with one cell moved by a site
