@@ -484,3 +484,51 @@ RTL (run ``route3``), with spares, clock tree, hold buffers and ties:
      - 993,088
    * - core (2346.7 by 1466.6 um)
      - 3,441,793
+
+Respin
+------
+
+The respin ``adelaide_ibp_eco`` makes the two late changes of the interface
+page in metal alone, on the base's final database. Its RTL is the frozen
+RTL with the patch ``eco/rtl.patch``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``ibp_unwrap``
+     - a ``hold`` flop on the unwrapper's gated clock, cleared by the core
+       reset, takes the inverted pass of every valid sample; the loop's pass
+       becomes ``pass & (first | ~hold)``, while the output stage and the
+       cycle jump keep the raw pass. ``uw_slip`` marks a sample whose jump
+       lies outside -1 to +1 as it moves on (``advance & uw_valid``).
+   * - ``ibp_cdc``
+     - the slip crosses by a four-phase handshake of its own, as the errors
+       do: ``slip_pending`` and ``slip_request`` on ``clk``, two
+       synchronizer flops and ``slip_seen`` on ``apb_pclk``, and two
+       synchronizer flops back on ``clk`` for the acknowledge.
+   * - ``ibp_apb``
+     - the sticky ``slip_flag`` at ``STATUS`` bit 10, set on the rising
+       edge of the synchronized request and cleared by a write of one.
+
+``flow/eco.tcl`` maps that change onto 39 spare cells of the base: five
+``clk`` flops (one of them on the unwrapper's gated clock), four ``apb_pclk``
+flops and 30 gates, each the nearest free spare of its kind to the logic it
+joins. It finds every net that it taps by query (the coherence pass, first
+and valid flops, the jump and valid flops at the unwrapper's output, the
+enable of the unwrapper's clock gate, the STATUS write and select terms
+around the sticky bits, the transfer start, write data bit 10 and the read
+value of ``PRDATA`` bit 10), and it stops when a structure is not as
+expected or a spare is missing or in use. Only wires change: 72 nets are
+routed again, and no cell is added, moved, removed or resized. The scan
+chains and the clock tree stay as they are, and the rewired spare flops
+stay in their chains. ``make eco_spare_list`` lists each spare with the
+function it now serves.
+
+The two new crossings run from ``spare_g145_clk_flop_1`` (the request) to
+``spare_regfile_apb_flop_2`` and ``_0``, and from
+``spare_regfile_apb_flop_3`` (``slip_seen``) to ``spare_g139_clk_flop_1``
+and ``_0``, each a two-flop synchronizer with nothing in front of its first
+stage. The constraints need no new line, because every path between the two
+clocks is already bounded to one core period.
