@@ -294,3 +294,13 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 ifndef ECO_NESTED
 include eco/eco.mk
 endif
+
+# worst paths of the routed block in each mode, timed on the sign-off's extracted parasitics
+PATH_NETLIST ?= $(BUILD_DIR)/12_final.v
+PATH_SPEF_DIR ?= $(SIGNOFF_OUT)/$(DESIGN)/parasitics
+PATH_REPORT ?= $(FLOW_REPORTS)/path_report.rpt
+
+.PHONY: path_report
+path_report: PNR_THREADS = 4
+path_report:
+	PATH_NETLIST=$(PATH_NETLIST) PATH_SPEF_DIR=$(PATH_SPEF_DIR) PATH_REPORT=$(PATH_REPORT) $(PNR) checks/path_report.tcl
