@@ -12,7 +12,7 @@
  
    localparam int SINK_READY = 0;
    localparam int SINK_RANDOM = 1;
-@@ -828,6 +829,9 @@
+@@ -829,6 +830,9 @@
      for (int segment = 0; segment < segment_total; segment++)
        if (segment_length[segment] < 32)
          small_segments++;
@@ -22,7 +22,7 @@
      if (case_name == "slip_bridge" && big_jumps == 0)
        fail("case slip_bridge has no cycle jump of 2 or more");
      if (case_name == "slip_zero" && (big_jumps != 0 || fails == 0))
-@@ -1304,6 +1308,590 @@
+@@ -1305,6 +1309,590 @@
      end_stream();
    endtask
  
@@ -613,7 +613,7 @@
    // extra beats placed after the case's own lines
    task automatic inject(input int count);
      @(posedge clk);
-@@ -1963,6 +2551,10 @@
+@@ -2018,6 +2606,10 @@
  
      // a list of runs (+test=NAME,NAME) shares one simulation
      first = 0;

@@ -440,10 +440,11 @@ module adelaide_ibp_tb;
     end
   end
 
-  // scan outputs, judged mid-cycle once a scan_in change made at the rising edge has settled
+  // scan outputs are held low outside test mode, judged mid-cycle once a scan_in change
+  // made at the rising edge has settled
   always @(negedge clk)
-    if (checks_armed && rst_n && core_reset_edges == 0 && scan_out !== (test_mode ? scan_in : 8'h00))
-      sink_error($sformatf("scan_out 0x%02h with test_mode %b and scan_in 0x%02h", scan_out, test_mode, scan_in));
+    if (checks_armed && rst_n && core_reset_edges == 0 && !test_mode && scan_out !== 8'h00)
+      sink_error($sformatf("scan_out 0x%02h with test_mode 0 and scan_in 0x%02h", scan_out, scan_in));
 
   // apb side reset check
 
@@ -1789,10 +1790,10 @@ module adelaide_ibp_tb;
       scan_in <= scan_random[7:0];
     end
 
-  // each scan_in bit alone high and alone low, then random patterns
-  task automatic check_scan_path();
+  // outside test mode scan_out stays low for each scan_in bit alone high and alone low,
+  // then for random patterns
+  task automatic check_scan_low();
     logic [7:0] pattern;
-    logic [7:0] expected;
     for (int step = 0; step < 24; step++) begin
       if (step < 8)
         pattern = 8'd1 << step;
@@ -1804,21 +1805,75 @@ module adelaide_ibp_tb;
       scan_in <= pattern;
       @(posedge clk);
       #1;
-      expected = test_mode ? pattern : 8'h00;
-      if (scan_out !== expected)
-        fail($sformatf("scan_out 0x%02h for scan_in 0x%02h with test_mode %b, expected 0x%02h",
-                       scan_out, pattern, test_mode, expected));
+      if (scan_out !== 8'h00)
+        fail($sformatf("scan_out 0x%02h for scan_in 0x%02h with test_mode 0", scan_out, pattern));
     end
     @(posedge clk);
     scan_in <= 8'h00;
   endtask
 
+  // A random sequence shifted into each chain must come out of it unchanged, at a lag that
+  // is the chain's length. The RTL's chains are empty, so there the lag is 0; a routed
+  // netlist shows its own lengths.
+  localparam int FLUSH_CYCLES = 1200;
+  localparam int FLUSH_MATCH = 64;
+
+  task automatic flush_chains(input bit on_apb, input int first, input int last);
+    logic [7:0] sent [FLUSH_CYCLES];
+    logic [7:0] seen [FLUSH_CYCLES];
+    logic [31:0] state;
+    int lag;
+    bit match;
+    state = on_apb ? 32'h1F2E_3D4C : 32'h7A6B_5C4D;
+    for (int cycle = 0; cycle < FLUSH_CYCLES; cycle++) begin
+      if (on_apb)
+        @(posedge apb_pclk);
+      else
+        @(posedge clk);
+      state = next_random(state);
+      sent[cycle] = state[7:0];
+      for (int chain = first; chain <= last; chain++)
+        scan_in[chain] <= state[chain];
+      if (on_apb)
+        @(negedge apb_pclk);
+      else
+        @(negedge clk);
+      seen[cycle] = scan_out;
+    end
+    for (int chain = first; chain <= last; chain++) begin
+      lag = -1;
+      for (int candidate = 0; candidate <= FLUSH_CYCLES - FLUSH_MATCH && lag < 0; candidate++) begin
+        match = 1'b1;
+        for (int cycle = 0; cycle + candidate < FLUSH_CYCLES && match; cycle++)
+          match = seen[cycle + candidate][chain] === sent[cycle][chain];
+        if (match)
+          lag = candidate;
+      end
+      if (lag < 0)
+        fail($sformatf("chain %0d: the sequence shifted into scan_in never comes out of scan_out", chain));
+      else
+        $display("chain %0d: shifted through with a lag of %0d cycles", chain, lag);
+    end
+  endtask
+
+  task automatic check_scan_flush();
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    scan_en = 1'b1;
+    fork
+      flush_chains(1'b0, 0, 6);
+      flush_chains(1'b1, 7, 7);
+    join
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+  endtask
+
   // Capture mode from power-up: both resets act straight from their ports, and otherwise
-  // the block works as in normal operation.
+  // the block works as in normal operation. The chains are shifted through first.
   task automatic test_capture();
     test_mode = 1'b1;
+    check_scan_flush();
     init_block();
-    check_scan_path();
     prepare_rows_case("capture", 2);
     scan_stir = 1'b1;
     stream(0, segment_total, SINK_READY, 5);
@@ -1854,7 +1909,7 @@ module adelaide_ibp_tb;
     repeat (2) @(posedge clk);
     test_mode = 1'b0;
     init_block();
-    check_scan_path();
+    check_scan_low();
     table_rows_check(2);
   endtask
 
