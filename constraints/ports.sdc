@@ -66,5 +66,13 @@ set_output_delay {*}$apb_clock -max $test_apb_budget $test_apb_out
 
 # asynchronous resets: a zero input delay on their own clock makes their first flops timed
 # endpoints; crossings.sdc bounds them and drops their hold
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$apb_clock 0.0 [get_ports apb_presetn]
+if {$sdc_mode eq "func"} {
+    set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+    set_input_delay {*}$apb_clock 0.0 [get_ports apb_presetn]
+} else {
+    # in test mode rst_n also reaches clk flops through logic, so the resets take the tester's budget
+    set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$core_clock -max $test_core_budget [get_ports rst_n]
+    set_input_delay {*}$apb_clock -min 0.0 [get_ports apb_presetn]
+    set_input_delay {*}$apb_clock -max $test_apb_budget [get_ports apb_presetn]
+}
