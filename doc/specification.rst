@@ -290,6 +290,9 @@ Crossings
   arrive while a request is out are merged into the next one. A toggle was
   not used because a core reset that clears a toggle flop would show as a
   false error.
+* In the respin, the cycle slip crosses by a four-phase handshake of its
+  own in the same way, from ``clk`` to ``apb_pclk`` and back, where the
+  sticky ``CYCLE_SLIP`` is set (see Respin).
 * ``SEGMENTS`` crosses as a 16-bit Gray count, a synchronizer on each bit.
 * Table access is a four-phase handshake. The address, data and direction
   are held by the APB side from request to acknowledge, and the read data
@@ -377,9 +380,11 @@ Timing budgets
    * - path
      - budget at the slow corner
    * - 2P 512x32 read access
-     - 6.56 ns of 8.51 ns, so read data goes into a flop at the pins
+     - 6.56 ns of 8.51 ns (6.62 ns in the Liberty that sign-off reads), so
+       read data goes into a flop at the pins
    * - 1P 256x32 read access
-     - 5.13 ns, capture flop at the pins
+     - 5.13 ns (5.19 ns in the Liberty that sign-off reads), capture flop at
+       the pins
    * - unwrapper loop
      - at least 1.5 ns of setup slack, kept for the hysteresis change
    * - multipliers
@@ -532,3 +537,11 @@ The two new crossings run from ``spare_g145_clk_flop_1`` (the request) to
 and ``_0``, each a two-flop synchronizer with nothing in front of its first
 stage. The constraints need no new line, because every path between the two
 clocks is already bounded to one core period.
+
+The hysteresis lengthens the path from the coherence pass into the
+unwrapper's reference, which the timing budget keeps at 1.5 ns of slack or
+more. With the kit's Liberty and the sign-off's extracted parasitics at the
+slow corner (``make path_report``), the path from ``u_coherence.ch_pass``
+into ``u_unwrap.reference`` has 2.440 ns in the base and 1.752 ns in the
+respin, the new path from the ``hold`` flop 2.00 ns, and the loop from
+``reference`` to itself 2.718 and 2.713 ns.
