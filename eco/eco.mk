@@ -112,3 +112,11 @@ eco_handoff: $(ECO_DIR)/12_final.odb
 .PHONY: eco_function
 eco_function: $(ECO_DIR)/sources.sum
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
+
+# the respin's new wires in red over the base's wiring, around the unwrapper and register file
+ECO_WINDOW ?= 1260 940 1700 1480
+.PHONY: eco_picture
+eco_picture: $(ECO_DIR)/eco_wires.png
+
+$(ECO_DIR)/eco_wires.png: $(BUILD_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/$(DESIGN).gds checks/eco_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) checks/eco_picture.py $(BUILD_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/$(DESIGN).gds $@ $(ECO_WINDOW) > $(ECO_LOGS)/eco_picture.log 2>&1 || { tail -5 $(ECO_LOGS)/eco_picture.log; exit 1; }
