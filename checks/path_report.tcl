@@ -231,6 +231,15 @@ if {[info exists ::env(PATH_JOB)]} {
         }
         query "unwrapper loop reference to reference" 1 1.5 -from $reference -to $reference
         query "unwrapper loop ch_pass to reference" 1 1.5 -from $pass -to $reference
+        # the respin's hysteresis flop, named by the caller, which feeds the loop's pass select
+        if {[info exists ::env(PATH_LOOP_FLOP)] && $::env(PATH_LOOP_FLOP) ne ""} {
+            set hold_flop [get_cells $::env(PATH_LOOP_FLOP)]
+            if {![llength $hold_flop]} {
+                fail "loop flop $::env(PATH_LOOP_FLOP) not found"
+            }
+            query "unwrapper loop hold flop to reference" 1 1.5 -from $hold_flop -to $reference
+            query "unwrapper loop hold flop to itself" 1 1.5 -from $hold_flop -to $hold_flop
+        }
     }
 
     lassign $::env(PATH_JOB_FILES) rows_file details_file

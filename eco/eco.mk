@@ -120,3 +120,12 @@ eco_picture: $(ECO_DIR)/eco_wires.png
 
 $(ECO_DIR)/eco_wires.png: $(BUILD_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/$(DESIGN).gds checks/eco_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) checks/eco_picture.py $(BUILD_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/$(DESIGN).gds $@ $(ECO_WINDOW) > $(ECO_LOGS)/eco_picture.log 2>&1 || { tail -5 $(ECO_LOGS)/eco_picture.log; exit 1; }
+
+# worst paths of the respin on its sign-off's parasitics, with the hysteresis flop that the
+# ECO report names for the function "hold"
+.PHONY: eco_path_report
+eco_path_report: $(ECO_DIR)/reports/eco.rpt
+	flop=$$(awk '$$1 == "hold" {print $$2}' $<); \
+	[ -n "$$flop" ] || { echo "eco_path_report: $< names no hold flop"; exit 1; }; \
+	$(MAKE) --no-print-directory path_report ECO_NESTED=1 BUILD_DIR=$(ECO_DIR) \
+		PATH_SPEF_DIR=$(SIGNOFF_OUT)/$(ECO_DESIGN)/parasitics PATH_LOOP_FLOP=$$flop
