@@ -93,3 +93,33 @@ router's markers.
      - 0
      - 858,794
      - :doc:`signoff3`
+   * - ``signoff4``
+     - clean rebuild of 289d4bf to GDS, whole sign-off: SIGNOFF PASS;
+       layout identical to ``route3``
+     - +1.025
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 858,794
+     - :doc:`timing_account`
+   * - ``signoff5``
+     - clean-checkout ``make signoff`` of eabe2a7, base level: SIGNOFF PASS
+       with the outline goal; layout identical to ``route3``
+     - +1.025
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff5`
+   * - ``eco1``
+     - the same ``make signoff``, respin level ``adelaide_ibp_eco``: ECO on
+       the base's final database, SIGNOFF PASS with the frozen goals
+     - +1.025
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 858,794
+     - :doc:`eco1`

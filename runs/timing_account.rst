@@ -1,17 +1,86 @@
-Timing account of signoff4
-==========================
+Timing account of signoff4 and signoff5
+=======================================
 
 Run ``signoff4`` is the whole sign-off of a clean rebuild of commit 289d4bf
-(the ``route3`` sources, constraints identical to those of this commit),
-with the verdict SIGNOFF PASS. Its ``exceptions`` check counts 12 exceptions
-covering 5,808 of 41,002 timed endpoints. This record accounts for those
-exceptions and for the worst paths of the layout. Sign-off files are named
-below relative to its output folder ``build/signoff/adelaide_ibp/``. The
-layout is the rebuild's ``build/adelaide_ibp/12_final.v``, which is
-identical to the one in this work tree.
+(the ``route3`` sources), with the verdict SIGNOFF PASS. Its ``exceptions``
+check counts 12 exceptions covering 5,808 of 41,002 timed endpoints. This
+record accounts for those exceptions and for the worst paths of the layout,
+and found the fault described below under "Reset exceptions on functional
+paths". Commit ba533c9 fixed it in ``constraints/crossings.sdc``, and run
+``signoff5`` (:doc:`signoff5`, commit eabe2a7), whose layout is identical to
+that of ``signoff4`` (same DEF), counts 14 exceptions covering 5,480
+endpoints. Sign-off files are named below relative to the run's output
+folder ``build/signoff/adelaide_ibp/``. The layout is the rebuild's
+``build/adelaide_ibp/12_final.v``.
 
-Exceptions
-----------
+Exceptions of signoff5
+----------------------
+
+``constraints/crossings.sdc`` is sourced in every mode. Lines 4, 7, 10 and 13
+bound and cut the paths between ``clk`` and ``apb_pclk`` in every mode. Lines
+19 and 20 apply in ``func`` alone; in ``capture`` and ``shift`` lines 27 and
+28 take their place and end at ``$reset_ends``: the asynchronous pins of all
+registers and the D pins of ``u_core_reset.core.stage*``. The counts are the
+``covers`` rows of ``timing/MODE/slow_1p08V_125C/audit.tsv`` of ``signoff5``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 10 34
+
+   * - SDC line (``crossings.sdc``)
+     - ``func``
+     - ``capture``
+     - ``shift``
+     - endpoints and why safe
+   * - 4: ``set_max_delay`` from ``clk`` to ``apb_pclk``
+     - 54
+     - 54
+     - 54
+     - synchronizer first stages and the held read data, as in ``signoff4``
+       below
+   * - 7: ``set_max_delay`` from ``apb_pclk`` to ``clk``
+     - 196
+     - 196
+     - 196
+     - synchronizer first stages, held configuration and held table access,
+       as below
+   * - 10 and 13: ``set_false_path -hold`` between the clocks
+     - 54, 196
+     - 54, 196
+     - 54, 196
+     - the clocks are asynchronous
+   * - 19 and 20: ``set_max_delay`` and ``set_false_path -hold`` from
+       ``$async_ports``
+     - 6 each
+     - not applied
+     - not applied
+     - as lines 17 and 20 of ``signoff4`` below
+   * - 27 and 28: the same, ``-to $reset_ends``
+     - not applied
+     - 992 each
+     - 992 each
+     - 991 reset pins by recovery and removal (790 on ``clk`` from
+       ``rst_n``, 201 on ``apb_pclk`` from ``apb_presetn``) and
+       ``u_core_reset.core.stage[0]`` D; the tester drives the resets, which
+       the mode's SDC budgets at 10 ns
+   * - sum
+     - 512
+     - 2,484
+     - 2,484
+     - 5,480
+
+The 82 functional ``clk`` endpoints in ``u_ray_table`` that lines 17 and 20
+covered in ``signoff4`` are no longer excepted: their paths from ``rst_n``
+through ``table_stop`` are timed as ``clk`` inputs in the test modes. The
+worst setup path of ``capture`` and ``shift`` is now ``rst_n`` through the
+test-mode bypass mux ``_63469_`` and 28 buffers of the reset tree to
+``spare_g056_clk_flop_0/RESET_B``: arrival 18.20 ns (10 ns of it the
+tester's budget), against the 40 ns bound less 0.36 ns of recovery, slack
+21.4388 ns (``timing/capture/slow_1p08V_125C/setup.rpt``). The worst hold
+in every mode stays the scan path of ``func`` below (0.0984 ns).
+
+Exceptions of signoff4 (before ba533c9)
+---------------------------------------
 
 All exceptions are the six lines of ``constraints/crossings.sdc``, sourced in
 every mode. The sign-off's count of 12 matches the six lines taken once for
@@ -161,9 +230,9 @@ only the eight bank enables are live. With ``crossings.sdc`` left out of the
 mode's SDC, ``report_checks`` from ``rst_n`` to the 82 endpoints gives at
 least 31.556 ns of setup slack at slow (``pin_addr0[3]``) and 0.857 ns of hold
 slack at fast (``pin_men[1]``), so this layout passes the checks that the
-exceptions remove. The constraints were not changed. Lines 17 and 20 would
-be safe restricted to the reset pins and ``u_core_reset.core.stage[0]``
-(``-to``), or applied in ``func`` alone.
+exceptions remove. Commit ba533c9 restricted the lines in the test modes to
+the reset pins and the core synchronizer's sampling stages (``-to``), as
+described under "Exceptions of signoff5" above.
 
 The test-mode reset pins themselves are a weakness rather than a fault. Their
 recovery is replaced by the 40 ns bound and their removal is not checked.
@@ -174,6 +243,11 @@ core flops). The sign-off searched ``capture`` for crossings and not
 
 Worst paths
 -----------
+
+These figures were taken on ``signoff4``. The layout of ``signoff5`` is the
+same, and the constraints of ``func`` are unchanged, so every ``func`` row
+holds for it; ``signoff5``'s ``setup.rpt`` and ``hold.rpt`` of ``func`` give
+the same worst paths and slacks (1.0251 ns, 0.0984 ns).
 
 The path report, ``make path_report`` (``checks/path_report.tcl``), times the
 final netlist with the sign-off's SPEF, one corner and one mode at a time,
@@ -289,11 +363,12 @@ table, sign-off numbers come from those two files, from the test modes'
      - none
      - 2.6776
      - pass select and the adder, 37 cells, 4.56 ns
-   * - ``capture`` and ``shift`` setup
+   * - ``capture`` and ``shift`` setup, ``signoff4``
      - ``apb_paddr[0]`` to ``u_apb.reg_phase_origin[20]``
      - 25.5252
      - 25.5250
-     - APB port budget of 10 ns in 40 ns
+     - APB port budget of 10 ns in 40 ns; in ``signoff5`` the ``rst_n``
+       path above (21.4388 ns) is worse
    * - ``capture`` and ``shift`` hold
      - as ``func`` hold
      - 0.0984
