@@ -207,9 +207,13 @@ ports covers it, or what is left untested.
        queue is full, so ``test=capture,reader_queue,error_pair`` reaches it
        with a header inside an open segment.
    * - W4
-     - The ``capture`` run checks ``scan_out`` against ``scan_in``.
-     - That holds for the RTL, whose chains are empty. The stitched chains
-       of the routed netlist are flushed by ``make scan_check`` instead.
+     - The ``capture`` run checks the chains only as shift paths.
+     - It flushes every chain with a known sequence and finds it again at
+       ``scan_out`` after a lag: 0 in the RTL, whose chains are empty, and
+       the chain length in the final netlist, which the sign-off's
+       gate-level simulation runs. No run shifts captured state out and
+       compares it with an expected value; test patterns for the stitched
+       netlist are left to the chip's test flow.
    * - W5
      - Respin: a slip during the crossing of the one before, a slip lost
        to a core reset that starts before its set arrives, and a slip in the
