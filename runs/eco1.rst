@@ -276,7 +276,7 @@ of its own corner. The read-back of all three corners in one session
                       fast       764158    73798998          1.211          1.138
                       abstract: 238 signal pins, 873756 bytes
 
-Both abstracts carry ``ANTENNAGATEAREA`` on all 129 signal inputs. The
+Both abstracts carry 129 ``ANTENNAGATEAREA`` and 109 ``ANTENNADIFFAREA`` entries, one for each signal input and output. The
 clock-to-output of ``snd_valid`` is 28 ps lower at slow in the respin's
 view, and that port's slack in the path report 75 ps higher. Its flop's
 output net ``net8655`` has the same wires in both DEFs (the 78 nets whose

@@ -16,7 +16,7 @@ SIGNOFF PASS at both levels and exit status 0. The ``--record`` runs renewed
 Wall time
 ---------
 
-The make started at 06:50:52 and ended at ENDTIME, WALLTOTAL in all. Stage
+The make started at 06:50:52 and ended at 08:40:23, 6,571 s in all. Stage
 times are from ``build/adelaide_ibp/logs/times.txt`` and
 ``build/adelaide_ibp_eco/logs/times.txt`` of the run, and the other spans
 from the files' times.
@@ -50,7 +50,7 @@ from the files' times.
    * - sign-off of ``adelaide_ibp`` (``signoff5``)
      - 51 min 48 s (07:06:32 to 07:58:20), DRC 3,107 s of it
    * - sign-off of ``adelaide_ibp_eco`` (``eco1``)
-     - ECOSIGNOFFTIME
+     - 41 min 49 s (07:58:20 to 08:40:09), DRC 2,497 s of it
 
 CI (``.ci/run``) ran on another clone of the same commit from 07:51, with an
 empty home folder, and passed in 539 s; it shared the machine with the
