@@ -123,3 +123,13 @@ router's markers.
      - 0
      - 858,794
      - :doc:`eco1`
+   * - ``release1``
+     - ``signoff run --release`` of both levels on the build of ``signoff5``
+       and ``eco1``: SIGNOFF PASS at both, record within 2%
+     - +1.025
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff5`

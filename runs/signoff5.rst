@@ -177,3 +177,22 @@ the design, for the reasons listed as W1 and W2 in ``doc/design_review.rst``.
 Not judged here: DRC density rules (the block carries no fill), the inside of
 the kit's SRAMs, glitch power; the sign-off times with the platform's
 standard-cell Liberty of revision 0.1.3 (``runs/timing_account.rst``).
+
+Release runs
+------------
+
+After the recorded runs, the hand-off views and the GDS comparison's fault
+check, ``signoff run signoff/adelaide_ibp.toml --release`` and ``signoff run
+signoff/adelaide_ibp_eco.toml --release`` ran one after the other on the same
+build, each with its own ``--out`` (run ``release1``)::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS adelaide_ibp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 462 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS adelaide_ibp_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both noted that the kit's extra DRC rules were not run, since a release of
+over 10,000 cells leaves them out; the recorded runs above ran them, and
+they passed. The base's release run took 1,041 s to its last check, the respin's 1,020 s.
