@@ -13,7 +13,7 @@ models.
 Outline and pins
 ----------------
 
-The die is 2356.3 by 1474.2 um (3,473,690 um2) with the core 4.8 um inside
+The die is 2356.3 by 1474.2 um (3,473,687 um2) with the core 4.8 um inside
 it on the sides and one row (3.78 um) at the top and bottom. Samples enter
 on the west edge, soundings leave on the east edge, APB is on the north edge
 and the test ports are on the south edge. ``clk`` and ``rst_n`` enter on the

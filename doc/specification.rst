@@ -311,7 +311,7 @@ bottom, the die is about 3.526 mm2, and the outline is held within 2% of
 it (3,455,000 to 3,597,000 um2). The floorplan script computes the outline
 before placement, from the synthesized cell area with allowances of 4% for
 scan and 6.5% for spares, plus the macros. That gave a core of 2346.7 by
-1466.6 um and a die of 3,473,690 um2, 1.5% under the derived figure and
+1466.6 um and a die of 3,473,687 um2, 1.5% under the derived figure and
 inside the band.
 
 .. list-table::
