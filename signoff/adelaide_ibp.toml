@@ -1,4 +1,4 @@
-include = ["signoff/adelaide_ibp.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/adelaide_ibp.limits.toml", "signoff/power_sources.toml", "signoff/corners.toml"]
 design = "design.json"
 
 [files]
