@@ -555,6 +555,79 @@ leaves it set.
 it changes returns either the old or the new count, never a mix. It is 0
 after a core reset.
 
+Cycle-slip crossing (respin)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing of a slip is named by its edges. ``T`` is the ``clk`` edge at
+which the slip's sample leaves the unwrapper. With ``snd_ready`` high from
+then on, the slip's sounding is first offered at ``snd_valid`` in the cycle
+that ends at ``T + 12`` (the twelfth ``clk`` edge after ``T``), so ``T`` is
+known at the ports. At ``T`` the core raises its slip request. The request
+passes two synchronizer stages in the ``apb_pclk`` domain, and the bit is set
+at ``F``, the third ``apb_pclk`` edge after ``T``, 40 to 60 ns after it. The
+core samples the acknowledge at the first ``clk`` edge after ``F`` (``A``)
+and lowers the request two edges later, 7 to 10 ``clk`` cycles after ``T``;
+that fall ends the transfer. The acknowledge falls again 50 to 80 ns
+after the request's fall, and only then can a further request rise. Where
+two edges of the two clocks come closer than a flop's setup and
+clock-to-output time, the order between them is free, and so is the outcome
+that rests on it; elsewhere the outcomes below are exact.
+
+A reset that is said to start in a cycle falls between the ``clk`` edges
+that bound that cycle; the cycles of the transfer run from the one that
+ends at ``T`` (the slip's sample) to the one that ends at the request's
+fall. Each reset below lasts at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - ``CYCLE_SLIP`` afterwards
+   * - ``rst_n`` alone
+     - The core reset clears the request at the third ``clk`` edge after
+       ``rst_n`` falls (``C``); the APB side keeps its bits. The bit is set
+       if an ``apb_pclk`` edge comes after ``T`` and before ``C``, and the
+       slip is lost otherwise. ``C`` comes at least 3 ``clk`` cycles
+       (25.5 ns) after ``T`` when the reset starts after ``T``, and an
+       ``apb_pclk`` edge comes within every 20 ns, so such a reset leaves
+       the bit set. A reset that starts in the cycle that ends at ``T``
+       leaves it set if an ``apb_pclk`` edge lies between ``T`` and
+       ``T + 2``, and clear otherwise. The value is there during the reset,
+       and a read in the first ``apb_pclk`` cycle after ``rst_n`` rises
+       returns it. A second slip held by the core (below) is lost.
+   * - ``apb_presetn`` alone
+     - The bit clears at once, and a read in the first ``apb_pclk`` cycle
+       after ``apb_presetn`` rises returns 0. A reset that starts before
+       ``A`` clears the bit and the synchronizers before the core has taken
+       the acknowledge, so the core keeps its request: the crossing runs
+       again after the reset, and the bit is set at the fifth
+       ``apb_pclk`` edge after ``apb_presetn`` rises, so that a read whose
+       data is taken at that edge or later returns 1. A reset that starts
+       after ``A`` leaves the bit at 0. This holds for a slip in any cycle
+       before or during an APB reset: one whose crossing has not reached
+       ``A`` when the reset starts is reported after it.
+   * - both, started in the same cycle
+     - The bit reads 0 after both have ended, in the first ``apb_pclk``
+       cycle after the later one ends and from then on. The core reset
+       clears the request at ``C``, long before the APB reset, at least
+       five ``apb_pclk`` cycles long, releases the APB side, and the APB
+       reset clears RUN, so no slip follows. The order in which the two
+       end makes no difference.
+
+A second slip whose sample leaves the unwrapper after ``T`` and before the
+transfer's acknowledge has fallen is held by the core, and any more slips in
+that time add nothing to it. Its crossing starts at the first ``clk`` edge
+after the acknowledge falls and sets the bit at the third ``apb_pclk`` edge
+after that, six to eight ``apb_pclk`` cycles after ``F``. A write of one
+between the two sets therefore finds the bit set again, and the two slips
+give exactly two sets.
+
+A write of one to bit 10 that acts at an ``apb_pclk`` edge ``W`` (the edge at
+which a read in its place would take its data) leaves the bit set if
+``W`` comes at or before ``F``, since a set in the cycle of the write wins,
+and clears it if ``W`` comes after ``F``, unless a later slip sets it again.
+
 Ray table access
 ~~~~~~~~~~~~~~~~
 
@@ -607,16 +680,14 @@ Where a reset meets other activity the outcome is as follows.
   ``PSLVERR`` although the entry was stored. Firmware writes the entry again.
 * ``SEGMENTS`` read while the core enters reset can return any value. It
   reads 0 once ``CORE_RESET`` reads 1.
-* An error that occurs in the four ``apb_pclk`` cycles before an APB reset ends
-  can set its sticky bit after the reset.
-* ``CYCLE_SLIP`` (respin) keeps its value through a core reset, and a read
-  in the first ``apb_pclk`` cycle after the core reset ends returns it. A
-  slip whose set has not reached the APB domain when the core reset starts
-  is lost. An APB reset clears the bit, and a read in the first cycle after
-  the APB reset ends returns 0. A slip in the four ``apb_pclk`` cycles
-  before an APB reset ends can set the bit after the reset. When both
-  resets are low together for their minimum times, the bit reads 0
-  afterwards.
+* An error crosses as a slip does, through a four-phase handshake of its
+  own, so what the Cycle-slip crossing section says of an APB reset holds
+  for the error bits too: an error whose crossing has not reached the
+  core's acknowledge when an APB reset starts, or that occurs during the
+  reset, sets its sticky bit after the reset, and a read in the first
+  ``apb_pclk`` cycle after the reset ends returns 0.
+* ``CYCLE_SLIP`` (respin) under each reset, started in each cycle of a
+  slip's crossing, is given under Cycle-slip crossing above.
 * An APB reset that arrives within two ``apb_pclk`` cycles after RUN was set
   can leave the core with a configuration mixed of old and reset values for
   a run that stops again at once. Firmware sets RUN only after its
