@@ -242,6 +242,27 @@ if {[info exists ::env(PATH_JOB)]} {
         }
     }
 
+    # nets named by the caller, through their drivers; a net with no timed path in a mode is listed so
+    if {$mode eq "func" && [info exists ::env(PATH_NETS)] && [string trim $::env(PATH_NETS)] ne ""} {
+        foreach net_name [split [string trim $::env(PATH_NETS)]] {
+            if {$net_name eq ""} continue
+            set net [get_nets -quiet [string map {\[ \\\[ \] \\\]} $net_name]]
+            if {![llength $net]} {
+                fail "net $net_name not found"
+            }
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {![llength $drivers]} {
+                fail "net $net_name has no driving pin"
+            }
+            set title "net $net_name"
+            if {[llength [find_timing_paths -path_delay $path_side -through $drivers]]} {
+                query $title 1 0 -through $drivers
+            } else {
+                lappend rows [list $title $mode $corner [name [lindex $drivers 0]] - - "no timed path" "constant or unclocked in $mode"]
+            }
+        }
+    }
+
     lassign $::env(PATH_JOB_FILES) rows_file details_file
     set out [open $rows_file w]
     foreach row $rows {

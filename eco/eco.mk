@@ -129,3 +129,15 @@ eco_path_report: $(ECO_DIR)/reports/eco.rpt
 	[ -n "$$flop" ] || { echo "eco_path_report: $< names no hold flop"; exit 1; }; \
 	$(MAKE) --no-print-directory path_report ECO_NESTED=1 BUILD_DIR=$(ECO_DIR) \
 		PATH_SPEF_DIR=$(SIGNOFF_OUT)/$(ECO_DESIGN)/parasitics PATH_LOOP_FLOP=$$flop
+
+# nets outside the change that the router gave other wires, and their paths in both revisions
+.PHONY: eco_wires
+eco_wires: $(ECO_DIR)/reports/eco_wires.rpt
+	nets="$$(tr "\n" " " < $(ECO_DIR)/reports/eco_wires.nets)"; [ -n "$$nets" ] || exit 0; \
+	$(MAKE) --no-print-directory path_report PATH_NETS="$$nets" PATH_REPORT=$(ECO_DIR)/reports/eco_wires_base_paths.rpt && \
+	$(MAKE) --no-print-directory path_report ECO_NESTED=1 BUILD_DIR=$(ECO_DIR) PATH_NETS="$$nets" \
+		PATH_SPEF_DIR=$(SIGNOFF_OUT)/$(ECO_DESIGN)/parasitics PATH_REPORT=$(ECO_DIR)/reports/eco_wires_respin_paths.rpt
+
+$(ECO_DIR)/reports/eco_wires.rpt: $(BUILD_DIR)/12_final.odb $(ECO_DIR)/12_final.odb checks/eco_wires.py
+	$(PYTHON_EXE) checks/eco_wires.py $(BUILD_DIR)/12_final.def $(ECO_DIR)/12_final.def $(ECO_DIR)/reports/eco_nets.txt \
+		--report $@ --nets $(ECO_DIR)/reports/eco_wires.nets

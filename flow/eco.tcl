@@ -422,6 +422,9 @@ foreach net [dict values $touched] {
     incr rerouted
 }
 utl::report "nets to route again: $rerouted"
+set listing [open $reports/eco_nets.txt w]
+puts $listing [join [lsort [dict keys $touched]] "\n"]
+close $listing
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
