@@ -799,6 +799,16 @@ def last_sample_slip(base, eco):
             f"of segment {slips[0].segment}")
 
 
+def close_slip_pair(base, eco):
+    slips = [s for s in eco.samples if model.is_slip(s.jump)]
+    apart = slips[1].n - slips[0].n if len(slips) == 2 else None
+    require(len(slips) == 2 and slips[0].segment == slips[1].segment and 2 <= apart <= 8
+            and not any(s.last for s in slips), f"slips at {[(s.segment, s.n) for s in slips]}")
+    require(eco.status & model.CYCLE_SLIP, "CYCLE_SLIP clear")
+    return (f"jumps {jump_counts(eco)}, slips of {slips[0].jump:+d} and {slips[1].jump:+d} "
+            f"{apart} samples apart in segment {slips[0].segment}")
+
+
 def turning_config(window, threshold):
     return model.Config(window=window, threshold=threshold, carrier=0x0200,
                         time_origin=0, time_scale=0x0100,
@@ -865,6 +875,21 @@ def slip_last(rng):
     layout = [(100, 0, 256, ((30, 50),)), (120, 0, -256, ((40, 119),)),
               (100, -40, 256, ())]
     return config, ramp_table(), build(rng, gap_plans(layout, 1000), config.carrier)
+
+
+@eco_case(6006, check=close_slip_pair)
+def slip_pair(rng):
+    # With the largest carrier, rho runs the reference on by almost a third of a cycle per
+    # sample, so a few failing samples already make a slip. The lower array's phase is turned
+    # back by the same amount, or the window sums would cancel and no sample would pass.
+    config = model.Config(window=4, threshold=0x6000, carrier=0xFFFF,
+                          time_origin=0, time_scale=0x0100,
+                          phase_origin=-12 * 65536, phase_scale=0x0100)
+    slope = 1280
+    turn = config.carrier / 4096 * slope / 65536
+    plan = Plan(48, 0, slope, 1000, level=constant(7000.0), noise=constant(500.0),
+                phase=lambda n: 0.1 - turn * n, lower_gaps=((16, 26), (27, 34)))
+    return config, ramp_table(), build(rng, [plan], config.carrier)
 
 
 def eco_remark(name, config, table, beats, taps):

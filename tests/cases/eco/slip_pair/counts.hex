@@ -1,0 +1,3 @@
+00000031
+00000030
+00000400
