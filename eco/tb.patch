@@ -12,7 +12,47 @@
  
    localparam int SINK_READY = 0;
    localparam int SINK_RANDOM = 1;
-@@ -829,6 +830,9 @@
+@@ -510,22 +511,27 @@
+       wait (request_count != done_count);
+ 
+       // With request_now set, the setup phase is driven at once, so the first rising
+-      // edge of apb_pclk after the request already samples it.
+-      if (!request_now)
++      // edge of apb_pclk after the request already samples it. Otherwise the bus is driven
++      // and sampled on falling edges only. Some simulators let a flop see a value that a
++      // process drives when that flop's own edge wakes it, which made every transfer start
++      // a cycle early on the bus and end a cycle late at the agent.
++      if (!request_now) begin
+         @(posedge apb_pclk);
++        @(negedge apb_pclk);
++      end
+       apb_psel <= 1'b1;
+       apb_penable <= 1'b0;
+       apb_pwrite <= request_write;
+       apb_paddr <= request_address;
+       apb_pwdata <= request_data;
+       @(posedge apb_pclk);
++      @(negedge apb_pclk);
+       apb_penable <= 1'b1;
+-      @(posedge apb_pclk);
+       apb_waits = 0;
+       apb_abandoned = 1'b0;
+       while (apb_pready !== 1'b1 && apb_presetn && apb_waits < 400) begin
+         apb_waits++;
+-        @(posedge apb_pclk);
++        @(negedge apb_pclk);
+       end
+       if (!apb_presetn) begin
+         apb_abandoned = 1'b1;
+@@ -543,6 +549,7 @@
+             fail($sformatf("table access took %0d wait cycles", apb_waits));
+         end
+       end
++      @(negedge apb_pclk);
+       apb_psel <= 1'b0;
+       apb_penable <= 1'b0;
+       apb_pwrite <= 1'b0;
+@@ -829,6 +836,9 @@
      for (int segment = 0; segment < segment_total; segment++)
        if (segment_length[segment] < 32)
          small_segments++;
@@ -22,7 +62,7 @@
      if (case_name == "slip_bridge" && big_jumps == 0)
        fail("case slip_bridge has no cycle jump of 2 or more");
      if (case_name == "slip_zero" && (big_jumps != 0 || fails == 0))
-@@ -1305,6 +1309,590 @@
+@@ -1305,6 +1315,590 @@
      end_stream();
    endtask
  
@@ -613,7 +653,7 @@
    // extra beats placed after the case's own lines
    task automatic inject(input int count);
      @(posedge clk);
-@@ -2018,6 +2606,10 @@
+@@ -2018,6 +2612,10 @@
  
      // a list of runs (+test=NAME,NAME) shares one simulation
      first = 0;
