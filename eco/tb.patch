@@ -62,7 +62,7 @@
      if (case_name == "slip_bridge" && big_jumps == 0)
        fail("case slip_bridge has no cycle jump of 2 or more");
      if (case_name == "slip_zero" && (big_jumps != 0 || fails == 0))
-@@ -1305,6 +1315,590 @@
+@@ -1305,6 +1315,1109 @@
      end_stream();
    endtask
  
@@ -176,6 +176,8 @@
 +      fail("case start_fail has fewer than 2 segments whose first full window passes");
 +    if (case_name == "slip_two" && (slip_total != 1 || last_slips != 0))
 +      fail("case slip_two needs one slip, not on a segment's last sample");
++    if (case_name == "slip_pair" && (slip_total != 2 || last_slips != 0))
++      fail("case slip_pair needs two slips, neither on a segment's last sample");
 +    if (case_name == "slip_last" && (slip_total != 1 || last_slips != 1 || segment_of(slip_first) == segment_total - 1))
 +      fail("case slip_last needs one slip, on the last sample of a segment that is not the case's last");
 +    $display("case %s: %0d slips (first at sounding %0d), %0d jumps of one, %0d steps into a new segment, %0d passes after a fail, %0d first full windows passing",
@@ -598,13 +600,528 @@
 +    end_stream();
 +  endtask
 +
++  // Slip crossing against resets and clears, one frame for each case. A frame restarts the core
++  // with a reset and streams the slip's segment alone, so the slip leaves the unwrapper at the
++  // same cycle of every frame (T, measured in a reference frame). Its first edge is picked to
++  // put T a planned time before the next apb_pclk edge, and every outcome is predicted from the
++  // frame's own edge times. Where two edges come within EDGE_MARGIN_NS, either outcome passes.
++  localparam int SOUNDING_LAG = 12;
++  localparam real EDGE_MARGIN_NS = 1.0;
++  localparam int CROSSING_FIRST = -2;
++  localparam int CROSSING_LAST = 12;
++  localparam int PLAN_CYCLES = 160;
++  localparam int EITHER = 2;
++
++  int clk_origin = 0;
++  real clk_origin_ns = 0.0;
++  int pclk_origin = 0;
++  real pclk_origin_ns = 0.0;
++  real pclk_rise_ns = 0.0;
++
++  int frame_segment = 0;
++  int frame_slip_beat = 0;
++  int frame_cycle = 0;
++  int frame_count = 0;
++  bit frame_restore = 1'b0;
++  int slip_lead = 0;
++  int reference_header = 0;
++  int reference_slip_beat = 0;
++  int reference_taken [0:511];
++  int crossing_checks = 0;
++  int crossing_either = 0;
++
++  int taken_cycle [0:EXPECT_DEPTH-1];
++  int taken_seen = 0;
++
++  always @(posedge apb_pclk)
++    pclk_rise_ns = $realtime;
++
++  // clk edge at which each sounding is taken; a jump of sink_position starts a new stream
++  always @(negedge clk) begin
++    if (sink_enable && sink_position == taken_seen + 1)
++      taken_cycle[taken_seen] = cycle;
++    taken_seen = sink_position;
++  end
++
++  // edge times
++
++  function automatic real clk_at(input int number);
++    return clk_origin_ns + (number - clk_origin) * clk_period_ns;
++  endfunction
++
++  function automatic real pclk_at(input int number);
++    return pclk_origin_ns + (number - pclk_origin) * pclk_period_ns;
++  endfunction
++
++  function automatic int clk_after(input real moment);
++    return clk_origin + int'($floor((moment - clk_origin_ns) / clk_period_ns)) + 1;
++  endfunction
++
++  function automatic int pclk_after(input real moment);
++    return pclk_origin + int'($floor((moment - pclk_origin_ns) / pclk_period_ns)) + 1;
++  endfunction
++
++  task automatic set_edge_origins();
++    @(negedge clk);
++    clk_origin = cycle;
++    clk_origin_ns = $realtime - clk_period_ns / 2.0;
++    @(negedge apb_pclk);
++    pclk_origin = pclk_edges;
++    pclk_origin_ns = $realtime - pclk_period_ns / 2.0;
++  endtask
++
++  task automatic wait_until(input real moment);
++    if ($realtime > moment)
++      abort($sformatf("frame %0d: planned moment %0.3f ns already passed", frame_count, moment));
++    #(moment - $realtime);
++  endtask
++
++  // a moment in the clk cycle that ends at the given edge, as far from apb_pclk edges as it can be
++  function automatic real reset_moment(input int edge_number);
++    real best;
++    real moment;
++    real candidate;
++    real behind;
++    real ahead;
++    best = -1.0;
++    moment = 0.0;
++    for (int step = 0; step <= 18; step++) begin
++      candidate = clk_at(edge_number - 1) + 2.0 + 0.25 * step;
++      behind = candidate - pclk_at(pclk_after(candidate) - 1);
++      ahead = pclk_at(pclk_after(candidate)) - candidate;
++      if ((behind < ahead ? behind : ahead) > best) begin
++        best = behind < ahead ? behind : ahead;
++        moment = candidate;
++      end
++    end
++    return moment;
++  endfunction
++
++  // planned time from T to the next apb_pclk edge, spread over 2 to 18 ns
++  function automatic real spread(input int index, input real step);
++    real value;
++    value = index * step;
++    return 2.0 + value - 16.0 * $floor(value / 16.0);
++  endfunction
++
++  function automatic string relative(input real value);
++    if (value < 0.0)
++      return $sformatf("-%0.2f", -value);
++    return $sformatf("+%0.2f", value);
++  endfunction
++
++  function automatic string counted(input int value);
++    if (value < 0)
++      return $sformatf("%0d", value);
++    return $sformatf("+%0d", value);
++  endfunction
++
++  function automatic string shown(input int expected);
++    if (expected == EITHER)
++      return $sformatf("either, edges within %0.1f ns", EDGE_MARGIN_NS);
++    return $sformatf("%0d", expected);
++  endfunction
++
++  // STATUS transfer whose setup phase is sampled at the next apb_pclk edge
++  task automatic status_now(input bit write, input logic [31:0] data);
++    apb_request(write ? OP_WRITE : OP_READ, write, ADDR_STATUS, data, 32'd0, 1'b0, 1'b1);
++  endtask
++
++  task automatic status_at(input int edge_number, input bit write, input logic [31:0] data);
++    if (pclk_edges >= edge_number)
++      abort($sformatf("frame %0d: transfer planned for apb_pclk edge %0d, already at edge %0d", frame_count,
++                      edge_number, pclk_edges));
++    while (pclk_edges < edge_number - 1)
++      @(negedge apb_pclk);
++    if (pclk_at(pclk_edges) - pclk_rise_ns > 0.001 || pclk_rise_ns - pclk_at(pclk_edges) > 0.001)
++      abort("apb_pclk edges drift from their period");
++    status_now(write, data);
++  endtask
++
++  task automatic judge(input string what, input int expected, input bit seen);
++    crossing_checks++;
++    if (expected == EITHER)
++      crossing_either++;
++    else if (seen != expected)
++      fail($sformatf("%s: CYCLE_SLIP %0d, expected %0d", what, seen, expected));
++  endtask
++
++  // rst_n alone: set if an apb_pclk edge comes after T and before C
++  function automatic int core_outcome(input real slip_ns, input real clear_ns);
++    if (pclk_at(pclk_after(slip_ns + EDGE_MARGIN_NS)) < clear_ns - EDGE_MARGIN_NS)
++      return 1;
++    if (pclk_at(pclk_after(slip_ns - EDGE_MARGIN_NS)) > clear_ns + EDGE_MARGIN_NS)
++      return 0;
++    return EITHER;
++  endfunction
++
++  // apb_presetn alone: the crossing runs again if the reset starts before A
++  function automatic int apb_outcome(input real slip_ns, input real start_ns);
++    int early;
++    int late;
++    early = clk_after(pclk_at(pclk_after(slip_ns - EDGE_MARGIN_NS) + 2) - EDGE_MARGIN_NS);
++    late = clk_after(pclk_at(pclk_after(slip_ns + EDGE_MARGIN_NS) + 2) + EDGE_MARGIN_NS);
++    if (start_ns < clk_at(early) - EDGE_MARGIN_NS)
++      return 1;
++    if (start_ns > clk_at(late) + EDGE_MARGIN_NS)
++      return 0;
++    return EITHER;
++  endfunction
++
++  // frames
++
++  task automatic frame_begin(input real offset_ns);
++    int wait_cycles;
++    real best;
++    real distance;
++    real slip_ns;
++    frame_count++;
++    if (frame_restore) begin
++      wait_status(RUNNING | CORE_RESET, 32'd0, 400, "stopped after the APB reset");
++      write_config();
++      start_block();
++      frame_restore = 1'b0;
++    end
++    pulse_core_reset(CORE_RESET_CYCLES, 3.0);
++    wait_status(RUNNING | CORE_RESET, RUNNING, 200, "RUNNING after the frame's core reset");
++    reg_write(ADDR_STATUS, STICKY, 1'b0);
++    reg_check(ADDR_STATUS, 32'd0, STICKY);
++
++    @(negedge clk);
++    if (clk_at(cycle) - clk_rise_ns > 0.001 || clk_rise_ns - clk_at(cycle) > 0.001)
++      abort("clk edges drift from their period");
++    wait_cycles = 0;
++    best = 1.0e9;
++    for (int step = 0; step < PLAN_CYCLES && offset_ns > 0.0; step++) begin
++      slip_ns = clk_at(cycle + step + slip_lead);
++      distance = pclk_at(pclk_after(slip_ns)) - slip_ns - offset_ns;
++      if (distance < 0.0)
++        distance = -distance;
++      if (distance < best) begin
++        best = distance;
++        wait_cycles = step;
++      end
++    end
++    repeat (wait_cycles) @(negedge clk);
++
++    frame_cycle = cycle;
++    beat_cycle[segment_header[frame_segment]] = -1;
++    beat_cycle[frame_slip_beat] = -1;
++    for (int index = segment_sounding[frame_segment]; index < segment_sounding[frame_segment + 1]; index++)
++      taken_cycle[index] = -1;
++    stream(frame_segment, frame_segment + 1, SINK_READY, 0);
++  endtask
++
++  // up to its resets a frame must repeat the reference, and without them to the end
++  task automatic frame_end(input bit cut, input string what);
++    int first;
++    if (!cut)
++      wait_stream(4000);
++    end_stream();
++    first = segment_sounding[frame_segment];
++    if (beat_cycle[segment_header[frame_segment]] - frame_cycle != reference_header ||
++        beat_cycle[frame_slip_beat] - frame_cycle != reference_slip_beat)
++      abort($sformatf("%s does not repeat the reference frame: header and slip's beat taken at cycles %0d and %0d, against %0d and %0d",
++                      what, beat_cycle[segment_header[frame_segment]] - frame_cycle,
++                      beat_cycle[frame_slip_beat] - frame_cycle, reference_header, reference_slip_beat));
++    for (int index = first; index < segment_sounding[frame_segment + 1]; index++)
++      if ((taken_cycle[index] >= 0 || !cut) && taken_cycle[index] - frame_cycle != reference_taken[index - first])
++        abort($sformatf("%s does not repeat the reference frame: %s taken at cycle %0d, against %0d", what,
++                        locate(index), taken_cycle[index] - frame_cycle, reference_taken[index - first]));
++    repeat (4) @(posedge apb_pclk);
++    reg_check(ADDR_STATUS, 32'd0, FRAME_ERR | HEADER_ERR);
++  endtask
++
++  task automatic frame_reference(input int slip);
++    int first;
++    frame_segment = segment_of(slip);
++    frame_slip_beat = beat_of(slip);
++    slip_lead = 0;
++    frame_begin(-1.0);
++    wait_stream(4000);
++    end_stream();
++    first = segment_sounding[frame_segment];
++    reference_header = beat_cycle[segment_header[frame_segment]] - frame_cycle;
++    reference_slip_beat = beat_cycle[frame_slip_beat] - frame_cycle;
++    for (int index = first; index < segment_sounding[frame_segment + 1]; index++) begin
++      if (taken_cycle[index] < 0)
++        abort($sformatf("reference frame of %s: %s never taken", case_name, locate(index)));
++      reference_taken[index - first] = taken_cycle[index] - frame_cycle;
++    end
++    slip_lead = reference_taken[slip - first] - SOUNDING_LAG;
++    reg_check(ADDR_STATUS, CYCLE_SLIP, STICKY);
++    $display("%s reference frame: header taken at cycle %0d, slip's beat at %0d, its sounding at %0d, so T is edge %0d of the frame",
++             case_name, reference_header, reference_slip_beat, reference_taken[slip - first], slip_lead);
++  endtask
++
++  task automatic core_frame(input int shift, input real offset_ns);
++    int slip_edge;
++    int release_edge;
++    int expected;
++    real slip_ns;
++    real fall_ns;
++    real clear_ns;
++    bit first;
++    string what;
++    frame_begin(offset_ns);
++    slip_edge = frame_cycle + slip_lead;
++    slip_ns = clk_at(slip_edge);
++    fall_ns = reset_moment(slip_edge + shift);
++    clear_ns = clk_at(slip_edge + shift + 2);
++    expected = core_outcome(slip_ns, clear_ns);
++    what = $sformatf("core reset from T%s (T %0.2f ns, apb_pclk edge at T+%0.2f, rst_n falls at T%s, C at T+%0.2f)",
++                     counted(shift), slip_ns, pclk_at(pclk_after(slip_ns)) - slip_ns, relative(fall_ns - slip_ns),
++                     clear_ns - slip_ns);
++
++    wait_until(fall_ns);
++    rst_n = 1'b0;
++    repeat (5) @(posedge clk);
++    source_enable <= 1'b0;
++    sink_enable <= 1'b0;
++    repeat (CORE_RESET_CYCLES - 5) @(posedge clk);
++    #(fall_ns - clk_at(slip_edge + shift - 1));
++    rst_n = 1'b1;
++    release_edge = pclk_after($realtime);
++    status_now(1'b0, 32'd0);
++    first = apb_rdata[10];
++    judge({what, ", first read after rst_n rises"}, expected, first);
++    status_at(release_edge + 8, 1'b0, 32'd0);
++    judge({what, ", 8 apb_pclk cycles later"}, first, apb_rdata[10]);
++    $display("slip_crossing %s: CYCLE_SLIP %0d then %0d, expected %s", what, first, apb_rdata[10], shown(expected));
++    frame_end(1'b1, what);
++  endtask
++
++  task automatic apb_frame(input int shift, input bit from_a, input real offset_ns);
++    int slip_edge;
++    int release_edge;
++    int expected;
++    real slip_ns;
++    real fall_ns;
++    bit first;
++    bit fifth;
++    string what;
++    frame_begin(offset_ns);
++    slip_edge = frame_cycle + slip_lead;
++    slip_ns = clk_at(slip_edge);
++    if (from_a)
++      shift += clk_after(pclk_at(pclk_after(slip_ns) + 2)) - slip_edge;
++    fall_ns = reset_moment(slip_edge + shift);
++    expected = apb_outcome(slip_ns, fall_ns);
++    what = $sformatf("APB reset from T%s (T %0.2f ns, apb_pclk edge at T+%0.2f, A at T+%0.2f, apb_presetn falls at T%s)",
++                     counted(shift), slip_ns, pclk_at(pclk_after(slip_ns)) - slip_ns,
++                     clk_at(clk_after(pclk_at(pclk_after(slip_ns) + 2))) - slip_ns, relative(fall_ns - slip_ns));
++
++    // The first read is held by the block until its access phase, so the next one can take
++    // its data at the fifth edge after the rise at the earliest.
++    wait_until(fall_ns);
++    apb_presetn = 1'b0;
++    #(APB_RESET_CYCLES * pclk_period_ns);
++    apb_presetn = 1'b1;
++    frame_restore = 1'b1;
++    release_edge = pclk_after($realtime);
++    status_now(1'b0, 32'd0);
++    first = apb_rdata[10];
++    judge({what, ", first read after apb_presetn rises"}, 0, first);
++    status_at(release_edge + 5, 1'b0, 32'd0);
++    fifth = apb_rdata[10];
++    judge({what, ", read of the state at the fifth edge after the rise"}, expected, fifth);
++    status_at(release_edge + 9, 1'b0, 32'd0);
++    judge({what, ", read 9 apb_pclk cycles after the rise"}, expected, apb_rdata[10]);
++    $display("slip_crossing %s: CYCLE_SLIP %0d, %0d at the fifth edge, then %0d, expected %s", what, first, fifth,
++             apb_rdata[10], shown(expected));
++    frame_end(1'b0, what);
++  endtask
++
++  task automatic both_frame(input int shift, input bit apb_last, input real offset_ns);
++    int slip_edge;
++    int release_edge;
++    real slip_ns;
++    real fall_ns;
++    bit first;
++    string what;
++    string last_name;
++    frame_begin(offset_ns);
++    slip_edge = frame_cycle + slip_lead;
++    slip_ns = clk_at(slip_edge);
++    fall_ns = reset_moment(slip_edge + shift);
++    last_name = "rst_n";
++    if (apb_last)
++      last_name = "apb_presetn";
++    what = $sformatf("both resets from T%s, %s released last (T %0.2f ns, apb_pclk edge at T+%0.2f, resets fall at T%s)",
++                     counted(shift), last_name, slip_ns, pclk_at(pclk_after(slip_ns)) - slip_ns, relative(fall_ns - slip_ns));
++
++    // each at its minimum length, or apb_presetn held until mid-cycle after rst_n rises
++    wait_until(fall_ns);
++    rst_n = 1'b0;
++    apb_presetn = 1'b0;
++    frame_restore = 1'b1;
++    fork
++      begin
++        repeat (5) @(posedge clk);
++        source_enable <= 1'b0;
++        sink_enable <= 1'b0;
++        repeat (CORE_RESET_CYCLES - 5) @(posedge clk);
++        #(fall_ns - clk_at(slip_edge + shift - 1));
++        rst_n = 1'b1;
++      end
++      begin
++        if (apb_last) begin
++          wait (rst_n === 1'b1);
++          @(posedge apb_pclk);
++          #(pclk_period_ns / 2.0);
++        end else begin
++          #(APB_RESET_CYCLES * pclk_period_ns);
++        end
++        apb_presetn = 1'b1;
++      end
++    join
++    release_edge = pclk_after($realtime);
++    status_now(1'b0, 32'd0);
++    first = apb_rdata[10];
++    judge({what, ", first read after both have ended"}, 0, first);
++    status_at(release_edge + 8, 1'b0, 32'd0);
++    judge({what, ", 8 apb_pclk cycles later"}, 0, apb_rdata[10]);
++    $display("slip_crossing %s: CYCLE_SLIP %0d then %0d, expected 0", what, first, apb_rdata[10]);
++    frame_end(1'b1, what);
++  endtask
++
++  // A read's data are taken at the edge before its setup edge, the last one whose result it
++  // returns: that is what the rule "set at F, so a read whose data is taken at F returns 1" needs.
++  // A write in the same slot is then taken to act at that edge, which is W.
++  task automatic find_set_edge(input real slip_ns, output int set_edge);
++    if (pclk_at(pclk_after(slip_ns - EDGE_MARGIN_NS)) < slip_ns + EDGE_MARGIN_NS)
++      abort($sformatf("frame %0d: T %0.2f ns lies within %0.1f ns of an apb_pclk edge", frame_count, slip_ns,
++                      EDGE_MARGIN_NS));
++    set_edge = pclk_after(slip_ns) + 2;
++  endtask
++
++  task automatic read_frame(input int parity, input real offset_ns);
++    int set_edge;
++    real slip_ns;
++    string what;
++    string seen;
++    frame_begin(offset_ns);
++    slip_ns = clk_at(frame_cycle + slip_lead);
++    find_set_edge(slip_ns, set_edge);
++    what = $sformatf("reads around F (T %0.2f ns, F at T+%0.2f)", slip_ns, pclk_at(set_edge) - slip_ns);
++    seen = "";
++    for (int slot = parity - 3; slot <= parity + 1; slot += 2) begin
++      status_at(set_edge + slot + 1, 1'b0, 32'd0);
++      judge($sformatf("%s, read of the state at F%s", what, counted(slot)), slot >= 0, apb_rdata[10]);
++      seen = {seen, $sformatf(" F%s:%0d", counted(slot), apb_rdata[10])};
++    end
++    $display("slip_crossing %s:%s", what, seen);
++    frame_end(1'b0, what);
++  endtask
++
++  task automatic clear_frame(input int shift, input real offset_ns);
++    int set_edge;
++    real slip_ns;
++    bit seen;
++    string what;
++    frame_begin(offset_ns);
++    slip_ns = clk_at(frame_cycle + slip_lead);
++    find_set_edge(slip_ns, set_edge);
++    what = $sformatf("write of one at W = F%s (T %0.2f ns, F at T+%0.2f)", counted(shift), slip_ns,
++                     pclk_at(set_edge) - slip_ns);
++    status_at(set_edge + shift + 1, 1'b1, CYCLE_SLIP);
++    status_at(set_edge + 8, 1'b0, 32'd0);
++    seen = apb_rdata[10];
++    judge({what, ", read of the state at F+7"}, shift <= 0, seen);
++    frame_end(1'b0, what);
++    reg_read(ADDR_STATUS, 1'b0);
++    judge({what, ", read after the stream"}, seen, apb_rdata[10]);
++    $display("slip_crossing %s: CYCLE_SLIP %0d then %0d, expected %0d", what, seen, apb_rdata[10], shift <= 0);
++  endtask
++
++  // two slips in one crossing: clear after the first set, set again six to eight cycles after F
++  task automatic pair_frame(input real offset_ns);
++    int set_edge;
++    real slip_ns;
++    string what;
++    bit seen [0:3];
++    frame_begin(offset_ns);
++    slip_ns = clk_at(frame_cycle + slip_lead);
++    find_set_edge(slip_ns, set_edge);
++    what = $sformatf("two slips in one crossing (T %0.2f ns, F at T+%0.2f)", slip_ns, pclk_at(set_edge) - slip_ns);
++    status_at(set_edge + 1, 1'b0, 32'd0);
++    seen[0] = apb_rdata[10];
++    judge({what, ", read of the state at F"}, 1, seen[0]);
++    status_at(set_edge + 3, 1'b1, CYCLE_SLIP);
++    status_at(set_edge + 6, 1'b0, 32'd0);
++    seen[1] = apb_rdata[10];
++    judge({what, ", cleared at F+2, read of the state at F+5"}, 0, seen[1]);
++    status_at(set_edge + 9, 1'b0, 32'd0);
++    seen[2] = apb_rdata[10];
++    judge({what, ", read of the state at F+8"}, 1, seen[2]);
++    status_at(set_edge + 12, 1'b1, CYCLE_SLIP);
++    status_at(set_edge + 20, 1'b0, 32'd0);
++    seen[3] = apb_rdata[10];
++    judge({what, ", cleared at F+11, read of the state at F+19"}, 0, seen[3]);
++    frame_end(1'b0, what);
++    reg_read(ADDR_STATUS, 1'b0);
++    judge({what, ", read after the stream"}, 0, apb_rdata[10]);
++    $display("slip_crossing %s: CYCLE_SLIP %0d at F, %0d at F+5 after a clear, %0d at F+8, %0d after a second clear, %0d at the end",
++             what, seen[0], seen[1], seen[2], seen[3], apb_rdata[10]);
++  endtask
++
++  task automatic test_slip_crossing();
++    int second;
++    int apart;
++    init_block();
++    set_edge_origins();
++    frame_count = 0;
++    crossing_checks = 0;
++    crossing_either = 0;
++    frame_restore = 1'b0;
++
++    // one slip: each reset started in each cycle of the crossing, and clears around F
++    prepare_respin_case("slip_two");
++    frame_reference(slip_first);
++    for (int shift = CROSSING_FIRST; shift <= CROSSING_LAST; shift++)
++      core_frame(shift, 6.0);
++    for (int index = 0; index < 6; index++)
++      core_frame(index < 3 ? -1 : 0, index % 3 == 0 ? 5.0 : index % 3 == 1 ? 12.0 : 18.5);
++    for (int shift = CROSSING_FIRST; shift <= CROSSING_LAST; shift++)
++      apb_frame(shift, 1'b0, 9.3);
++
++    // APB resets in the cycles that end at A and right after it, with F further from A
++    for (int index = 0; index < 4; index++)
++      apb_frame(index % 2, 1'b1, index < 2 ? 5.5 : 15.0);
++    for (int shift = CROSSING_FIRST; shift <= CROSSING_LAST; shift++)
++      for (int order = 0; order < 2; order++)
++        both_frame(shift, order == 1, spread(2 * (shift - CROSSING_FIRST) + order, 3.7));
++    for (int parity = 0; parity < 2; parity++)
++      read_frame(parity, spread(parity, 6.1));
++    for (int shift = -3; shift <= 3; shift++)
++      clear_frame(shift, spread(shift + 5, 6.1));
++
++    // Two slips a few samples apart. The first crossing's acknowledge falls 50 ns or more after
++    // its request, which falls 7 cycles or more after T, so a second slip before then is held.
++    prepare_respin_case("slip_pair");
++    second = slip_first + 1;
++    while (second < expect_lines && !slip_at(second))
++      second++;
++    frame_reference(slip_first);
++    if (second >= expect_lines || segment_of(second) != frame_segment)
++      abort("case slip_pair: the second slip is not in the first one's segment");
++    apart = reference_taken[second - segment_sounding[frame_segment]] - SOUNDING_LAG - slip_lead;
++    $display("slip_pair: the second slip leaves the unwrapper %0d cycles after the first", apart);
++    if (apart < 1 || apart * clk_period_ns >= 7 * clk_period_ns + 50.0)
++      abort("case slip_pair: the second slip does not leave the unwrapper within the first one's crossing");
++    for (int index = 0; index < 3; index++)
++      pair_frame(spread(index, 5.3));
++    $display("slip_crossing: %0d frames, %0d checks, %0d of them open to either outcome", frame_count,
++             crossing_checks, crossing_either);
++  endtask
++
 +  // Runs named in a list (+test=NAME,NAME) share one simulation, since the respin has more
 +  // runs than a bench may have.
 +  function automatic bit respin_run(input string names);
 +    for (int index = 0; index < names.len(); index++)
 +      if (names[index] == ",")
 +        return 1'b1;
-+    return names == "hysteresis" || names == "cycle_slip" || names == "slip_resets";
++    return names == "hysteresis" || names == "cycle_slip" || names == "slip_resets" || names == "slip_crossing";
 +  endfunction
 +
 +  // The respin's runs take a process of their own. The simulator expands every task in place,
@@ -628,6 +1145,8 @@
 +          test_cycle_slip();
 +        else if (name == "slip_resets")
 +          test_slip_resets();
++        else if (name == "slip_crossing")
++          test_slip_crossing();
 +        else if (name == "short")
 +          test_short();
 +        else if (name == "coherence")
@@ -653,7 +1172,7 @@
    // extra beats placed after the case's own lines
    task automatic inject(input int count);
      @(posedge clk);
-@@ -2018,6 +2612,10 @@
+@@ -2018,6 +3131,10 @@
  
      // a list of runs (+test=NAME,NAME) shares one simulation
      first = 0;
