@@ -62,7 +62,7 @@
      if (case_name == "slip_bridge" && big_jumps == 0)
        fail("case slip_bridge has no cycle jump of 2 or more");
      if (case_name == "slip_zero" && (big_jumps != 0 || fails == 0))
-@@ -1305,6 +1315,1109 @@
+@@ -1305,6 +1315,1108 @@
      end_stream();
    endtask
  
@@ -985,9 +985,8 @@
 +    frame_end(1'b1, what);
 +  endtask
 +
-+  // A read's data are taken at the edge before its setup edge, the last one whose result it
-+  // returns: that is what the rule "set at F, so a read whose data is taken at F returns 1" needs.
-+  // A write in the same slot is then taken to act at that edge, which is W.
++  // A read returns STATUS as it stood before its setup edge, and a write acts at its setup
++  // edge, so the state at edge F is what a read set up at F+1 returns, and W is a write's setup edge.
 +  task automatic find_set_edge(input real slip_ns, output int set_edge);
 +    if (pclk_at(pclk_after(slip_ns - EDGE_MARGIN_NS)) < slip_ns + EDGE_MARGIN_NS)
 +      abort($sformatf("frame %0d: T %0.2f ns lies within %0.1f ns of an apb_pclk edge", frame_count, slip_ns,
@@ -1024,7 +1023,7 @@
 +    find_set_edge(slip_ns, set_edge);
 +    what = $sformatf("write of one at W = F%s (T %0.2f ns, F at T+%0.2f)", counted(shift), slip_ns,
 +                     pclk_at(set_edge) - slip_ns);
-+    status_at(set_edge + shift + 1, 1'b1, CYCLE_SLIP);
++    status_at(set_edge + shift, 1'b1, CYCLE_SLIP);
 +    status_at(set_edge + 8, 1'b0, 32'd0);
 +    seen = apb_rdata[10];
 +    judge({what, ", read of the state at F+7"}, shift <= 0, seen);
@@ -1050,14 +1049,14 @@
 +    status_at(set_edge + 3, 1'b1, CYCLE_SLIP);
 +    status_at(set_edge + 6, 1'b0, 32'd0);
 +    seen[1] = apb_rdata[10];
-+    judge({what, ", cleared at F+2, read of the state at F+5"}, 0, seen[1]);
++    judge({what, ", cleared at F+3, read of the state at F+5"}, 0, seen[1]);
 +    status_at(set_edge + 9, 1'b0, 32'd0);
 +    seen[2] = apb_rdata[10];
 +    judge({what, ", read of the state at F+8"}, 1, seen[2]);
 +    status_at(set_edge + 12, 1'b1, CYCLE_SLIP);
 +    status_at(set_edge + 20, 1'b0, 32'd0);
 +    seen[3] = apb_rdata[10];
-+    judge({what, ", cleared at F+11, read of the state at F+19"}, 0, seen[3]);
++    judge({what, ", cleared at F+12, read of the state at F+19"}, 0, seen[3]);
 +    frame_end(1'b0, what);
 +    reg_read(ADDR_STATUS, 1'b0);
 +    judge({what, ", read after the stream"}, 0, apb_rdata[10]);
@@ -1172,7 +1171,7 @@
    // extra beats placed after the case's own lines
    task automatic inject(input int count);
      @(posedge clk);
-@@ -2018,6 +3131,10 @@
+@@ -2018,6 +3130,10 @@
  
      // a list of runs (+test=NAME,NAME) shares one simulation
      first = 0;
