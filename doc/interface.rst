@@ -532,8 +532,10 @@ Status and counters
 synchronizers and lag the core by up to three ``apb_pclk`` cycles. Errors set
 their sticky bit in the APB domain within four ``apb_pclk`` cycles. A write
 of one clears a sticky bit; where an error arrives in the cycle of that
-write, the bit stays set. A STATUS write acts at the ``apb_pclk`` edge at
-which a read in its place would take its data. An error that arrives while
+write, the bit stays set. A transfer's setup edge is the ``apb_pclk`` edge
+at which ``PSEL`` is high and ``PENABLE`` low. A read of STATUS returns the
+register as it stood just before its setup edge, and a write to STATUS acts
+at its setup edge. An error that arrives while
 the crossing still carries the one before of the same kind sets its bit
 again once that crossing ends, six to eight ``apb_pclk`` cycles after the
 earlier set, so a write of one that cleared the earlier set sees the bit set
@@ -564,7 +566,8 @@ then on, the slip's sounding is first offered at ``snd_valid`` in the cycle
 that ends at ``T + 12`` (the twelfth ``clk`` edge after ``T``), so ``T`` is
 known at the ports. At ``T`` the core raises its slip request. The request
 passes two synchronizer stages in the ``apb_pclk`` domain, and the bit is set
-at ``F``, the third ``apb_pclk`` edge after ``T``, 40 to 60 ns after it. The
+at ``F``, the third ``apb_pclk`` edge after ``T``, 40 to 60 ns after it, so a
+read whose setup edge comes after ``F`` returns 1. The
 core samples the acknowledge at the first ``clk`` edge after ``F`` (``A``)
 and lowers the request two edges later, 7 to 10 ``clk`` cycles after ``T``;
 that fall ends the transfer. The acknowledge falls again 50 to 80 ns
@@ -602,8 +605,8 @@ fall. Each reset below lasts at least its minimum length.
        ``A`` clears the bit and the synchronizers before the core has taken
        the acknowledge, so the core keeps its request: the crossing runs
        again after the reset, and the bit is set at the fifth
-       ``apb_pclk`` edge after ``apb_presetn`` rises, so that a read whose
-       data is taken at that edge or later returns 1. A reset that starts
+       ``apb_pclk`` edge after ``apb_presetn`` rises, so a read whose
+       setup edge comes after that edge returns 1. A reset that starts
        after ``A`` leaves the bit at 0. This holds for a slip in any cycle
        before or during an APB reset: one whose crossing has not reached
        ``A`` when the reset starts is reported after it.
@@ -623,8 +626,7 @@ after that, six to eight ``apb_pclk`` cycles after ``F``. A write of one
 between the two sets therefore finds the bit set again, and the two slips
 give exactly two sets.
 
-A write of one to bit 10 that acts at an ``apb_pclk`` edge ``W`` (the edge at
-which a read in its place would take its data) leaves the bit set if
+A write of one to bit 10 whose setup edge is ``W`` leaves the bit set if
 ``W`` comes at or before ``F``, since a set in the cycle of the write wins,
 and clears it if ``W`` comes after ``F``, unless a later slip sets it again.
 

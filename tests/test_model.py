@@ -15,7 +15,7 @@ CASE_NAMES = ("workload_512", "workload_mix", "stalls", "short", "config_a", "co
               "hold", "slip_zero", "slip_bridge", "coherence", "framing", "table_edges",
               "capture", "reader_queue", "header_pair")
 ECO_CASES = CASES / "eco"
-ECO_ONLY_NAMES = ("hysteresis", "start_fail", "slip_one", "slip_two", "slip_last")
+ECO_ONLY_NAMES = ("hysteresis", "start_fail", "slip_one", "slip_two", "slip_last", "slip_pair")
 ECO_CASE_NAMES = CASE_NAMES + ECO_ONLY_NAMES
 RTL_TOP = ROOT / "rtl" / "adelaide_ibp.v"
 
@@ -593,9 +593,9 @@ def test_eco_cases_show_the_respin(taps):
         problems, _ = model.check_case(ECO_CASES / name, taps, "base")
         assert any(problem.startswith("sounding") for problem in problems), name
     slips = {name: model.read_hex(ECO_CASES / name / "counts.hex")[2] & model.CYCLE_SLIP
-             for name in ("slip_one", "slip_two", "slip_last")}
+             for name in ("slip_one", "slip_two", "slip_last", "slip_pair")}
     assert slips == {"slip_one": 0, "slip_two": model.CYCLE_SLIP,
-                     "slip_last": model.CYCLE_SLIP}
+                     "slip_last": model.CYCLE_SLIP, "slip_pair": model.CYCLE_SLIP}
 
 
 def test_eco_case_budget():
