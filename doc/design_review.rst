@@ -215,11 +215,19 @@ ports covers it, or what is left untested.
        compares it with an expected value; test patterns for the stitched
        netlist are left to the chip's test flow.
    * - W5
-     - Respin: a slip during the crossing of the one before, a slip lost
-       to a core reset that starts before its set arrives, and a slip in the
-       four cycles before an APB reset ends are not exercised by the bench.
-     - No case has two slips that close together, and the reset runs set
-       the bit well before each reset.
+     - Respin: the slip crossing under resets, two slips in one crossing
+       and a clear in each cycle of a crossing. Closed.
+     - The run ``slip_crossing`` (bench and gate-level simulation of both
+       netlists in run ``eco2``) starts a core reset, an APB reset and both
+       in each ``clk`` cycle from two before the slip's sample to twelve
+       after it, each at its minimum length with a read in the first
+       ``apb_pclk`` cycle after it, writes a clear with its setup edge from
+       three edges before the set to three after, and runs the case
+       ``slip_pair``; 194 checks in 84 frames, judged by the rules of
+       ``doc/interface.rst`` (Cycle-slip crossing). The first version of the
+       run failed the clear at the set's own edge, which traced to the
+       interface naming a read's data edge ambiguously; the text now names
+       setup edges, and the RTL is unchanged.
    * - W6
      - Respin: ``hold`` at sample 0 and its clearing at a segment start
        cannot be seen at the ports.
@@ -231,3 +239,21 @@ ports covers it, or what is left untested.
      - The identifier is spread through the read logic, and changing it in
        metal would take more spare gates than both changes. Software tells
        the revisions apart by the chip's revision.
+   * - W8
+     - The base bench's APB agent drives the bus just after a rising edge
+       of ``apb_pclk``, which the sign-off's simulator can show to the
+       block's flops at that same edge.
+     - There a transfer's setup phase is seen one cycle early and ends one
+       cycle late at the agent. The respin's bench drives and samples on
+       falling edges instead; the base bench is left as released, and its
+       runs pass in both simulators.
+   * - W9
+     - Respin: what the slip crossing does inside the block between the set
+       and the next request is only seen through its timing.
+     - The acknowledge's rise and fall and the request's fall are not
+       visible at the ports, so a bypassed acknowledge synchronizer still
+       passes (its second set comes at six cycles, inside the allowed six
+       to eight). The run plans its frames away from edges within 1 ns of
+       each other, so no case open to either outcome is exercised, and the
+       error bits' crossing, which has the same structure, is not swept
+       under resets.
