@@ -7,8 +7,9 @@ clock tree. ``adelaide_ibp`` is the base. ``adelaide_ibp_eco`` is its
 metal-only respin, built from the base's final database by rewiring 39
 spare cells, and it can replace the base in the chip with a change of the
 metal and via masks alone. Both carry the module name ``adelaide_ibp``.
-Figures name the run that made them and rest on the kit's SRAM Liberty
-models.
+Figures name the run that made them and rest on the kit's standard-cell
+and SRAM Liberty, which the flow, the sign-off and the hand-off views all
+read.
 
 Outline and pins
 ----------------
@@ -40,7 +41,7 @@ die's bottom edge, and to land on every TopMetal1 strap of their own net
 that they cross: 217 landing points for each net. Those points are the
 power sources of the block's IR-drop check (``signoff/power_sources.toml``,
 written from the routed DEF by ``flow/power_sources.py``). On them the
-sign-off of run ``signoff5`` measured a static drop of 2.25 mV (0.19% of 1.2 V) at 50.5 mW of
+sign-off of run ``signoff6`` measured a static drop of 2.264 mV (0.19% of 1.2 V) at 50.9 mW of
 workload power, so the block takes 0.19 points of the chip's 3% budget on
 each rail and leaves the rest to the chip's grid. A wider TopMetal2 pitch
 must be checked again with the same script. The respin adds 39 cells' worth
@@ -52,7 +53,7 @@ Clocks and resets
 
 ``clk`` is 117.5 MHz and ``apb_pclk`` 50 MHz, asynchronous to each other,
 each driven by the equivalent of an sg13g2_buf_8. The block's clock trees
-start at the pins. ``make clock_check`` measured in run ``signoff5``, at the slow corner, an
+start at the pins. ``make clock_check`` measured in runs ``signoff5`` and ``signoff6``, at the slow corner, an
 insertion delay of 1.752 ns on ``clk`` (5,970 sinks, skew 0.291 ns) and
 0.507 ns on ``apb_pclk`` (308 sinks), and 0.831 ns and 0.234 ns at the fast
 corner. The respin leaves the tree as it is. Both clocks must run while

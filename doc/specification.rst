@@ -542,7 +542,8 @@ The hysteresis lengthens the path from the coherence pass into the
 unwrapper's reference, which the timing budget keeps at 1.5 ns of slack or
 more. With the kit's Liberty and the sign-off's extracted parasitics at the
 slow corner (``make path_report`` and ``make eco_path_report`` on runs
-``signoff5`` and ``eco1``), the path from ``u_coherence.ch_pass`` into
+``signoff5`` and ``eco1``, and with the same figures on ``signoff6`` and
+``eco2``), the path from ``u_coherence.ch_pass`` into
 ``u_unwrap.reference`` has 2.440 ns in the base and 1.752 ns in the respin,
 the new path from the ``hold`` flop 1.995 ns, and the loop from
 ``reference`` to itself 2.718 and 2.713 ns.

@@ -430,6 +430,13 @@ than with the kit's Liberty, while the SRAM reads differ by 0.03 ns. The
 sign-off's slack figures are therefore optimistic by up to about 0.3 ns for
 logic paths against the flow's. Every figure is met with either revision.
 
+From run ``signoff6`` on, the sign-off reads the kit's revision as well
+(``signoff/corners.toml``), on the same layout. Its worst ``func`` setup path
+is the CORDIC path above at 0.7722 ns and its worst hold path the
+``u_window`` to ``u_xmul`` scan path at 0.0781 ns, within 1.1 ps and 0.1 ps of
+the path report's column for revision 0.1.4; the exceptions and their
+endpoints are unchanged (:doc:`signoff6`).
+
 The script was also run once on a bad input, a SPEF folder with the slow
 corner only (``build/timing_account/spef_slow_only``). It stopped with
 ``path_report: FAIL: missing file
