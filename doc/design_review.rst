@@ -254,6 +254,7 @@ ports covers it, or what is left untested.
        visible at the ports, so a bypassed acknowledge synchronizer still
        passes (its second set comes at six cycles, inside the allowed six
        to eight). The run plans its frames away from edges within 1 ns of
-       each other, so no case open to either outcome is exercised, and the
-       error bits' crossing, which has the same structure, is not swept
-       under resets.
+       each other, so no case open to either outcome is exercised. The
+       other crossings of both revisions (the run, table-access and error
+       handshakes) meet resets only at random cycles in the runs
+       ``core_reset``, ``apb_reset`` and ``resets``, not in each cycle.
