@@ -229,3 +229,20 @@ The respin's own checks, from the make's log::
 
 Not judged here: DRC density rules (no fill), the inside of the SRAMs,
 glitch power, and the weaknesses W6 to W9 of ``doc/design_review.rst``.
+
+Release runs
+------------
+
+After the recorded runs, ``signoff run --release`` of each level on the same
+build, each in its own folder (run ``release2``)::
+
+    SIGNOFF PASS adelaide_ibp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS adelaide_ibp_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed 26 of 26 items at both levels. These runs left out
+the kit's extra DRC rules, as the sign-off does for a release of over 10,000
+cells.
+
+CI (``.ci/run``) passed on a fresh clone of commit 49afb65 with an empty
+home folder, from 16:39:56 to 16:50:04 (608 s), while the base's release
+run was in progress.

@@ -133,3 +133,34 @@ router's markers.
      - 0
      - 858,794
      - :doc:`signoff5`
+   * - ``signoff6``
+     - clean-checkout ``make signoff`` of 83cc4a3, base level, sign-off on
+       the kit's cell library: SIGNOFF PASS; layout identical to ``route3``
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff6`
+   * - ``eco2``
+     - the same ``make signoff``, respin level: SIGNOFF PASS with the
+       frozen goals and the bench run ``slip_crossing``; DEF identical to
+       ``eco1``
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`eco2`
+   * - ``release2``
+     - ``signoff run --release`` of both levels on the build of ``signoff6``
+       and ``eco2``: SIGNOFF PASS at both (30 and 31 passed), record within 2%
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff6`
