@@ -12,47 +12,7 @@
  
    localparam int SINK_READY = 0;
    localparam int SINK_RANDOM = 1;
-@@ -510,22 +511,27 @@
-       wait (request_count != done_count);
- 
-       // With request_now set, the setup phase is driven at once, so the first rising
--      // edge of apb_pclk after the request already samples it.
--      if (!request_now)
-+      // edge of apb_pclk after the request already samples it. Otherwise the bus is driven
-+      // and sampled on falling edges only. Some simulators let a flop see a value that a
-+      // process drives when that flop's own edge wakes it, which made every transfer start
-+      // a cycle early on the bus and end a cycle late at the agent.
-+      if (!request_now) begin
-         @(posedge apb_pclk);
-+        @(negedge apb_pclk);
-+      end
-       apb_psel <= 1'b1;
-       apb_penable <= 1'b0;
-       apb_pwrite <= request_write;
-       apb_paddr <= request_address;
-       apb_pwdata <= request_data;
-       @(posedge apb_pclk);
-+      @(negedge apb_pclk);
-       apb_penable <= 1'b1;
--      @(posedge apb_pclk);
-       apb_waits = 0;
-       apb_abandoned = 1'b0;
-       while (apb_pready !== 1'b1 && apb_presetn && apb_waits < 400) begin
-         apb_waits++;
--        @(posedge apb_pclk);
-+        @(negedge apb_pclk);
-       end
-       if (!apb_presetn) begin
-         apb_abandoned = 1'b1;
-@@ -543,6 +549,7 @@
-             fail($sformatf("table access took %0d wait cycles", apb_waits));
-         end
-       end
-+      @(negedge apb_pclk);
-       apb_psel <= 1'b0;
-       apb_penable <= 1'b0;
-       apb_pwrite <= 1'b0;
-@@ -829,6 +836,9 @@
+@@ -835,6 +836,9 @@
      for (int segment = 0; segment < segment_total; segment++)
        if (segment_length[segment] < 32)
          small_segments++;
@@ -62,22 +22,15 @@
      if (case_name == "slip_bridge" && big_jumps == 0)
        fail("case slip_bridge has no cycle jump of 2 or more");
      if (case_name == "slip_zero" && (big_jumps != 0 || fails == 0))
-@@ -1305,6 +1315,1108 @@
-     end_stream();
-   endtask
+@@ -1469,6 +1473,985 @@
+     end
+   end
  
 +  // respin: unwrap hysteresis and STATUS.CYCLE_SLIP
 +
-+  int pclk_edges = 0;
-+  real clk_rise_ns = 0.0;
 +  int slip_first = -1;
 +  int slip_total = 0;
 +
-+  always @(posedge apb_pclk)
-+    pclk_edges <= pclk_edges + 1;
-+
-+  always @(posedge clk)
-+    clk_rise_ns = $realtime;
 +
 +  function automatic int sounding_jump(input int index);
 +    logic signed [5:0] jump;
@@ -606,22 +559,14 @@
 +  // put T a planned time before the next apb_pclk edge, and every outcome is predicted from the
 +  // frame's own edge times. Where two edges come within EDGE_MARGIN_NS, either outcome passes.
 +  localparam int SOUNDING_LAG = 12;
-+  localparam real EDGE_MARGIN_NS = 1.0;
 +  localparam int CROSSING_FIRST = -2;
 +  localparam int CROSSING_LAST = 12;
 +  localparam int PLAN_CYCLES = 160;
-+  localparam int EITHER = 2;
 +
-+  int clk_origin = 0;
-+  real clk_origin_ns = 0.0;
-+  int pclk_origin = 0;
-+  real pclk_origin_ns = 0.0;
-+  real pclk_rise_ns = 0.0;
 +
 +  int frame_segment = 0;
 +  int frame_slip_beat = 0;
 +  int frame_cycle = 0;
-+  int frame_count = 0;
 +  bit frame_restore = 1'b0;
 +  int slip_lead = 0;
 +  int reference_header = 0;
@@ -630,113 +575,6 @@
 +  int crossing_checks = 0;
 +  int crossing_either = 0;
 +
-+  int taken_cycle [0:EXPECT_DEPTH-1];
-+  int taken_seen = 0;
-+
-+  always @(posedge apb_pclk)
-+    pclk_rise_ns = $realtime;
-+
-+  // clk edge at which each sounding is taken; a jump of sink_position starts a new stream
-+  always @(negedge clk) begin
-+    if (sink_enable && sink_position == taken_seen + 1)
-+      taken_cycle[taken_seen] = cycle;
-+    taken_seen = sink_position;
-+  end
-+
-+  // edge times
-+
-+  function automatic real clk_at(input int number);
-+    return clk_origin_ns + (number - clk_origin) * clk_period_ns;
-+  endfunction
-+
-+  function automatic real pclk_at(input int number);
-+    return pclk_origin_ns + (number - pclk_origin) * pclk_period_ns;
-+  endfunction
-+
-+  function automatic int clk_after(input real moment);
-+    return clk_origin + int'($floor((moment - clk_origin_ns) / clk_period_ns)) + 1;
-+  endfunction
-+
-+  function automatic int pclk_after(input real moment);
-+    return pclk_origin + int'($floor((moment - pclk_origin_ns) / pclk_period_ns)) + 1;
-+  endfunction
-+
-+  task automatic set_edge_origins();
-+    @(negedge clk);
-+    clk_origin = cycle;
-+    clk_origin_ns = $realtime - clk_period_ns / 2.0;
-+    @(negedge apb_pclk);
-+    pclk_origin = pclk_edges;
-+    pclk_origin_ns = $realtime - pclk_period_ns / 2.0;
-+  endtask
-+
-+  task automatic wait_until(input real moment);
-+    if ($realtime > moment)
-+      abort($sformatf("frame %0d: planned moment %0.3f ns already passed", frame_count, moment));
-+    #(moment - $realtime);
-+  endtask
-+
-+  // a moment in the clk cycle that ends at the given edge, as far from apb_pclk edges as it can be
-+  function automatic real reset_moment(input int edge_number);
-+    real best;
-+    real moment;
-+    real candidate;
-+    real behind;
-+    real ahead;
-+    best = -1.0;
-+    moment = 0.0;
-+    for (int step = 0; step <= 18; step++) begin
-+      candidate = clk_at(edge_number - 1) + 2.0 + 0.25 * step;
-+      behind = candidate - pclk_at(pclk_after(candidate) - 1);
-+      ahead = pclk_at(pclk_after(candidate)) - candidate;
-+      if ((behind < ahead ? behind : ahead) > best) begin
-+        best = behind < ahead ? behind : ahead;
-+        moment = candidate;
-+      end
-+    end
-+    return moment;
-+  endfunction
-+
-+  // planned time from T to the next apb_pclk edge, spread over 2 to 18 ns
-+  function automatic real spread(input int index, input real step);
-+    real value;
-+    value = index * step;
-+    return 2.0 + value - 16.0 * $floor(value / 16.0);
-+  endfunction
-+
-+  function automatic string relative(input real value);
-+    if (value < 0.0)
-+      return $sformatf("-%0.2f", -value);
-+    return $sformatf("+%0.2f", value);
-+  endfunction
-+
-+  function automatic string counted(input int value);
-+    if (value < 0)
-+      return $sformatf("%0d", value);
-+    return $sformatf("+%0d", value);
-+  endfunction
-+
-+  function automatic string shown(input int expected);
-+    if (expected == EITHER)
-+      return $sformatf("either, edges within %0.1f ns", EDGE_MARGIN_NS);
-+    return $sformatf("%0d", expected);
-+  endfunction
-+
-+  // STATUS transfer whose setup phase is sampled at the next apb_pclk edge
-+  task automatic status_now(input bit write, input logic [31:0] data);
-+    apb_request(write ? OP_WRITE : OP_READ, write, ADDR_STATUS, data, 32'd0, 1'b0, 1'b1);
-+  endtask
-+
-+  task automatic status_at(input int edge_number, input bit write, input logic [31:0] data);
-+    if (pclk_edges >= edge_number)
-+      abort($sformatf("frame %0d: transfer planned for apb_pclk edge %0d, already at edge %0d", frame_count,
-+                      edge_number, pclk_edges));
-+    while (pclk_edges < edge_number - 1)
-+      @(negedge apb_pclk);
-+    if (pclk_at(pclk_edges) - pclk_rise_ns > 0.001 || pclk_rise_ns - pclk_at(pclk_edges) > 0.001)
-+      abort("apb_pclk edges drift from their period");
-+    status_now(write, data);
-+  endtask
 +
 +  task automatic judge(input string what, input int expected, input bit seen);
 +    crossing_checks++;
@@ -1167,11 +1005,10 @@
 +      end
 +    respin_done = 1'b1;
 +  end
-+
+ 
    // extra beats placed after the case's own lines
    task automatic inject(input int count);
-     @(posedge clk);
-@@ -2018,6 +3130,10 @@
+@@ -2183,6 +3166,10 @@
  
      // a list of runs (+test=NAME,NAME) shares one simulation
      first = 0;

@@ -510,22 +510,27 @@ module adelaide_ibp_tb;
       wait (request_count != done_count);
 
       // With request_now set, the setup phase is driven at once, so the first rising
-      // edge of apb_pclk after the request already samples it.
-      if (!request_now)
+      // edge of apb_pclk after the request already samples it. Otherwise the bus is driven
+      // and sampled on falling edges only. Some simulators let a flop see a value that a
+      // process drives when that flop's own edge wakes it, which made every transfer start
+      // a cycle early on the bus and end a cycle late at the agent.
+      if (!request_now) begin
         @(posedge apb_pclk);
+        @(negedge apb_pclk);
+      end
       apb_psel <= 1'b1;
       apb_penable <= 1'b0;
       apb_pwrite <= request_write;
       apb_paddr <= request_address;
       apb_pwdata <= request_data;
       @(posedge apb_pclk);
+      @(negedge apb_pclk);
       apb_penable <= 1'b1;
-      @(posedge apb_pclk);
       apb_waits = 0;
       apb_abandoned = 1'b0;
       while (apb_pready !== 1'b1 && apb_presetn && apb_waits < 400) begin
         apb_waits++;
-        @(posedge apb_pclk);
+        @(negedge apb_pclk);
       end
       if (!apb_presetn) begin
         apb_abandoned = 1'b1;
@@ -543,6 +548,7 @@ module adelaide_ibp_tb;
             fail($sformatf("table access took %0d wait cycles", apb_waits));
         end
       end
+      @(negedge apb_pclk);
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
       apb_pwrite <= 1'b0;
@@ -1305,6 +1311,166 @@ module adelaide_ibp_tb;
     end_stream();
   endtask
 
+  // edge times for crossing frames
+
+  localparam real EDGE_MARGIN_NS = 1.0;
+  localparam int EITHER = 2;
+
+  int pclk_edges = 0;
+  real clk_rise_ns = 0.0;
+  real pclk_rise_ns = 0.0;
+  int clk_origin = 0;
+  real clk_origin_ns = 0.0;
+  int pclk_origin = 0;
+  real pclk_origin_ns = 0.0;
+  int frame_count = 0;
+  int taken_cycle [0:EXPECT_DEPTH-1];
+  int taken_seen = 0;
+
+  always @(posedge apb_pclk) begin
+    pclk_edges <= pclk_edges + 1;
+    pclk_rise_ns = $realtime;
+  end
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  // clk edge at which each sounding is taken; a jump of sink_position starts a new stream
+  always @(negedge clk) begin
+    if (sink_enable && sink_position == taken_seen + 1)
+      taken_cycle[taken_seen] = cycle;
+    taken_seen = sink_position;
+  end
+
+  // edge times
+
+  function automatic real clk_at(input int number);
+    return clk_origin_ns + (number - clk_origin) * clk_period_ns;
+  endfunction
+
+  function automatic real pclk_at(input int number);
+    return pclk_origin_ns + (number - pclk_origin) * pclk_period_ns;
+  endfunction
+
+  function automatic int clk_after(input real moment);
+    return clk_origin + int'($floor((moment - clk_origin_ns) / clk_period_ns)) + 1;
+  endfunction
+
+  function automatic int pclk_after(input real moment);
+    return pclk_origin + int'($floor((moment - pclk_origin_ns) / pclk_period_ns)) + 1;
+  endfunction
+
+  task automatic set_edge_origins();
+    @(negedge clk);
+    clk_origin = cycle;
+    clk_origin_ns = $realtime - clk_period_ns / 2.0;
+    @(negedge apb_pclk);
+    pclk_origin = pclk_edges;
+    pclk_origin_ns = $realtime - pclk_period_ns / 2.0;
+  endtask
+
+  task automatic wait_until(input real moment);
+    if ($realtime > moment)
+      abort($sformatf("frame %0d: planned moment %0.3f ns already passed", frame_count, moment));
+    #(moment - $realtime);
+  endtask
+
+  // a moment in the clk cycle that ends at the given edge, as far from apb_pclk edges as it can be
+  function automatic real reset_moment(input int edge_number);
+    real best;
+    real moment;
+    real candidate;
+    real behind;
+    real ahead;
+    best = -1.0;
+    moment = 0.0;
+    for (int step = 0; step <= 18; step++) begin
+      candidate = clk_at(edge_number - 1) + 2.0 + 0.25 * step;
+      behind = candidate - pclk_at(pclk_after(candidate) - 1);
+      ahead = pclk_at(pclk_after(candidate)) - candidate;
+      if ((behind < ahead ? behind : ahead) > best) begin
+        best = behind < ahead ? behind : ahead;
+        moment = candidate;
+      end
+    end
+    return moment;
+  endfunction
+
+  // planned time from T to the next apb_pclk edge, spread over 2 to 18 ns
+  function automatic real spread(input int index, input real step);
+    real value;
+    value = index * step;
+    return 2.0 + value - 16.0 * $floor(value / 16.0);
+  endfunction
+
+  function automatic string relative(input real value);
+    if (value < 0.0)
+      return $sformatf("-%0.2f", -value);
+    return $sformatf("+%0.2f", value);
+  endfunction
+
+  function automatic string counted(input int value);
+    if (value < 0)
+      return $sformatf("%0d", value);
+    return $sformatf("+%0d", value);
+  endfunction
+
+  function automatic string shown(input int expected);
+    if (expected == EITHER)
+      return $sformatf("either, edges within %0.1f ns", EDGE_MARGIN_NS);
+    return $sformatf("%0d", expected);
+  endfunction
+
+  // APB transfer whose setup phase is sampled at the given apb_pclk edge
+  task automatic transfer_at(input int edge_number, input int kind, input bit write, input logic [11:0] address,
+                             input logic [31:0] data, input logic [31:0] mask, input bit refused);
+    if (pclk_edges >= edge_number)
+      abort($sformatf("frame %0d: transfer planned for apb_pclk edge %0d, already at edge %0d", frame_count,
+                      edge_number, pclk_edges));
+    while (pclk_edges < edge_number - 1)
+      @(negedge apb_pclk);
+    if (pclk_at(pclk_edges) - pclk_rise_ns > 0.001 || pclk_rise_ns - pclk_at(pclk_edges) > 0.001)
+      abort("apb_pclk edges drift from their period");
+    apb_request(kind, write, address, data, mask, refused, 1'b1);
+  endtask
+
+  // STATUS transfer whose setup phase is sampled at the next apb_pclk edge
+  task automatic status_now(input bit write, input logic [31:0] data);
+    apb_request(write ? OP_WRITE : OP_READ, write, ADDR_STATUS, data, 32'd0, 1'b0, 1'b1);
+  endtask
+
+  task automatic status_at(input int edge_number, input bit write, input logic [31:0] data);
+    transfer_at(edge_number, write ? OP_WRITE : OP_READ, write, ADDR_STATUS, data, 32'd0, 1'b0);
+  endtask
+
+  // crossing sweeps, in a process of their own to keep the build short
+  string crossing_name = "";
+
+  `include "tb/crossing_run.svh"
+  `include "tb/crossing_level.svh"
+  `include "tb/crossing_table.svh"
+  `include "tb/crossing_error.svh"
+
+  function automatic bit crossing_run(input string name);
+    return name == "run_crossing" || name == "level_crossing" || name == "table_crossing" || name == "error_crossing";
+  endfunction
+
+  initial begin : crossings
+    forever begin
+      wait (crossing_name != "");
+      if (crossing_name == "run_crossing")
+        test_run_crossing();
+      else if (crossing_name == "level_crossing")
+        test_level_crossing();
+      else if (crossing_name == "table_crossing")
+        test_table_crossing();
+      else
+        test_error_crossing();
+      crossing_name = "";
+    end
+  end
+
+
   // extra beats placed after the case's own lines
   task automatic inject(input int count);
     @(posedge clk);
@@ -2052,7 +2218,10 @@ module adelaide_ibp_tb;
           test_reader_queue();
         else if (name == "error_pair")
           test_error_pair();
-        else
+        else if (crossing_run(name)) begin
+          crossing_name = name;
+          wait (crossing_name == "");
+        end else
           fail($sformatf("unknown test %s", name));
       end
     finish_bench();

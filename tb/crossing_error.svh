@@ -1,0 +1,3 @@
+  task automatic test_error_crossing();
+    fail("error_crossing is not written yet");
+  endtask

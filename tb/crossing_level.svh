@@ -1,0 +1,3 @@
+  task automatic test_level_crossing();
+    fail("level_crossing is not written yet");
+  endtask

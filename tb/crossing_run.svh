@@ -1,0 +1,3 @@
+  task automatic test_run_crossing();
+    fail("run_crossing is not written yet");
+  endtask
