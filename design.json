@@ -48,7 +48,11 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets +seed=3",
-      "+test=capture,reader_queue,error_pair"
+      "+test=capture,reader_queue,error_pair",
+      "+test=run_crossing +seed=1",
+      "+test=level_crossing +seed=1",
+      "+test=table_crossing +seed=1",
+      "+test=error_crossing +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -507,16 +507,21 @@ Run control
 ``CTRL.RUN`` asks the core to process segments, and ``STATUS.RUNNING``
 answers. When RUN rises, the core copies every configuration register into
 its own shadow registers, then sets RUNNING and accepts headers. When RUN
-falls, by a write or by the APB reset, the core accepts beats up to and
-including the ``smp_last`` of a segment already open, then holds
-``smp_ready`` low before the next header. It clears RUNNING once every
+falls, by a write or by the APB reset, the core still accepts a header up to
+the fourth ``clk`` edge after the fall and beats through the ``smp_last`` of
+every segment opened by then, then holds ``smp_ready`` low before the next
+header. It clears RUNNING once every
 sounding has left.
 
-``STATUS.IDLE`` is 1 when no segment is open, no sample is held inside the
-block and no sounding waits at the output.
+``STATUS.IDLE`` is 1 once no segment has been open, no sample has been held
+inside the block and no sounding has waited at the output for four ``clk``
+cycles. It is 0 while the core is in reset.
 
-* A write of 1 to ``RUN`` while RUN is 0 and RUNNING is still 1 (a stop not
-  yet finished) is refused with ``PSLVERR``.
+* A write of 1 to ``RUN`` while RUN is 0 and RUNNING reads 1 (a stop not
+  yet finished) is refused with ``PSLVERR``. Just after an APB reset RUNNING
+  reads 0 even where a stop has not finished, and such a write sets RUN. The
+  core then starts the new run, with a new copy of the configuration, once
+  the stop has finished.
 * Writes to ``WINDOW`` to ``PHASE_SCALE`` are refused with ``PSLVERR`` unless
   RUN and RUNNING are both 0 and ``CORE_RESET`` is 0. A ``WINDOW`` value
   outside 4 to 32 is refused too.
@@ -528,18 +533,31 @@ block and no sounding waits at the output.
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
 
+A transfer's setup edge is the ``apb_pclk`` edge at which ``PSEL`` is high
+and ``PENABLE`` low. A read of STATUS returns the register as it stood just
+before its setup edge, and a write to STATUS acts at its setup edge. The one
+exception follows an APB reset. With ``Q1`` the first ``apb_pclk`` edge
+after ``apb_presetn`` rises, the APB side leaves reset after ``Q2`` and takes
+no transfer before ``Q4``, so a transfer whose setup edge is ``Q3`` or
+earlier is taken up in its access phase at ``Q4``, with wait states, and
+reads or acts as at that edge.
+
 ``RUNNING``, ``IDLE`` and ``CORE_RESET`` reach the APB clock through
-synchronizers and lag the core by up to three ``apb_pclk`` cycles. Errors set
-their sticky bit in the APB domain within four ``apb_pclk`` cycles. A write
-of one clears a sticky bit; where an error arrives in the cycle of that
-write, the bit stays set. A transfer's setup edge is the ``apb_pclk`` edge
-at which ``PSEL`` is high and ``PENABLE`` low. A read of STATUS returns the
-register as it stood just before its setup edge, and a write to STATUS acts
-at its setup edge. An error that arrives while
-the crossing still carries the one before of the same kind sets its bit
-again once that crossing ends, six to eight ``apb_pclk`` cycles after the
-earlier set, so a write of one that cleared the earlier set sees the bit set
-again and no error is lost to a clear.
+two-stage synchronizers. A change in the core is returned by every read set
+up at the third ``apb_pclk`` edge after it or later, 40 to 60 ns after it,
+and by no read set up earlier. After an APB reset the synchronizers start
+again from 0, so these bits read 0 in a transfer taken at ``Q4``, whatever
+the core does, and follow the core from ``Q5`` (see Status level crossings).
+
+An error sets its sticky bit 57 to 77 ns after the ``clk`` edge at which the
+beat that caused it is taken, unless it follows another error of its kind
+(see Error crossing). A write of one clears a sticky bit, except where the
+bit is set at the write's own setup edge, in which case the bit stays set.
+An error that arrives before the crossing of the one before of the same
+kind has ended is held by the core and sets its bit again six to eight
+``apb_pclk`` cycles after the earlier set, so a write of one that cleared
+the earlier set sees the bit set again and no error is lost to a clear.
+Further errors in that time add nothing.
 
 ``CYCLE_SLIP`` (respin only) is set by every sounding whose cycle jump lies
 outside -1 to +1. Such a sounding is a passing sample that is not the first
@@ -553,9 +571,492 @@ the bit again once that crossing ends, as an error does. A write of one to
 bit 10 clears it, and a slip whose set arrives in the cycle of the write
 leaves it set.
 
-``SEGMENTS`` crosses in Gray code, so a read while
-it changes returns either the old or the new count, never a mix. It is 0
-after a core reset.
+``SEGMENTS`` crosses in Gray code, so a read while it counts returns either
+the old or the new count, never a mix. The core reset clears the count,
+which changes several bits at once, and a read near that clear can return a
+mix (see Status level crossings). It is 0 after a core reset.
+
+Run handshake crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``RUN`` crosses to the core through a two-stage synchronizer, and the
+core's running flag comes back to ``STATUS.RUNNING`` through another. The
+crossing is named by its edges. ``W`` is the setup edge of the ``CTRL``
+write, and ``RUN`` takes its new value at ``W``. The synchronizer takes
+``RUN`` at ``S1``, the first ``clk`` edge after ``W``, and passes it on at
+``S2``. At ``S3``, the third ``clk`` edge after ``W``, the core acts on it.
+
+When ``RUN`` rises, the core copies every configuration register into its
+shadow registers and sets its running flag at ``S3``. ``smp_ready`` rises at
+``S4``, so a header that is offered before then is accepted at ``S5``. The
+flag reaches the APB side at ``R``, the second ``apb_pclk`` edge after
+``S3`` (20 to 40 ns after it), so a read whose setup edge comes after ``R``
+returns ``RUNNING`` at 1. In general a read of ``STATUS`` whose setup edge
+is ``P`` returns ``RUNNING``, ``IDLE`` and ``CORE_RESET`` as the core's flags
+stood at ``P - 2``, the second ``apb_pclk`` edge before ``P``.
+
+When ``RUN`` falls, the core lowers its run request at ``S3``. ``smp_ready``
+was raised at ``S3`` from the request as it stood before, so a header can
+still be accepted up to ``S4``, and the segment it opens runs through its
+``smp_last``. Beats of an open segment are accepted through its
+``smp_last`` whatever the run request, and ``smp_ready`` falls at the
+``clk`` edge that accepts that ``smp_last`` (at ``S4`` when no segment is
+open). With ``snd_ready`` high, the running flag clears at ``X``, the later
+of ``S3 + 8`` and ``D + 6``, where ``D`` is the ``clk`` edge at which the
+last sounding is transferred (``X = S3 + 8`` when no segment was accepted
+during the run). A read whose setup edge comes after the second
+``apb_pclk`` edge after ``X`` returns ``RUNNING`` at 0.
+
+A run only starts while the running flag is clear. Where ``RUN`` rises
+while the core still stops from an earlier fall, which an APB reset allows
+(below), the core copies the configuration and sets the flag at
+``max(S2, X) + 1``, and ``smp_ready`` rises one edge later.
+
+Resets against the handshake
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core reset acts at ``C``, the third ``clk`` edge after ``rst_n``
+falls. It clears the running flag, the run request, the shadow
+configuration and ``smp_ready`` there, and every beat and sounding that is
+still inside the block is lost. Beats accepted and soundings transferred at
+or before ``C`` have been taken at the ports. ``CORE_RESET`` is set at ``C``
+and cleared at ``U + 3``, where ``U`` is the first ``clk`` edge after
+``rst_n`` rises, and the core's first active edge is ``U + 3``. With ``RUN``
+at 1 the synchronizer takes it at ``U + 3``, the core copies the
+configuration at ``U + 5`` and raises ``smp_ready`` at ``U + 6``, so a
+header offered from the release on is accepted at ``U + 7``. The copy at
+``U + 5`` meets an APB reset as the copy at ``S3`` does, with ``U + 3`` in
+place of ``S1``.
+
+The APB reset clears ``RUN``, every configuration register and the APB
+side of the status synchronizers at once, when ``apb_presetn`` falls. With
+``Q1`` the first ``apb_pclk`` edge after ``apb_presetn`` rises, the APB side
+leaves reset after ``Q2`` and its first active edge is ``Q3``. A transfer
+whose setup edge comes at or before ``Q3`` is taken at ``Q4`` and completes
+normally with wait states. A read taken at ``Q4`` returns ``RUNNING``,
+``IDLE`` and ``CORE_RESET`` at 0, because the synchronizers take the core's
+flags for the first time at ``Q3``. A read taken at ``Q5`` returns the flags
+as they stood at ``Q3``, and later reads follow the rule above. The core
+handles a ``RUN`` fall by the APB reset as a fall by a write, with ``W``
+replaced by the moment ``apb_presetn`` falls.
+
+A reset that is said to start in a cycle falls between the ``clk`` edges
+that bound that cycle. The cycles of the transfer run from the one that ends
+at ``S1`` to the one in which ``RUNNING`` first reads its new value. Each
+reset below lasts at least its minimum length, and the outcome holds
+wherever the reset starts between ``S1 - 2`` and the end of the transfer.
+
+.. list-table:: ``RUN`` rising
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - outcome
+   * - ``rst_n`` alone
+     - ``RUN`` stays 1. Where ``S3`` comes before ``C``, the run starts at
+       ``S3``, and reads whose setup edge comes after ``R`` and up to the
+       second ``apb_pclk`` edge after ``C`` return ``RUNNING`` at 1. A header accepted at ``S5``, when
+       ``S5`` comes at or before ``C``, is lost with its segment and no
+       sounding of it leaves. After the reset the core starts again as
+       above and accepts the next header at ``U + 7``. Its soundings carry
+       the written configuration.
+   * - ``apb_presetn`` alone
+     - ``RUN`` reads 0 after the reset. A reset that falls before ``W``
+       abandons the write, and one that falls after ``W`` and before
+       ``S1`` leaves the core without a run: ``RUNNING`` stays 0 and
+       ``smp_ready`` low. A reset that falls after ``S1`` and before
+       ``S3`` lets the run start at ``S3`` with the reset values
+       (``WINDOW`` 16, ``THRESHOLD`` 0x8000, all others 0), because every
+       register is cleared before the copy. A reset that falls after
+       ``S3`` leaves the written configuration in the copy. In either case
+       the run request falls at the third ``clk`` edge after
+       ``apb_presetn`` falls, which is ``S4`` or later, so exactly one
+       header, accepted at ``S5`` when it is offered by then, opens a
+       segment. That segment runs to its ``smp_last`` and its soundings
+       carry the copy. The running flag then clears at ``X`` as for a
+       fall.
+   * - both, started in the same cycle
+     - The core reset acts at ``C``, at most three ``clk`` edges after the
+       APB reset has cleared ``RUN``, so any run that started is cut at
+       ``C`` with its segment and no sounding of it leaves. ``RUN`` and
+       ``RUNNING`` read 0 after both have ended, ``CORE_RESET`` as given
+       above. The core stays stopped until ``RUN`` is written again, and
+       that run carries the reset values. When ``rst_n`` ends last, a
+       transfer set up in the first ``apb_pclk`` cycle after it is taken at
+       its setup edge and reads ``CORE_RESET`` at 1. When ``apb_presetn``
+       ends last, it is taken at ``Q4`` and reads every status flag at 0.
+
+.. list-table:: ``RUN`` falling with a segment open
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - outcome
+   * - ``rst_n`` alone
+     - ``RUN`` reads 0 after ``W``. The open segment keeps the beats
+       accepted and the soundings transferred at or before ``C``, and loses
+       the rest. ``smp_ready`` is low from ``C`` and stays low after the
+       reset. A read whose setup edge comes after the second ``apb_pclk``
+       edge after ``C``, or after ``X`` where ``X`` comes first, returns
+       ``RUNNING`` at 0. A later write of ``RUN`` at 1 is taken, and the
+       core takes ``RUN`` at the later of the first ``clk`` edge after
+       that write's setup edge and ``U + 3``. It copies the written
+       configuration two edges later and accepts a header two edges after
+       that.
+   * - ``apb_presetn`` alone
+     - ``RUN`` falls at ``W`` or when ``apb_presetn`` falls, whichever
+       comes first, and reads 0 after the reset. The open segment runs
+       through its ``smp_last``, every sounding of it leaves with the
+       configuration of the run, and the running flag clears at ``X``.
+       A read taken at ``Q4`` returns ``RUNNING`` at 0 even where the core
+       still stops, and a write of ``RUN`` at 1 taken at ``Q4`` is not
+       refused. It sets ``RUN``, and the core starts again at
+       ``max(S2, X) + 1``, counted from that write, with the reset values.
+       A write of ``RUN`` at 1 taken later, while ``RUNNING`` reads 1, is
+       refused as usual.
+   * - both, started in the same cycle
+     - The open segment is cut at ``C`` as for ``rst_n`` alone, ``RUN``
+       and every configuration register read their reset values, and the
+       core stays stopped until ``RUN`` is written again. That run carries
+       the reset values.
+
+The order of two edges of the two clocks that come closer than a flop's
+setup and clock-to-output time is free, and so is the outcome that rests
+on it; elsewhere the outcomes above are exact. Where ``W`` comes that close
+to a ``clk`` edge, ``S1`` is either that edge or the next one, and every
+edge counted from ``S1`` moves with it. Where ``apb_presetn`` falls that
+close to ``S1``, the run starts with the reset values or does not start.
+Where it falls that close to ``S3``, each bit of the copy can hold its
+written or its reset value, so the configuration of that short run can be
+mixed. Firmware sets ``RUN`` only after its configuration writes have
+completed, and does not reset the APB side while it starts a run.
+
+Status level crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+``RUNNING``, ``IDLE`` and ``CORE_RESET`` are levels held in the core. Each
+reaches the APB clock through a two-stage synchronizer that runs on
+``apb_pclk`` and is cleared by the APB reset. The segment count is kept in
+the core as a 16-bit Gray code in a register of its own, which changes one
+bit per count. Each bit passes a two-stage synchronizer of the same kind,
+and the count is turned back into binary on the APB side, where ``SEGMENTS``
+reads it. ``STATUS`` and ``SEGMENTS`` show the second stages, and a read
+returns them as they stood just before its setup edge.
+
+A change is named by its edges. ``T`` is the ``clk`` edge at which the core's
+level or count changes. The first stage takes the new value at ``P1``, the
+first ``apb_pclk`` edge after ``T``, and the second stage at ``P2``, the
+edge after that. A read whose setup edge is ``P3`` or later returns the new
+value, and a read set up at ``P2`` or earlier returns the old one. Put
+another way, a read returns the core's value as it stood at the
+``apb_pclk`` edge two edges before its setup edge. ``P3`` comes 40 to 60 ns
+after ``T``. Where ``T`` and an ``apb_pclk`` edge come closer than a flop's
+setup and clock-to-output time, the order between them is free, so that edge
+may act as ``P1`` or not, and the read set up two edges after it returns
+the old or the new value. A count changes one Gray bit, so such a read of
+``SEGMENTS`` returns the old or the new count, never a mix. Everywhere else
+the outcomes below are exact.
+
+The edges ``T`` follow from events at the ports. ``H`` is the ``clk`` edge
+at which a header is accepted, ``S`` the edge at which a sounding is
+transferred, and a reset that starts in a cycle falls between the ``clk``
+edges that bound it. ``E`` is the edge that ends the cycle in which
+``rst_n`` falls and ``R`` the edge that ends the cycle in which it rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - change in the core
+     - ``clk`` edge ``T``
+   * - ``IDLE`` falls
+     - ``H + 1``, for a header accepted while the core is idle
+   * - ``IDLE`` rises
+     - ``S + 5``, where ``S`` is the transfer of the last sounding owed for
+       the samples accepted so far and no segment is open. A header
+       accepted at ``S + 4`` or earlier keeps ``IDLE`` at 0.
+   * - ``SEGMENTS`` counts
+     - ``S + 2``, where ``S`` is the transfer of a sounding with
+       ``snd_last`` high
+   * - ``CORE_RESET`` rises, ``RUNNING``, ``IDLE`` and ``SEGMENTS`` clear
+     - ``C = E + 2``, the third ``clk`` edge after ``rst_n`` falls
+   * - ``CORE_RESET`` falls
+     - ``U = R + 3``, the fourth ``clk`` edge after ``rst_n`` rises
+   * - ``RUNNING`` rises after a core reset
+     - ``R + 5``, where ``RUN`` is 1
+   * - ``IDLE`` rises after a core reset
+     - ``R + 6``. A header accepted at ``R + 5`` or earlier keeps it at 0.
+   * - ``RUNNING`` falls after ``RUN`` falls
+     - the first edge from ``K + 10`` on at which the core has been idle
+       since the edge before, with ``K`` the first ``clk`` edge after
+       ``RUN`` falls (at a write's setup edge or when ``apb_presetn``
+       falls)
+
+``IDLE`` is the core's idle level, which is 1 once no segment has been
+open, no sample has been held and no sounding has waited at the output for
+four ``clk`` cycles. It is 0 while the core is in reset. When a core reset
+ends with ``RUN`` at 1, ``smp_ready`` rises at ``R + 6``, so a header that
+waits at the port is accepted at ``R + 7`` and ``IDLE`` falls again at
+``R + 8``. ``IDLE`` is then high in the core for two ``clk`` cycles
+(17 ns), and only a read whose ``P - 2`` edge falls between ``R + 6`` and
+``R + 8`` returns it. After ``RUN`` falls, a header is still accepted up to
+``K + 3``. A header offered later waits until ``RUN`` is set again.
+
+Resets against a change
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``rst_n`` acts on the core alone, and the synchronizers keep running. At
+``C`` the core clears ``RUNNING``, ``IDLE`` and ``SEGMENTS`` and sets
+``CORE_RESET``, all on the same edge. A read set up at the third
+``apb_pclk`` edge after ``C`` or later returns ``RUNNING`` 0, ``IDLE`` 0,
+``CORE_RESET`` 1 and ``SEGMENTS`` 0, and a read set up at the second edge or
+earlier returns the values from before ``C``. A read of ``STATUS`` that
+returns ``CORE_RESET`` at 1 took its sample at or after ``C``, so every
+``SEGMENTS`` read set up after it returns 0 until the core counts again.
+The clear is the one place where the Gray code changes more than one bit
+at once. Where an ``apb_pclk`` edge comes within a flop's window of ``C``,
+each Gray bit that is set in the count before ``C`` can read as 1 or 0, so
+the read set up two edges after that edge can return any count whose Gray
+code holds a subset of those bits (a count of 2, Gray 11, can then read 3,
+Gray 10). At every other edge ``SEGMENTS`` returns the count or 0.
+
+A reset that starts in the cycle that ends at ``T + k`` clears the core at
+``C = T + k + 2``. For ``k`` of -2 or less ``C`` comes at or before ``T``,
+and reads go from the old value straight to the reset values (a header or
+sounding at ``C`` or later is lost to the core). For larger ``k`` the core
+holds the new value from ``T`` until ``C``, and a read returns it if its
+``P - 2`` edge lies between them. At ``k`` of -1 and 0 that span is one or
+two ``clk`` cycles, shorter than an ``apb_pclk`` cycle, so it can fall
+between two edges and no read returns it. From ``k = 1`` on it is longer,
+and reads at every edge find it.
+
+``apb_presetn`` clears the synchronizers and every APB register at once,
+and no transfer is taken while it is low. The core keeps its levels and
+its count. ``RUN`` falls with the reset, so the core finishes the segment
+that is open and stops, and ``RUNNING`` falls in the core as the table
+gives. Let ``Q1``, ``Q2`` and so on be the ``apb_pclk`` edges after
+``apb_presetn`` rises. The internal APB reset ends at ``Q2``, so the APB
+flops first act at ``Q3``. The first stages sample the core again at
+``Q3``, and the second stages show it from ``Q4``. The block takes up no
+transfer before ``Q4``: a read whose setup phase falls in the first cycle
+after the release (setup edge ``Q1``) is taken up at ``Q4``, in its access
+phase, and returns 0 in every field. ``RUNNING``, ``IDLE``, ``CORE_RESET``
+and ``SEGMENTS`` therefore read 0 for the first four ``apb_pclk`` cycles
+after ``apb_presetn`` rises, whatever the core holds, and a read set up at
+``Q5`` or later returns the core's value at its ``P - 2`` edge. All bits of
+the count are loaded at ``Q4`` together, so ``SEGMENTS`` goes from 0 to the
+core's count in one step and never shows another count, apart from the old
+or new count of a change near ``Q3``. A change at ``T`` before or during
+the reset shows from ``Q5`` as any other value does, so the cycle of the
+change in which the reset starts makes no difference after it.
+
+When both resets fall together the APB side clears at once and the core at
+``C``. ``RUN`` is 0 afterwards, so the core does not start again when
+``rst_n`` rises: ``RUNNING`` stays 0, ``smp_ready`` stays low and ``IDLE``
+rises at ``R + 6``. No read is taken between the fall and ``Q4``, so a change
+in the cycles around the fall never shows. With each reset at its minimum
+length, ``apb_presetn`` is released first. Reads from ``Q5`` on then return
+the core in reset (``CORE_RESET`` 1) although the read taken up at ``Q4``
+returned ``CORE_RESET`` 0. With ``apb_presetn`` released last, the read
+taken up at ``Q4`` returns 0 in every field and later reads follow the core.
+
+.. list-table:: Read set up in the first ``apb_pclk`` cycle after the reset ends
+   :header-rows: 1
+   :widths: 28 12 12 14 12 22
+
+   * - reset
+     - ``RUNNING``
+     - ``IDLE``
+     - ``CORE_RESET``
+     - ``SEGMENTS``
+     - the core's value shows
+   * - ``rst_n`` alone
+     - 0
+     - 0
+     - 1
+     - 0
+     - as for any change, from ``U``, ``R + 5`` and ``R + 6``
+   * - ``apb_presetn`` alone
+     - 0
+     - 0
+     - 0
+     - 0
+     - in reads set up at ``Q5`` or later
+   * - both, ``apb_presetn`` released first
+     - 0
+     - 0
+     - 1
+     - 0
+     - as for ``rst_n`` alone, with ``RUNNING`` at 0
+   * - both, ``rst_n`` released first
+     - 0
+     - 0
+     - 0
+     - 0
+     - in reads set up at ``Q5`` or later
+
+The first row holds because ``P - 2`` of that read comes before ``rst_n``
+rises, while the core is still in reset. The third holds where
+``apb_presetn`` rises 80 ns or more before ``rst_n``, so that the read is
+set up at ``Q5`` or later. With both at their minimum length and falling
+together, ``rst_n`` rises 104 ns after ``apb_presetn``. Where
+``apb_presetn`` rises less than 80 ns before ``rst_n``, the read can be
+taken up at ``Q4`` and returns 0 in every field, as in the last row. A sample beat
+offered when ``smp_ready`` rises after any of these resets is accepted at
+the edge that ends the first cycle of ``smp_ready`` high.
+
+Error crossing
+~~~~~~~~~~~~~~
+
+``FRAME_ERR`` and ``HEADER_ERR`` are set in the ``apb_pclk`` domain by events
+of the core. Each kind crosses through a four-phase handshake of its own: the
+core raises a request, which passes a two-stage synchronizer to the APB side,
+and the APB side returns an acknowledge (``error_seen``) through a two-stage
+synchronizer to the core. The two kinds never interact, and everything below
+holds for each of them alone.
+
+The crossing of an error is named by its edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - definition
+   * - ``T``
+     - The ``clk`` edge at which the core raises the request. It is the second
+       ``clk`` edge after the edge at which the beat that causes the error is
+       taken (``smp_valid`` and ``smp_ready`` high), so ``T`` is known at the
+       ports. This holds for a stray sample, a sample beyond the 512th, a
+       ``smp_last`` that closes a segment of the wrong length, a header that
+       comes into an open segment, and a clamped header. A beat that waits
+       inside the block before it is processed (a sample while the sample ring
+       is full, or a clamped header that came into an open segment while a
+       descriptor queue is full) moves ``T`` later by the cycles it waits. The
+       ``FRAME_ERR`` of a header that comes into an open segment never waits.
+       The core keeps errors
+       of one kind at least eight ``clk`` cycles apart, so an error whose beat
+       is taken less than eight cycles after the beat of the error before it
+       has its ``T`` eight cycles after the earlier ``T``. Any further errors of
+       that kind within those eight cycles add nothing.
+   * - ``F``
+     - The ``apb_pclk`` edge at which the sticky bit is set, the third
+       ``apb_pclk`` edge after ``T`` and 40 to 60 ns after it (57 to 77 ns
+       after the beat is taken).
+   * - ``A``
+     - The first ``clk`` edge after ``F``, at which the acknowledge
+       synchronizer takes ``error_seen``. The core sees the acknowledge and
+       lowers the request two ``clk`` edges later, at ``A + 2``, 7 to 10
+       ``clk`` cycles after ``T``. This is the request's fall.
+   * - ``G``
+     - The first ``clk`` edge at which the core can raise the request again.
+       ``error_seen`` falls at the third ``apb_pclk`` edge after the request's
+       fall, the acknowledge falls at the second ``clk`` edge after that, and
+       ``G`` is the edge after the acknowledge's fall, 7 to 10 ``clk`` cycles
+       after the request's fall.
+
+A read returns ``STATUS`` as it stood just before its setup edge, and a write
+acts at its setup edge. With the bit clear before the error, a read whose
+setup edge comes after ``F`` returns 1, and a read whose setup edge is ``F`` or
+earlier returns 0. A write of one whose setup edge is ``W`` acts as follows,
+for each ``apb_pclk`` cycle around ``F``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``W``
+     - sticky bit
+   * - ``F - 3`` to ``F - 1``
+     - Cleared at ``W`` and set at ``F``. A read set up at ``W + 1`` to ``F``
+       returns 0, and later reads return 1.
+   * - ``F``
+     - Set, because a set in the cycle of the write wins. Reads set up after
+       ``F`` return 1.
+   * - ``F + 1`` to ``F + 3``
+     - Set at ``F`` and cleared at ``W``. A read set up at ``F + 1`` to ``W``
+       returns 1, and a read set up after ``W`` returns 0 unless a later error
+       sets the bit again.
+
+An error whose ``T`` would come after the first error's ``T`` and before
+``G`` is held by the core, and further errors of that kind in that time add
+nothing to it. Its request rises at ``G`` and sets the bit at the third
+``apb_pclk`` edge after ``G``, 6 to 8 ``apb_pclk`` cycles after ``F``. A write
+of one between the two sets therefore finds the bit set again, and two errors
+give exactly two sets. An error whose ``T`` comes at ``G`` or later crosses
+on its own.
+
+A beat that causes both kinds, such as a clamped header that comes into an
+open segment, has one ``T`` for both, and both bits are set at the same ``F``.
+A write of one to one bit leaves the other as it is.
+
+Resets during a crossing
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A reset that is said to start in a cycle falls between the ``clk`` edges that
+bound that cycle. The cycles of a crossing run from the one that ends at
+``T - 2`` (the edge at which the beat is taken) to the one that ends at the
+request's fall. Each reset lasts at least its minimum length. The first read
+after a reset has its setup edge at the first ``apb_pclk`` edge after the
+reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - sticky bit afterwards
+   * - ``rst_n`` alone
+     - The core reset clears the request and any held error at ``C``, the
+       third ``clk`` edge after ``rst_n`` falls. The APB side keeps its bits.
+       The bit is set, at ``F``, if an ``apb_pclk`` edge comes after ``T`` and
+       before ``C``, and the error is lost otherwise. By the cycle in which
+       the reset starts: ``T - 2`` or earlier leaves the bit clear (``C`` is
+       ``T`` or earlier), ``T - 1`` sets it if an ``apb_pclk`` edge comes within
+       8.51 ns after ``T``, ``T`` sets it if one comes within 17.02 ns after
+       ``T``, and ``T + 1`` or later always sets it. A read in the first
+       ``apb_pclk`` cycle after ``rst_n`` rises returns that value. An error
+       held by the core is lost.
+   * - ``apb_presetn`` alone
+     - The bit clears at once. A read in the first ``apb_pclk`` cycle after
+       ``apb_presetn`` rises is taken up at the fourth ``apb_pclk`` edge after
+       the rise and returns 0. A reset that starts before ``A`` clears
+       ``error_seen`` before the core has taken it, so the core keeps its
+       request and the crossing runs again once the APB side leaves reset: the
+       bit is set at the fifth ``apb_pclk`` edge after ``apb_presetn`` rises,
+       and a read whose setup edge comes after that edge returns 1. A reset
+       that starts after ``A`` leaves the bit at 0. This holds for an error in
+       any cycle before or during an APB reset, and for an error held by the
+       core, which is reported after the one before it.
+   * - both, started in the same cycle
+     - The bit reads 0 in the first ``apb_pclk`` cycle after the later of the
+       two ends, and from then on. The core reset clears the request at ``C``,
+       while the APB side is still in reset, and the APB reset clears RUN, so
+       no error follows. The order in which the two end makes no difference.
+
+Edges within about 1 ns
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Where an edge of one clock comes within a flop's setup and clock-to-output
+time of an edge of the other, or ``rst_n`` falls that close to a ``clk`` edge,
+the order between them is free, and so is every outcome that rests on it.
+Elsewhere the outcomes above are exact. The allowed outcomes are:
+
+* ``T`` near an ``apb_pclk`` edge: ``F`` is the second or the third
+  ``apb_pclk`` edge after that edge. A read set up at the later of the two
+  can return 0 or 1, and a write of one set up there can leave the bit set or
+  clear. Everything after ``F`` can move by one ``apb_pclk`` cycle with it.
+* ``F`` near a ``clk`` edge: ``A`` is that edge or the next, and the request's
+  fall and ``G`` can come one ``clk`` cycle later. An APB reset that starts
+  between the two candidates for ``A`` can leave the bit 0 or set it at the
+  fifth edge after the reset ends.
+* ``rst_n`` falling near a ``clk`` edge: ``C`` is one of two adjacent
+  ``clk`` edges. ``C``, or ``T``, near an ``apb_pclk`` edge: whether that edge
+  comes between ``T`` and ``C`` is free. In both cases the bit can be set or
+  clear where the two choices differ.
+* The request's fall, ``error_seen``'s fall or ``G`` near an edge of the other
+  clock: the second set of a held error can come one ``apb_pclk`` cycle earlier
+  or later, always within 6 to 8 cycles after ``F``.
 
 Cycle-slip crossing (respin)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -637,11 +1138,222 @@ A write to ``TABLE_DATA`` stores the entry at ``TABLE_ADDR``, and a read
 returns it. ``PREADY`` stays low until the core has done the access, at most
 12 ``apb_pclk`` cycles. ``TABLE_ADDR`` then increments by one (modulo 1024).
 The access is refused with ``PSLVERR``, with no effect and no increment,
-while RUN or RUNNING is 1 or while the core is in reset. A core reset that
-starts while an access waits ends that access with ``PSLVERR``. Only one
+while RUN, RUNNING or ``CORE_RESET`` reads 1. ``CORE_RESET`` reads 1 for a
+few cycles after the core has left reset. A core reset that starts while an
+access waits ends it with ``PSLVERR`` when the core clears (at the third
+``clk`` edge after ``rst_n`` falls) before the third ``apb_pclk`` edge after
+the transfer's setup edge. An access whose done flag has reached the APB
+side by then completes normally, with its data. Only one
 access is ever outstanding, since APB holds the bus until ``PREADY``.
 
 The table keeps its contents through a core reset and through an APB reset.
+
+Table access crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+A read or write of ``TABLE_DATA`` crosses to the core as a four-phase
+handshake, and its edges are named from the transfer's setup edge ``S``. At
+``S`` the APB side holds ``TABLE_ADDR``, the write data and the direction,
+and raises its request. The request passes two synchronizer stages in the
+``clk`` domain, so the table sequencer takes it at ``Q + 2``, where ``Q`` is
+the first ``clk`` edge after ``S``. The sequencer loads the macro pins at
+that edge, and at ``Q + 3`` the macro stores a written entry or reads the
+entry. At ``Q + 5`` it raises its done flag with the read data. The done flag
+passes two synchronizer stages in the ``apb_pclk`` domain. ``Q + 5`` comes
+42.5 to 51.1 ns after ``S``, between ``S + 2`` and ``S + 3``, so the
+synchronizer passes the flag on at ``S + 4``, and the APB side lowers its
+request at ``S + 5``, taking the read data. The request's fall reaches the
+sequencer at the second ``clk`` edge after ``S + 5``, and the sequencer
+lowers its done flag at the third (``E``), which is ``Q + 14`` when ``Q``
+comes less than 6.39 ns after ``S`` and ``Q + 13`` otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - edge
+     - clock
+     - event
+   * - ``S``
+     - ``apb_pclk``
+     - setup edge, the request rises
+   * - ``Q + 2``
+     - ``clk``
+     - the sequencer takes the request and loads the macro pins
+   * - ``Q + 3``
+     - ``clk``
+     - macro cycle, a write stores the entry
+   * - ``Q + 5``
+     - ``clk``
+     - the done flag rises with the read data
+   * - ``S + 5``
+     - ``apb_pclk``
+     - the request falls, the read data is taken
+   * - ``S + 6``
+     - ``apb_pclk``
+     - ``PREADY`` rises with ``PRDATA``, ``TABLE_ADDR`` increments
+   * - ``S + 7``
+     - ``apb_pclk``
+     - the transfer completes, after six wait states
+   * - ``E``
+     - ``clk``
+     - the done flag falls
+   * - second after ``E``
+     - ``apb_pclk``
+     - the synchronizer passes the flag's fall on, at ``S + 7`` or ``S + 8``
+
+``PREADY`` rises at ``S + 6`` whatever the order of a ``clk`` edge that
+comes close to ``S``. That order moves ``Q`` by one cycle, but ``Q + 5``
+stays more than 1.5 ns after ``S + 2`` and 7.9 ns before ``S + 3``. A table
+access whose setup edge comes at or before the edge that passes the done
+flag's fall on raises its request one ``apb_pclk`` edge after that edge, and
+its ``PREADY`` rises six edges after its request.
+
+Where two edges of the two clocks come closer than a flop's setup and
+clock-to-output time, the order between them is free, and so is the
+outcome that rests on it. The conditions below that compare a ``clk`` edge
+with an ``apb_pclk`` edge are of this kind. Elsewhere the outcomes are
+exact. A reset that starts in the cycle ending at ``Q + k`` falls between
+the ``clk`` edges ``Q + k - 1`` and ``Q + k``, and for ``k = 0`` between
+``S`` and ``Q``. The cycles of the access run
+from the one ending at ``Q`` to the one ending at ``E``, and each reset below
+lasts at least its minimum length.
+
+``rst_n`` alone
+    The banks stop at the second ``clk`` edge after ``rst_n`` falls and the
+    core clears at the third (``C``), which drops the request at the core
+    and the done flag. The APB side keeps its request. If the done flag has
+    been seen by then, which is the case when ``C`` comes after ``S + 3``,
+    the access completes normally. Otherwise it ends with ``PSLVERR`` once
+    ``CORE_RESET`` reads 1, and ``PREADY`` rises at the fourth ``apb_pclk``
+    edge after ``C``. The entry is stored when ``rst_n`` falls after ``Q``,
+    because the banks then stop after the sequencer has loaded the pins.
+
+``apb_presetn`` alone
+    The transfer is abandoned at once: ``PREADY`` stays low, or falls if it
+    has risen at ``S + 6``, and ``TABLE_ADDR`` clears to 0. When
+    ``apb_presetn`` falls after ``Q``, the request has entered the
+    synchronizer and the sequencer carries out the access in full, with
+    the held address and data, which have no reset. A write is then
+    stored at ``Q + 3``. When it falls before ``Q`` the core sees no
+    request.
+
+Both, started in the same cycle
+    The outcome is that of ``apb_presetn`` alone. When the resets fall
+    after ``Q``, the sequencer has loaded the pins at ``Q + 2`` before the
+    banks stop, so a write is stored at ``Q + 3`` even though the core
+    clears right after.
+
+.. list-table:: Access met by a reset
+   :header-rows: 1
+   :widths: 18 20 20 14 12 16
+
+   * - reset starts in the cycle ending at
+     - ``PREADY``
+     - ``PSLVERR``
+     - ``PRDATA`` (read)
+     - entry (write)
+     - ``TABLE_ADDR`` afterwards
+   * - ``rst_n``, ``Q``
+     - ``S + 4``, or ``S + 5`` when ``Q + 2`` comes after ``S + 1``
+     - 1
+     - 0
+     - not stored
+     - unchanged
+   * - ``rst_n``, ``Q + 1``
+     - ``S + 5``
+     - 1
+     - 0
+     - stored
+     - unchanged
+   * - ``rst_n``, ``Q + 2``
+     - ``S + 5``, or ``S + 6`` when ``Q + 4`` comes after ``S + 2``
+     - 1
+     - 0
+     - stored
+     - unchanged
+   * - ``rst_n``, ``Q + 3`` or ``Q + 4``
+     - ``S + 6``
+     - 1
+     - 0
+     - stored
+     - unchanged
+   * - ``rst_n``, ``Q + 5``
+     - ``S + 6``
+     - 0, or 1 when ``Q + 7`` comes before ``S + 3``
+     - the entry, or 0 with ``PSLVERR``
+     - stored
+     - plus one, or unchanged with ``PSLVERR``
+   * - ``rst_n``, ``Q + 6`` to ``E``
+     - ``S + 6``
+     - 0
+     - the entry
+     - stored
+     - plus one
+   * - ``apb_presetn`` or both, ``Q``
+     - none, abandoned
+     -
+     -
+     - not stored
+     - 0
+   * - ``apb_presetn`` or both, ``Q + 1`` to ``E``
+     - none, abandoned
+     -
+     -
+     - stored
+     - 0
+
+In time, ``Q + 2`` comes after ``S + 1`` when ``Q`` lies more than 2.98 ns
+after ``S``, ``Q + 4`` after ``S + 2`` when it lies more than 5.96 ns after,
+and ``Q + 7`` before ``S + 3`` only when it lies less than 0.43 ns after. A
+core reset therefore ends a table write as follows: with ``PSLVERR`` and the
+entry not stored when ``rst_n`` falls between ``S`` and ``Q``, with
+``PSLVERR`` and the entry stored when it falls in the cycles ending at
+``Q + 1`` to ``Q + 4``, and with the entry stored and no ``PSLVERR`` from the
+cycle ending at ``Q + 5`` on, except that a reset in that cycle also gives
+``PSLVERR`` when ``Q`` lies less than 0.43 ns after ``S``. A table access
+whose setup edge comes after ``rst_n`` falls and before ``CORE_RESET`` reads
+0 again ends with ``PSLVERR`` and no effect. Firmware that sees ``PSLVERR``
+on a table write writes the entry again.
+
+After an APB reset the core can still be working on the abandoned access.
+Its done flag falls at the latest 6 ``clk`` cycles (51.1 ns) after
+``apb_presetn`` falls, while the APB side looks at the flag again only from
+the third ``apb_pclk`` edge after ``apb_presetn`` rises, at least 140 ns
+after the fall. A new access right after the reset therefore always finds
+the flag low, and is carried out in full at the entry that ``TABLE_ADDR``
+then gives. This rests on the reset's minimum length. The APB side clears
+its view of the flag in reset, so a new access that met a flag still high
+would complete on it with the earlier access's data.
+
+The access after a reset is a ``TABLE_DATA`` transfer whose setup edge
+``T`` is the first ``apb_pclk`` edge after the reset ends.
+
+.. list-table:: Table access after a reset
+   :header-rows: 1
+   :widths: 24 76
+
+   * - reset
+     - outcome
+   * - ``rst_n`` alone
+     - Refused at ``T``: ``PREADY`` rises at ``T`` with ``PSLVERR``,
+       ``PRDATA`` reads 0, the entry is not stored and ``TABLE_ADDR`` is
+       unchanged. ``CORE_RESET`` still reads 1, since it reads 0 only from
+       the second ``apb_pclk`` edge after the fourth ``clk`` edge after
+       ``rst_n`` rises.
+   * - ``apb_presetn`` alone
+     - The APB side leaves reset at ``T + 1`` and takes the transfer up in
+       its access phase at ``T + 3``. ``PREADY`` rises at ``T + 9`` without
+       ``PSLVERR``, and the access is made at entry 0, so ``TABLE_ADDR``
+       reads 1 afterwards.
+   * - both, ``rst_n`` released last
+     - Refused at ``T`` as after ``rst_n`` alone, with ``TABLE_ADDR``
+       left at 0. This holds where ``rst_n`` rises four ``apb_pclk`` cycles
+       or more after ``apb_presetn``, so that the APB side has seen
+       ``CORE_RESET``, as with both at their minimum lengths.
+   * - both, ``apb_presetn`` released last
+     - As after ``apb_presetn`` alone. The core has left reset before the
+       APB side looks at ``CORE_RESET`` at ``T + 2``.
 
 Resets
 ------
@@ -663,41 +1375,63 @@ clocks must run while either reset is low.
        cycle later every core flop is cleared: ``smp_ready`` and ``snd_valid``
        fall, open segments, held samples and queued soundings are lost, the
        shadow configuration and ``SEGMENTS`` clear. APB keeps its registers.
-       A table access waiting or started while the core is in reset ends
-       with ``PSLVERR``. ``CORE_RESET`` reads 1. When the reset ends and RUN
+       A table access started while ``CORE_RESET`` reads 1 is refused with
+       ``PSLVERR``, and one that waits when the core reset starts ends as
+       Table access crossing gives. ``CORE_RESET`` reads 1. When the reset ends and RUN
        is 1, the core copies the configuration again before it raises
        ``smp_ready``. The ray table keeps its contents.
    * - ``apb_presetn`` alone
      - 5 ``apb_pclk`` cycles
      - Every APB register returns to its reset value, so RUN falls and the
        core finishes the open segment and stops as above. The sticky bits
-       clear. A transfer in progress is abandoned.
+       clear. A transfer in progress is abandoned. ``RUNNING``, ``IDLE``,
+       ``CORE_RESET`` and ``SEGMENTS`` read 0 up to the fourth ``apb_pclk``
+       edge after ``apb_presetn`` rises and follow the core from the fifth.
+       The core keeps its segment count.
    * - both
      - both of the above
      - both of the above
 
 Where a reset meets other activity the outcome is as follows.
 
-* A core reset that starts during a table write can end the write with
-  ``PSLVERR`` although the entry was stored. Firmware writes the entry again.
-* ``SEGMENTS`` read while the core enters reset can return any value. It
-  reads 0 once ``CORE_RESET`` reads 1.
-* An error crosses as a slip does, through a four-phase handshake of its
-  own, so what the Cycle-slip crossing section says of an APB reset holds
-  for the error bits too: an error whose crossing has not reached the
-  core's acknowledge when an APB reset starts, or that occurs during the
-  reset, sets its sticky bit after the reset, and a read in the first
-  ``apb_pclk`` cycle after the reset ends returns 0.
+* A core reset that starts during a table write ends it with ``PSLVERR``
+  and the entry not stored when ``rst_n`` falls before the first ``clk``
+  edge after the setup edge, with ``PSLVERR`` and the entry stored when it
+  falls in the four cycles after that edge, and with the entry stored and
+  no ``PSLVERR`` when it falls later, except where that edge comes less than
+  0.43 ns after the setup edge (see Table access crossing). Firmware that
+  sees ``PSLVERR`` writes the entry again.
+* ``SEGMENTS`` read while the core enters reset returns the count or 0, and
+  only a read whose sample falls within a flop's window of the clear returns
+  a mix of the two, a count whose Gray code holds a subset of the count's
+  Gray bits. Every ``SEGMENTS`` read set up after a ``STATUS`` read that
+  returns ``CORE_RESET`` at 1 returns 0 until the core counts again.
+* ``FRAME_ERR`` and ``HEADER_ERR`` under each reset, started in each cycle
+  of an error's crossing, are given under Error crossing. In short, an error
+  whose crossing has not reached ``A`` when an APB reset starts, or that
+  occurs during the reset, sets its sticky bit at the fifth ``apb_pclk``
+  edge after the reset ends, and a read in the first ``apb_pclk`` cycle
+  after the reset ends returns 0. A core reset keeps the bits, and loses an
+  error whose request has not yet reached an ``apb_pclk`` edge.
 * ``CYCLE_SLIP`` (respin) under each reset, started in each cycle of a
   slip's crossing, is given under Cycle-slip crossing above.
-* An APB reset that arrives within two ``apb_pclk`` cycles after RUN was set
-  can leave the core with a configuration mixed of old and reset values for
-  a run that stops again at once. Firmware sets RUN only after its
-  configuration writes have completed, which is the normal order.
+* An APB reset that falls after ``S1`` and before ``S3`` of a ``RUN`` write
+  (see Run handshake crossing) starts a run with the reset values of every
+  configuration register, and one that falls after ``S3`` a run with the
+  written values. Either run accepts exactly one header, at ``S5``, and its
+  segment runs to its ``smp_last`` with that configuration. A mixed
+  configuration can arise only where the reset falls within a flop's setup
+  and clock-to-output time of ``S3``, and the soundings of that segment
+  then carry it. Firmware sets RUN only after its configuration writes have
+  completed, which is the normal order.
 
 The first transfer after a reset ends may come in the first cycle after
 release: a sample beat is accepted once ``smp_ready`` is high, and an APB
-transfer starting in the first ``apb_pclk`` cycle completes normally.
+transfer whose setup edge falls in the first ``apb_pclk`` cycle completes.
+After ``apb_presetn`` it is taken up at ``Q4``, the fourth ``apb_pclk`` edge
+after the rise, with ``PREADY`` low until then. After ``rst_n``,
+``CORE_RESET`` still reads 1 for a few cycles, so a ``TABLE_DATA`` access
+then is refused with ``PSLVERR``.
 
 Test mode
 ---------

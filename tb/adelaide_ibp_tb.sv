@@ -1443,30 +1443,57 @@ module adelaide_ibp_tb;
     transfer_at(edge_number, write ? OP_WRITE : OP_READ, write, ADDR_STATUS, data, 32'd0, 1'b0);
   endtask
 
-  // crossing sweeps, in a process of their own to keep the build short
-  string crossing_name = "";
+  // Crossing sweeps, each in a process of its own. The simulator expands every task into the
+  // process that calls it, and one process for all four gave a 35 MB function that took over
+  // half an hour to compile.
+  int crossing_code = 0;
 
   `include "tb/crossing_run.svh"
   `include "tb/crossing_level.svh"
   `include "tb/crossing_table.svh"
   `include "tb/crossing_error.svh"
 
-  function automatic bit crossing_run(input string name);
-    return name == "run_crossing" || name == "level_crossing" || name == "table_crossing" || name == "error_crossing";
+  function automatic int crossing_of(input string name);
+    if (name == "run_crossing")
+      return 1;
+    if (name == "level_crossing")
+      return 2;
+    if (name == "table_crossing")
+      return 3;
+    if (name == "error_crossing")
+      return 4;
+    return 0;
   endfunction
 
-  initial begin : crossings
+  initial begin : run_crossing_process
     forever begin
-      wait (crossing_name != "");
-      if (crossing_name == "run_crossing")
-        test_run_crossing();
-      else if (crossing_name == "level_crossing")
-        test_level_crossing();
-      else if (crossing_name == "table_crossing")
-        test_table_crossing();
-      else
-        test_error_crossing();
-      crossing_name = "";
+      wait (crossing_code == 1);
+      test_run_crossing();
+      crossing_code = 0;
+    end
+  end
+
+  initial begin : level_crossing_process
+    forever begin
+      wait (crossing_code == 2);
+      test_level_crossing();
+      crossing_code = 0;
+    end
+  end
+
+  initial begin : table_crossing_process
+    forever begin
+      wait (crossing_code == 3);
+      test_table_crossing();
+      crossing_code = 0;
+    end
+  end
+
+  initial begin : error_crossing_process
+    forever begin
+      wait (crossing_code == 4);
+      test_error_crossing();
+      crossing_code = 0;
     end
   end
 
@@ -2218,9 +2245,9 @@ module adelaide_ibp_tb;
           test_reader_queue();
         else if (name == "error_pair")
           test_error_pair();
-        else if (crossing_run(name)) begin
-          crossing_name = name;
-          wait (crossing_name == "");
+        else if (crossing_of(name) != 0) begin
+          crossing_code = crossing_of(name);
+          wait (crossing_code == 0);
         end else
           fail($sformatf("unknown test %s", name));
       end
