@@ -240,21 +240,29 @@ ports covers it, or what is left untested.
        metal would take more spare gates than both changes. Software tells
        the revisions apart by the chip's revision.
    * - W8
-     - The base bench's APB agent drives the bus just after a rising edge
-       of ``apb_pclk``, which the sign-off's simulator can show to the
-       block's flops at that same edge.
-     - There a transfer's setup phase is seen one cycle early and ends one
-       cycle late at the agent. The respin's bench drives and samples on
-       falling edges instead; the base bench is left as released, and its
-       runs pass in both simulators.
+     - The base bench's APB agent drove the bus just after a rising edge of
+       ``apb_pclk``, which the sign-off's simulator can show to the block's
+       flops at that same edge. Closed.
+     - The base bench now drives and samples APB on falling edges, as the
+       respin's did, and ``eco/tb.patch`` no longer carries its own agent.
+       Every run of both levels passes with it in the bench and in
+       gate-level simulation (runs ``signoff7`` and ``eco3``).
    * - W9
-     - Respin: what the slip crossing does inside the block between the set
-       and the next request is only seen through its timing.
-     - The acknowledge's rise and fall and the request's fall are not
-       visible at the ports, so a bypassed acknowledge synchronizer still
-       passes (its second set comes at six cycles, inside the allowed six
-       to eight). The run plans its frames away from edges within 1 ns of
-       each other, so no case open to either outcome is exercised. The
-       other crossings of both revisions (the run, table-access and error
-       handshakes) meet resets only at random cycles in the runs
-       ``core_reset``, ``apb_reset`` and ``resets``, not in each cycle.
+     - The crossings meet resets in each cycle of their transfers. Closed
+       for the base's crossings and for the slip crossing's near-edge
+       cases; what stays open is given here.
+     - Runs ``run_crossing``, ``level_crossing``, ``table_crossing`` and
+       ``error_crossing`` start ``rst_n``, ``apb_presetn`` and both, each at
+       its minimum length, in each cycle of the run handshake, the status
+       level changes, the table access and both error handshakes. Each
+       reset is followed by an APB transfer set up in the first
+       ``apb_pclk`` cycle and a sample beat as ``smp_ready`` rises, and
+       frames with edges of the two clocks within 1 ns accept any allowed
+       outcome and count the outcomes taken. ``slip_crossing`` gained the
+       same near-edge frames and beats. Faults planted in scratch copies of
+       the RTL each failed their run (``runs/signoff7.rst``). Not caught at
+       the ports: ``SEGMENTS`` crossing in binary instead of Gray code,
+       which zero-delay simulation cannot tell apart because every bit is
+       sampled at the same instant, and the mixed outcomes of a metastable
+       flop, which neither RTL nor zero-delay gate-level simulation
+       produces.
