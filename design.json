@@ -39,20 +39,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=short",
+      "+test=short,coherence,table_edges",
       "+test=config",
       "+test=hold,slip",
-      "+test=coherence",
       "+test=framing",
-      "+test=table_edges",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets +seed=3",
       "+test=capture,reader_queue,error_pair",
-      "+test=run_crossing +seed=1",
-      "+test=level_crossing +seed=1",
-      "+test=table_crossing +seed=1",
-      "+test=error_crossing +seed=1"
+      "+test=run_crossing,table_crossing +seed=1",
+      "+test=level_crossing,error_crossing +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1071,8 +1071,11 @@ at ``F``, the third ``apb_pclk`` edge after ``T``, 40 to 60 ns after it, so a
 read whose setup edge comes after ``F`` returns 1. The
 core samples the acknowledge at the first ``clk`` edge after ``F`` (``A``)
 and lowers the request two edges later, 7 to 10 ``clk`` cycles after ``T``;
-that fall ends the transfer. The acknowledge falls again 50 to 80 ns
-after the request's fall, and only then can a further request rise. Where
+that fall ends the transfer. The acknowledge falls at the third
+``apb_pclk`` edge after the request's fall. The core takes it through two
+``clk`` stages, so its own copy of the acknowledge falls at a ``clk`` edge 6
+to 9 ``clk`` cycles (51 to 77 ns) after the request's fall, and only then can
+a further request rise. Where
 two edges of the two clocks come closer than a flop's setup and
 clock-to-output time, the order between them is free, and so is the outcome
 that rests on it; elsewhere the outcomes below are exact.
@@ -1122,7 +1125,8 @@ fall. Each reset below lasts at least its minimum length.
 A second slip whose sample leaves the unwrapper after ``T`` and before the
 transfer's acknowledge has fallen is held by the core, and any more slips in
 that time add nothing to it. Its crossing starts at the first ``clk`` edge
-after the acknowledge falls and sets the bit at the third ``apb_pclk`` edge
+after the core's copy of the acknowledge falls, 7 to 10 ``clk`` cycles after
+the first request's fall, and sets the bit at the third ``apb_pclk`` edge
 after that, six to eight ``apb_pclk`` cycles after ``F``. A write of one
 between the two sets therefore finds the bit set again, and the two slips
 give exactly two sets.
