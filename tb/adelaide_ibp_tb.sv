@@ -2049,7 +2049,11 @@ module adelaide_ibp_tb;
     end
   endtask
 
+  // While the chains shift, the block's outputs carry chain data, not soundings or APB
+  // responses, so the stream and bus checks are disarmed until init_block resets and
+  // arms them again; a run earlier in the same simulation leaves them armed.
   task automatic check_scan_flush();
+    checks_armed = 1'b0;
     rst_n = 1'b1;
     apb_presetn = 1'b1;
     scan_en = 1'b1;
