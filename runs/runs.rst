@@ -164,3 +164,46 @@ router's markers.
      - 0
      - 858,794
      - :doc:`signoff6`
+   * - ``signoff7``
+     - clean-checkout ``make signoff`` of 513405e, base level, with the
+       crossing sweeps in the bench: SIGNOFF PASS; layout identical to
+       ``route3``
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff7`
+   * - ``eco3``
+     - the same ``make signoff``, respin level: SIGNOFF FAIL, one gate-level
+       simulation of the routed netlist failing on a bench fault (stream
+       checks left armed through a scan shift); DEF identical to ``eco1``
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff7`
+   * - ``signoff8``
+     - clean-checkout ``make signoff`` of 8296c05, base level, with the
+       crossing sweeps and the mended scan flush in the bench: SIGNOFF PASS
+       (29 passed); layout identical to ``route3``
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff8`
+   * - ``eco4``
+     - the same ``make signoff``, respin level: SIGNOFF PASS (30 passed)
+       with the frozen goals; DEF identical to ``eco1``
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`eco4`
