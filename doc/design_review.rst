@@ -246,7 +246,7 @@ ports covers it, or what is left untested.
      - The base bench now drives and samples APB on falling edges, as the
        respin's did, and ``eco/tb.patch`` no longer carries its own agent.
        Every run of both levels passes with it in the bench and in
-       gate-level simulation (runs ``signoff7`` and ``eco3``).
+       gate-level simulation (runs ``signoff8`` and ``eco4``).
    * - W9
      - The crossings meet resets in each cycle of their transfers. Closed
        for the base's crossings and for the slip crossing's near-edge
@@ -260,7 +260,7 @@ ports covers it, or what is left untested.
        frames with edges of the two clocks within 1 ns accept any allowed
        outcome and count the outcomes taken. ``slip_crossing`` gained the
        same near-edge frames and beats. Faults planted in scratch copies of
-       the RTL each failed their run (``runs/signoff7.rst``). Not caught at
+       the RTL each failed their run (``runs/signoff8.rst``). Not caught at
        the ports: ``SEGMENTS`` crossing in binary instead of Gray code,
        which zero-delay simulation cannot tell apart because every bit is
        sampled at the same instant, and the mixed outcomes of a metastable

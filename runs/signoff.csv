@@ -1,5 +1,5 @@
 name,figure,value
-adelaide_ibp,bench_cycles,32581
+adelaide_ibp,bench_cycles,29957
 adelaide_ibp,bench_header_hold_cycles,3
 adelaide_ibp,bench_sample_stall_cycles,0
 adelaide_ibp,bench_sample_stall_cycles_mix,0
@@ -7,9 +7,9 @@ adelaide_ibp,bench_sample_stall_cycles_seg512,0
 adelaide_ibp,bench_segment_gap_cycles,1
 adelaide_ibp,bench_segment_gap_cycles_mix,1
 adelaide_ibp,bench_segment_gap_cycles_seg512,1
-adelaide_ibp,bench_table_access_wait_cycles,7
-adelaide_ibp,bench_workload_end_ns,277269
-adelaide_ibp,bench_workload_start_ns,210465
+adelaide_ibp,bench_table_access_wait_cycles,6
+adelaide_ibp,bench_workload_end_ns,254938
+adelaide_ibp,bench_workload_start_ns,188935
 adelaide_ibp,cell_area_um2,858794
 adelaide_ibp,core_area_um2,3.44179e+06
 adelaide_ibp,die_area_um2,3.47369e+06
@@ -18,7 +18,7 @@ adelaide_ibp,exceptions,14
 adelaide_ibp,hold_slack_ns,0.078126
 adelaide_ibp,max_delays_ns,48.51
 adelaide_ibp,period_ns,8.51
-adelaide_ibp,power_mw,50.9362
+adelaide_ibp,power_mw,50.9466
 adelaide_ibp,setup_slack_ns,0.772163
 adelaide_ibp,synth_cells,45100
 adelaide_ibp,timed_endpoints,41002
