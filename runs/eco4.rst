@@ -171,3 +171,40 @@ Not run or not checked
   the beat checked.
 * The metastable outcomes are stated but never produced in RTL or
   zero-delay gate-level simulation.
+
+Release runs and hand-off
+-------------------------
+
+After the recorded runs, ``signoff run --release`` of each level on the same
+build, each in its own folder and with ``-j 14``, one after the other (run
+``release3``, 03:08:13 to 03:19:15 and 03:19:15 to 03:34:43)::
+
+    SIGNOFF PASS adelaide_ibp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS adelaide_ibp_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed 26 of 26 items at both levels, and the bench (16 of
+16) and gate-level (24 of 24) checks ran the crossing sweeps again. These
+runs left out the kit's extra DRC rules, as the sign-off does for a release
+of over 10,000 cells; the recorded runs ran them, and they passed.
+
+Then ``make handoff`` and ``make eco_handoff`` rebuilt the hand-off views of
+both revisions on that build (03:34 to 03:39:54). Each corner's timing view
+is written in a session of its own, and the read-back of all three gave::
+
+    adelaide_ibp
+    corner    lib bytes   spef bytes  snd_valid max  snd_valid min
+    slow         748319     73718820          2.785          2.638
+    typ          751892     73718813          1.798          1.680
+    fast         764017     73718808          1.222          1.147
+    abstract: 238 signal pins, 875536 bytes
+
+    adelaide_ibp_eco
+    corner    lib bytes   spef bytes  snd_valid max  snd_valid min
+    slow         748062     73799011          2.757          2.613
+    typ          751047     73799005          1.780          1.667
+    fast         764158     73798998          1.211          1.138
+    abstract: 238 signal pins, 873756 bytes
+
+The fast views carry the fast corner's clock-to-output of ``snd_valid``
+(1.147 to 1.222 ns against 2.613 to 2.785 ns at the slow corner), so no
+view took another corner's delays.

@@ -207,3 +207,14 @@ router's markers.
      - 0
      - 858,794
      - :doc:`eco4`
+   * - ``release3``
+     - ``signoff run --release`` of both levels on the build of ``signoff8``
+       and ``eco4``: SIGNOFF PASS at both (30 and 31 passed), record 26 of
+       26 items
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`eco4`

@@ -1,5 +1,5 @@
 Clean-checkout sign-off of 513405e: the respin's gate-level run fails on a bench fault
-=====================================================================================
+======================================================================================
 
 Runs ``signoff7`` (level ``adelaide_ibp``) and ``eco3`` (level
 ``adelaide_ibp_eco``) are one ``make signoff SIGNOFF_FLAGS=--record`` in a
