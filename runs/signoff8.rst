@@ -242,7 +242,12 @@ summaries in the RTL bench of this run:
 
 CI (``.ci/run``) ran on another clone of the same commit from 01:57 with
 an empty home folder, beside this sign-off, with 6 sign-off jobs in place
-of 14 and 4 and 2 layout threads, and passed in 20 min 42 s.
+of 14 and 4 and 2 layout threads, and passed in 20 min 42 s. CI of
+commit b2da402, which adds only run records and documents to 8296c05, ran
+from 03:43:51 on a fresh clone with an empty home folder, alone on the
+machine and with its own settings (14 sign-off jobs), and passed in 12 min
+4 s: the model's 146 tests, the function checks of both levels, the
+floorplan and equivalence checks and the early sign-off.
 
 What was not run or not checked
 -------------------------------
