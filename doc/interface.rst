@@ -28,6 +28,11 @@ shift right (rounding towards minus infinity), ``sat_k(x)`` clamps ``x`` to
 the signed ``k``-bit range, and ``floor`` rounds towards minus infinity.
 Register fields not listed read as zero and ignore writes.
 
+Times at the clock crossings are given in the ``clk`` period ``t_clk``, and
+hold for every ``t_clk`` from 7.4 ns to 9.5 ns with ``apb_pclk`` at 20 ns.
+Where a figure is quoted, it is given at 7.4, 8.51 and 9.5 ns, in that
+order. ``ceil`` rounds towards plus infinity.
+
 Ports
 -----
 
@@ -42,7 +47,8 @@ Ports
    * - ``clk``
      - in
      -
-     - core clock, 117.5 MHz (8.51 ns)
+     - core clock, period ``t_clk`` from 7.4 to 9.5 ns, such as 8.51 ns
+       (117.5 MHz) or 7.4 ns (135 MHz)
    * - ``rst_n``
      - in
      - async
@@ -549,10 +555,12 @@ and by no read set up earlier. After an APB reset the synchronizers start
 again from 0, so these bits read 0 in a transfer taken at ``Q4``, whatever
 the core does, and follow the core from ``Q5`` (see Status level crossings).
 
-An error sets its sticky bit 57 to 77 ns after the ``clk`` edge at which the
-beat that caused it is taken, unless it follows another error of its kind
-(see Error crossing). A write of one clears a sticky bit, except where the
-bit is set at the write's own setup edge, in which case the bit stays set.
+An error sets its sticky bit 2 ``t_clk`` + 40 ns to 2 ``t_clk`` + 60 ns after
+the ``clk`` edge at which the beat that caused it is taken (54.8 to 74.8 ns,
+57.0 to 77.0 ns and 59.0 to 79.0 ns), unless it follows another error of its
+kind (see Error crossing). A write of one clears a sticky bit, except where
+the bit is set at the write's own setup edge, in which case the bit stays
+set.
 An error that arrives before the crossing of the one before of the same
 kind has ended is held by the core and sets its bit again six to eight
 ``apb_pclk`` cycles after the earlier set, so a write of one that cleared
@@ -681,10 +689,15 @@ wherever the reset starts between ``S1 - 2`` and the end of the transfer.
        ``C`` with its segment and no sounding of it leaves. ``RUN`` and
        ``RUNNING`` read 0 after both have ended, ``CORE_RESET`` as given
        above. The core stays stopped until ``RUN`` is written again, and
-       that run carries the reset values. When ``rst_n`` ends last, a
-       transfer set up in the first ``apb_pclk`` cycle after it is taken at
-       its setup edge and reads ``CORE_RESET`` at 1. When ``apb_presetn``
-       ends last, it is taken at ``Q4`` and reads every status flag at 0.
+       that run carries the reset values. When ``rst_n`` ends 80 ns or
+       more after ``apb_presetn``, a transfer set up in the first
+       ``apb_pclk`` cycle after it is taken at its setup edge and reads
+       ``CORE_RESET`` at 1. At their minimum lengths ``rst_n`` ends
+       24 ``t_clk`` - 100 ns after ``apb_presetn``, which is 80 ns or more
+       for ``t_clk`` of 7.5 ns and above. When ``apb_presetn`` ends last,
+       the transfer is taken at ``Q4`` and reads every status flag at 0, and
+       so can one after an ``rst_n`` that ends less than 80 ns after
+       ``apb_presetn`` (see Status level crossings).
 
 .. list-table:: ``RUN`` falling with a segment open
    :header-rows: 1
@@ -798,9 +811,11 @@ four ``clk`` cycles. It is 0 while the core is in reset. When a core reset
 ends with ``RUN`` at 1, ``smp_ready`` rises at ``R + 6``, so a header that
 waits at the port is accepted at ``R + 7`` and ``IDLE`` falls again at
 ``R + 8``. ``IDLE`` is then high in the core for two ``clk`` cycles
-(17 ns), and only a read whose ``P - 2`` edge falls between ``R + 6`` and
-``R + 8`` returns it. After ``RUN`` falls, a header is still accepted up to
-``K + 3``. A header offered later waits until ``RUN`` is set again.
+(14.8, 17.0 and 19.0 ns), and only a read whose ``P - 2`` edge falls
+between ``R + 6`` and ``R + 8`` returns it. That is shorter than an
+``apb_pclk`` cycle, so there may be no such read. After ``RUN`` falls, a
+header is still accepted up to ``K + 3``. A header offered later waits until
+``RUN`` is set again.
 
 Resets against a change
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -825,10 +840,11 @@ A reset that starts in the cycle that ends at ``T + k`` clears the core at
 and reads go from the old value straight to the reset values (a header or
 sounding at ``C`` or later is lost to the core). For larger ``k`` the core
 holds the new value from ``T`` until ``C``, and a read returns it if its
-``P - 2`` edge lies between them. At ``k`` of -1 and 0 that span is one or
-two ``clk`` cycles, shorter than an ``apb_pclk`` cycle, so it can fall
-between two edges and no read returns it. From ``k = 1`` on it is longer,
-and reads at every edge find it.
+``P - 2`` edge lies between them. At ``k`` of -1 and 0 that span is
+``t_clk`` or 2 ``t_clk``, at most 19.0 ns and so shorter than an
+``apb_pclk`` cycle, and it can fall between two edges so that no read
+returns it. From ``k = 1`` on it is 3 ``t_clk`` or more, at least 22.2 ns,
+and always holds an ``apb_pclk`` edge, so reads at every edge find it.
 
 ``apb_presetn`` clears the synchronizers and every APB register at once,
 and no transfer is taken while it is low. The core keeps its levels and
@@ -899,11 +915,15 @@ The first row holds because ``P - 2`` of that read comes before ``rst_n``
 rises, while the core is still in reset. The third holds where
 ``apb_presetn`` rises 80 ns or more before ``rst_n``, so that the read is
 set up at ``Q5`` or later. With both at their minimum length and falling
-together, ``rst_n`` rises 104 ns after ``apb_presetn``. Where
-``apb_presetn`` rises less than 80 ns before ``rst_n``, the read can be
-taken up at ``Q4`` and returns 0 in every field, as in the last row. A sample beat
-offered when ``smp_ready`` rises after any of these resets is accepted at
-the edge that ends the first cycle of ``smp_ready`` high.
+together, ``rst_n`` rises 24 ``t_clk`` - 100 ns after ``apb_presetn``
+(77.6, 104.2 and 128.0 ns), which is 80 ns or more for ``t_clk`` of 7.5 ns
+and above. Where ``apb_presetn`` rises less than 80 ns before ``rst_n``, the
+read can be taken up at ``Q4`` and returns 0 in every field, as in the last
+row. At the minimum lengths this happens only below 7.5 ns, and only where
+``apb_presetn`` rises less than 180 ns - 24 ``t_clk`` (2.4 ns at 7.4 ns)
+before an ``apb_pclk`` edge. A sample beat offered when ``smp_ready`` rises
+after any of these resets is accepted at the edge that ends the first cycle
+of ``smp_ready`` high.
 
 Error crossing
 ~~~~~~~~~~~~~~
@@ -941,19 +961,23 @@ The crossing of an error is named by its edges:
        that kind within those eight cycles add nothing.
    * - ``F``
      - The ``apb_pclk`` edge at which the sticky bit is set, the third
-       ``apb_pclk`` edge after ``T`` and 40 to 60 ns after it (57 to 77 ns
-       after the beat is taken).
+       ``apb_pclk`` edge after ``T`` and 40 to 60 ns after it, so
+       2 ``t_clk`` + 40 ns to 2 ``t_clk`` + 60 ns after the beat is taken.
    * - ``A``
      - The first ``clk`` edge after ``F``, at which the acknowledge
        synchronizer takes ``error_seen``. The core sees the acknowledge and
-       lowers the request two ``clk`` edges later, at ``A + 2``, 7 to 10
-       ``clk`` cycles after ``T``. This is the request's fall.
+       lowers the request two ``clk`` edges later, at ``A + 2``, which is
+       ``ceil((F - T) / t_clk) + 2`` ``clk`` cycles after ``T``: 8 to 11,
+       7 to 10 and 7 to 9 cycles, and 7 to 11 over the range. This is the
+       request's fall.
    * - ``G``
      - The first ``clk`` edge at which the core can raise the request again.
        ``error_seen`` falls at the third ``apb_pclk`` edge after the request's
        fall, the acknowledge falls at the second ``clk`` edge after that, and
-       ``G`` is the edge after the acknowledge's fall, 7 to 10 ``clk`` cycles
-       after the request's fall.
+       ``G`` is the edge after the acknowledge's fall. With ``D`` the 40 to
+       60 ns from the request's fall to that of ``error_seen``, ``G`` comes
+       ``ceil(D / t_clk) + 2`` ``clk`` cycles after the request's fall:
+       8 to 11, 7 to 10 and 7 to 9 cycles.
 
 A read returns ``STATUS`` as it stood just before its setup edge, and a write
 acts at its setup edge. With the bit clear before the error, a read whose
@@ -1013,10 +1037,12 @@ reset ends.
        before ``C``, and the error is lost otherwise. By the cycle in which
        the reset starts: ``T - 2`` or earlier leaves the bit clear (``C`` is
        ``T`` or earlier), ``T - 1`` sets it if an ``apb_pclk`` edge comes within
-       8.51 ns after ``T``, ``T`` sets it if one comes within 17.02 ns after
-       ``T``, and ``T + 1`` or later always sets it. A read in the first
-       ``apb_pclk`` cycle after ``rst_n`` rises returns that value. An error
-       held by the core is lost.
+       ``t_clk`` after ``T``, ``T`` sets it if one comes within 2 ``t_clk``
+       after ``T`` (14.8, 17.0 and 19.0 ns), and ``T + 1`` or later always
+       sets it, because 3 ``t_clk`` (22.2 ns or more) is longer than an
+       ``apb_pclk`` cycle. A read in the first ``apb_pclk`` cycle after
+       ``rst_n`` rises returns that value. An error held by the core is
+       lost.
    * - ``apb_presetn`` alone
      - The bit clears at once. A read in the first ``apb_pclk`` cycle after
        ``apb_presetn`` rises is taken up at the fourth ``apb_pclk`` edge after
@@ -1070,15 +1096,17 @@ passes two synchronizer stages in the ``apb_pclk`` domain, and the bit is set
 at ``F``, the third ``apb_pclk`` edge after ``T``, 40 to 60 ns after it, so a
 read whose setup edge comes after ``F`` returns 1. The
 core samples the acknowledge at the first ``clk`` edge after ``F`` (``A``)
-and lowers the request two edges later, 7 to 10 ``clk`` cycles after ``T``;
-that fall ends the transfer. The acknowledge falls at the third
-``apb_pclk`` edge after the request's fall. The core takes it through two
-``clk`` stages, so its own copy of the acknowledge falls at a ``clk`` edge 6
-to 9 ``clk`` cycles (51 to 77 ns) after the request's fall, and only then can
-a further request rise. Where
-two edges of the two clocks come closer than a flop's setup and
-clock-to-output time, the order between them is free, and so is the outcome
-that rests on it; elsewhere the outcomes below are exact.
+and lowers the request two edges later, ``ceil((F - T) / t_clk) + 2``
+``clk`` cycles after ``T`` (8 to 11, 7 to 10 and 7 to 9 cycles). That fall
+ends the transfer. The acknowledge falls at the third ``apb_pclk`` edge
+after the request's fall, 40 to 60 ns (``D``) after it. The core takes it
+through two ``clk`` stages, so its own copy of the acknowledge falls at a
+``clk`` edge ``ceil(D / t_clk) + 1`` cycles after the request's fall, and
+only then can a further request rise. That is 7 to 10 cycles (51.8 to
+74.0 ns), 6 to 9 cycles (51.1 to 76.6 ns) and 6 to 8 cycles (57.0 to
+76.0 ns), and 6 to 10 cycles over the range. Where two edges of the two clocks come closer than a flop's setup
+and clock-to-output time, the order between them is free, and so is the
+outcome that rests on it; elsewhere the outcomes below are exact.
 
 A reset that is said to start in a cycle falls between the ``clk`` edges
 that bound that cycle; the cycles of the transfer run from the one that
@@ -1095,9 +1123,9 @@ fall. Each reset below lasts at least its minimum length.
      - The core reset clears the request at the third ``clk`` edge after
        ``rst_n`` falls (``C``); the APB side keeps its bits. The bit is set
        if an ``apb_pclk`` edge comes after ``T`` and before ``C``, and the
-       slip is lost otherwise. ``C`` comes at least 3 ``clk`` cycles
-       (25.5 ns) after ``T`` when the reset starts after ``T``, and an
-       ``apb_pclk`` edge comes within every 20 ns, so such a reset leaves
+       slip is lost otherwise. ``C`` comes at least 3 ``t_clk`` after ``T``
+       (22.2, 25.5 and 28.5 ns) when the reset starts after ``T``, longer
+       than the 20 ns between ``apb_pclk`` edges, so such a reset leaves
        the bit set. A reset that starts in the cycle that ends at ``T``
        leaves it set if an ``apb_pclk`` edge lies between ``T`` and
        ``T + 2``, and clear otherwise. The value is there during the reset,
@@ -1125,11 +1153,11 @@ fall. Each reset below lasts at least its minimum length.
 A second slip whose sample leaves the unwrapper after ``T`` and before the
 transfer's acknowledge has fallen is held by the core, and any more slips in
 that time add nothing to it. Its crossing starts at the first ``clk`` edge
-after the core's copy of the acknowledge falls, 7 to 10 ``clk`` cycles after
-the first request's fall, and sets the bit at the third ``apb_pclk`` edge
-after that, six to eight ``apb_pclk`` cycles after ``F``. A write of one
-between the two sets therefore finds the bit set again, and the two slips
-give exactly two sets.
+after the core's copy of the acknowledge falls, ``ceil(D / t_clk) + 2``
+cycles after the first request's fall (8 to 11, 7 to 10 and 7 to 9 cycles),
+and sets the bit at the third ``apb_pclk`` edge after that, six to eight
+``apb_pclk`` cycles after ``F``. A write of one between the two sets
+therefore finds the bit set again, and the two slips give exactly two sets.
 
 A write of one to bit 10 whose setup edge is ``W`` leaves the bit set if
 ``W`` comes at or before ``F``, since a set in the cycle of the write wins,
@@ -1145,10 +1173,14 @@ The access is refused with ``PSLVERR``, with no effect and no increment,
 while RUN, RUNNING or ``CORE_RESET`` reads 1. ``CORE_RESET`` reads 1 for a
 few cycles after the core has left reset. A core reset that starts while an
 access waits ends it with ``PSLVERR`` when the core clears (at the third
-``clk`` edge after ``rst_n`` falls) before the third ``apb_pclk`` edge after
-the transfer's setup edge. An access whose done flag has reached the APB
-side by then completes normally, with its data. Only one
-access is ever outstanding, since APB holds the bus until ``PREADY``.
+``clk`` edge after ``rst_n`` falls) before the first ``apb_pclk`` edge after
+the core raises its done flag. That edge is the third after the transfer's
+setup edge. The done flag rises 5 ``t_clk`` to 6 ``t_clk`` after the setup
+edge, so for ``t_clk`` below 8.0 ns it can rise before the second, which
+then takes the place of the third (see Table access crossing). An access
+whose done flag has reached the APB side by then completes normally, with
+its data. Only one access is ever outstanding, since APB holds the bus until
+``PREADY``.
 
 The table keeps its contents through a core reset and through an APB reset.
 
