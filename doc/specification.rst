@@ -46,18 +46,47 @@ enable low), and the third clears the core. Because the banks are stopped
 before any address, enable or data flop ahead of them changes, an
 asynchronous reset cannot disturb the table, which nothing reloads after a
 reset. The cost is a reset that needs ``clk`` running, which the SoC's
-clock generator provides, and a minimum low time of 24 ``clk`` cycles. That
-time covers the three assertion stages, the three ``apb_pclk`` cycles in
-which the APB side sees the core reset and withdraws a waiting table
-request, and two ``clk`` cycles in which that withdrawal reaches the core,
-with margin for the clock ratio.
+clock generator provides, and a minimum low time of 24 ``clk`` cycles.
 
 The APB reset is asserted asynchronously and released after two
-``apb_pclk`` flops. Its minimum of five ``apb_pclk`` cycles lets the core see
-a withdrawn request and drop its acknowledge (three ``clk`` cycles for the
-synchronizer and two for a table access in progress, 43 ns) before the APB
-side can start a new one. With ``test_mode`` at 1 both resets bypass their
-synchronizers.
+``apb_pclk`` flops, and its minimum low time is five ``apb_pclk`` cycles.
+With ``test_mode`` at 1 both resets bypass their synchronizers.
+
+Both minimum low times hold for a ``clk`` period ``t_clk`` from 7.4 to
+9.5 ns with ``apb_pclk`` at 20 ns. Each protects a table access that a reset
+meets, and is checked here at both ends of that range.
+
+A table request that waits when ``rst_n`` falls must be withdrawn before the
+core leaves reset, or the core would carry out after the reset an access
+that the APB side has already ended with ``PSLVERR``. The withdrawal takes
+the three assertion stages (3 ``t_clk``), the three ``apb_pclk`` cycles in
+which the APB side sees ``CORE_RESET`` and drops the request (60 ns), and
+two ``clk`` cycles for the drop to pass the core's request synchronizer,
+5 ``t_clk`` + 60 ns in all. That is 97.0 ns at 7.4 ns and 107.5 ns at
+9.5 ns, against 177.6 ns and 228.0 ns for 24 cycles, which leaves 80.6 ns
+and 120.5 ns. The request synchronizer is cleared with the core and first
+samples the request at the fourth ``clk`` edge after ``rst_n`` rises, so the
+RTL only needs the low time to exceed the 60 ns, which 24 cycles do for any
+``t_clk`` above 2.5 ns.
+
+An APB reset clears a waiting table request at once, while the core can
+still be working on it. The core's synchronizer passes the drop on at the
+second ``clk`` edge after ``apb_presetn`` falls. A sequencer that took the
+request at that edge raises its done flag three edges later and lowers it
+at the sixth edge, at most 6 ``t_clk`` after the fall (44.4 ns at 7.4 ns and
+57.0 ns at 9.5 ns). The APB side's done synchronizer restarts from 0 and
+first samples the flag at the third ``apb_pclk`` edge after ``apb_presetn``
+rises, and a new access that found the old flag still high would complete
+with the old access's data. The low time of 100 ns alone covers the six
+``clk`` cycles, with 55.6 ns to spare at 7.4 ns and 43.0 ns at 9.5 ns, and
+the release adds more than 40 ns. The low time alone would cover them up to
+a ``t_clk`` of 16.7 ns, and with the release up to 23.3 ns.
+
+Started together at their minimum lengths, the two resets end
+24 ``t_clk`` - 100 ns apart with ``rst_n`` last, 77.6 ns at 7.4 ns and
+128.0 ns at 9.5 ns. A transfer in the first ``apb_pclk`` cycle after
+``rst_n`` rises sees ``CORE_RESET`` where that gap is 80 ns or more, from
+``t_clk`` = 7.5 ns up, and the interface gives the outcome of a shorter gap.
 
 Data flow
 ---------
