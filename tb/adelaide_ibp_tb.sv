@@ -120,21 +120,114 @@ module adelaide_ibp_tb;
 
   // clocks
 
+  localparam real PERIOD_LOW_NS = 7.400;
+  localparam real PERIOD_HIGH_NS = 9.500;
+  localparam longint PCLK_HALF_PS = 10_000;
+  localparam longint PHASE_STEP_LIMIT_PS = 500;
+
+  longint clk_ps = 8510;
+  longint clk_high_ps = 4255;
+  longint pclk_offset_ps = 1000;
+  real clk_high_ns = 4.255;
+  bit clocks_checked = 1'b0;
+
+  function automatic longint phase_step_ps(input longint first, input longint second);
+    longint larger;
+    longint smaller;
+    longint rest;
+    larger = first;
+    smaller = second;
+    while (smaller != 0) begin
+      rest = larger % smaller;
+      larger = smaller;
+      smaller = rest;
+    end
+    return larger;
+  endfunction
+
+  function automatic longint common_period_ps(input longint first, input longint second);
+    return first / phase_step_ps(first, second) * second;
+  endfunction
+
+  // The clk edges lie on the picosecond grid, so planned edge times hold exactly for the whole
+  // run, and the two clocks come back to their phase within 20 ns times the period in ps. The
+  // crossing runs place edges of one clock within 1 ns of the other's, which needs the phases
+  // at which the clocks meet to lie close together.
+  task automatic check_clocks();
+    clk_ps = longint'(clk_period_ns * 1000.0);
+    if (clk_period_ns < PERIOD_LOW_NS - 0.0005 || clk_period_ns > PERIOD_HIGH_NS + 0.0005)
+      abort($sformatf("clk period %0.4f ns lies outside %0.3f to %0.3f ns, the range over which the crossing outcomes hold",
+                      clk_period_ns, PERIOD_LOW_NS, PERIOD_HIGH_NS));
+    else if (clk_ps * 1.0 - clk_period_ns * 1000.0 > 1.0e-6 || clk_period_ns * 1000.0 - clk_ps * 1.0 > 1.0e-6)
+      abort($sformatf("clk period %0.4f ns is not a whole number of picoseconds", clk_period_ns));
+    else if (phase_step_ps(clk_ps, 2 * PCLK_HALF_PS) > PHASE_STEP_LIMIT_PS)
+      abort($sformatf("clk at %0.3f ns meets apb_pclk at phases %0.3f ns apart, and the crossing runs need %0.3f ns or less",
+                      clk_period_ns, phase_step_ps(clk_ps, 2 * PCLK_HALF_PS) / 1000.0, PHASE_STEP_LIMIT_PS / 1000.0));
+    clk_high_ps = clk_ps / 2;
+    clk_high_ns = clk_high_ps / 1000.0;
+    clocks_checked = 1'b1;
+  endtask
+
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 8.51;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    check_clocks();
+    while (clocks_checked) begin
+      #((clk_ps - clk_high_ps) / 1000.0);
+      clk = 1'b1;
+      #(clk_high_ps / 1000.0);
+      clk = 1'b0;
+    end
   end
 
+  // the start offset, in whole picoseconds, moves the two clocks against each other from one
+  // seed to the next, also between the phases that a fixed start reaches
   initial begin : apb_clock
     int offset_seed;
     if (!$value$plusargs("seed=%d", offset_seed))
       offset_seed = 1;
-
-    // the start offset moves the two clocks against each other from one seed to the next
-    #(1.0 + ((offset_seed * 37) % 170) / 10.0);
-    forever #(pclk_period_ns / 2.0) apb_pclk = ~apb_pclk;
+    pclk_offset_ps = 1000 + longint'(offset_seed) * 7919 % 17000;
+    #(pclk_offset_ps / 1000.0);
+    forever begin
+      apb_pclk = ~apb_pclk;
+      #(PCLK_HALF_PS / 1000.0);
+    end
   end
+
+  function automatic bit on_edge_ps(input longint at);
+    return at % clk_ps == 0 || at % clk_ps == clk_ps - clk_high_ps
+           || (at >= pclk_offset_ps && (at - pclk_offset_ps) % PCLK_HALF_PS == 0);
+  endfunction
+
+  function automatic bit on_edge(input real moment);
+    return on_edge_ps(longint'(moment * 1000.0));
+  endfunction
+
+  // a moment that no clock edge shares, since a change at an edge races the flops that sample it
+  function automatic real off_edge(input real moment);
+    longint at;
+    at = longint'(moment * 1000.0);
+    while (on_edge_ps(at))
+      at++;
+    return at / 1000.0;
+  endfunction
+
+  task automatic wait_clear(input real delay);
+    #(off_edge($realtime + delay) - $realtime);
+  endtask
+
+  // Stimulus processes change what the source, the sink or the block sample a quarter cycle
+  // after the rising edge. Written at the edge itself, some simulators let processes woken by
+  // that edge see the new value and others do not.
+  task automatic clk_step();
+    @(posedge clk);
+    #(clk_high_ns / 2.0);
+  endtask
+
+  task automatic pclk_step();
+    @(posedge apb_pclk);
+    #(PCLK_HALF_PS / 2000.0);
+  endtask
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -517,6 +610,8 @@ module adelaide_ibp_tb;
       if (!request_now) begin
         @(posedge apb_pclk);
         @(negedge apb_pclk);
+      end else if (on_edge($realtime)) begin
+        wait_clear(0.0);
       end
       apb_psel <= 1'b1;
       apb_penable <= 1'b0;
@@ -566,7 +661,7 @@ module adelaide_ibp_tb;
       end
 
       // report back once the bus shows idle, so a caller that waits on it sees the next transfer
-      #0.001;
+      wait_clear(0.001);
       done_count++;
     end
   end
@@ -888,17 +983,17 @@ module adelaide_ibp_tb;
 
   task automatic stream_beats(input int first_beat, input int end_beat, input int first_sounding, input int end_sounding,
                               input int mode, input int idle_percent);
-    @(posedge clk);
+    clk_step();
     source_enable <= 1'b0;
     sink_enable <= 1'b0;
-    @(posedge clk);
+    clk_step();
     source_first <= first_beat;
     source_end <= end_beat;
     sink_first <= first_sounding;
     sink_end <= end_sounding;
     source_idle_percent <= idle_percent;
     sink_mode <= mode;
-    @(posedge clk);
+    clk_step();
     source_enable <= 1'b1;
     sink_enable <= 1'b1;
     @(posedge clk);
@@ -923,7 +1018,7 @@ module adelaide_ibp_tb;
     last_source = source_position;
     last_sink = sink_position;
     while (!(source_position >= source_end && !smp_valid && sink_position >= sink_end)) begin
-      @(posedge clk);
+      clk_step();
       if (source_position != last_source || sink_position != last_sink)
         quiet = 0;
       else
@@ -940,7 +1035,7 @@ module adelaide_ibp_tb;
   endtask
 
   task automatic end_stream();
-    @(posedge clk);
+    clk_step();
     source_enable <= 1'b0;
     sink_enable <= 1'b0;
     sink_mode <= SINK_READY;
@@ -988,10 +1083,10 @@ module adelaide_ibp_tb;
     apb_presetn = 1'b0;
     repeat (CORE_RESET_CYCLES + 6) @(posedge clk);
     repeat (APB_RESET_CYCLES) @(posedge apb_pclk);
-    #(pick(1, 19) * 1.0);
+    wait_clear(pick(1, 19) * 1.0);
     apb_presetn = 1'b1;
     repeat (pick(0, 3)) @(posedge clk);
-    #(pick(1, 8) * 1.0);
+    wait_clear(pick(1, 8) * 1.0);
     rst_n = 1'b1;
     checks_armed = 1'b1;
     wait_status(CORE_RESET, 32'd0, 100, "CORE_RESET cleared");
@@ -1004,10 +1099,10 @@ module adelaide_ibp_tb;
 
   // rst_n low for the given number of clk cycles, at a moment inside the clk period
   task automatic pulse_core_reset(input int cycles, input real phase);
-    #(phase);
+    wait_clear(phase);
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
-    #(phase);
+    wait_clear(phase);
     rst_n = 1'b1;
   endtask
 
@@ -1018,7 +1113,7 @@ module adelaide_ibp_tb;
     int segment;
     bit active;
     while (core_reset_edges < 5)
-      @(posedge clk);
+      clk_step();
     active = source_enable;
     segment = resume_segment();
     if (segment >= segment_total)
@@ -1028,7 +1123,7 @@ module adelaide_ibp_tb;
     source_first <= segment_header[segment];
     sink_first <= segment_sounding[segment];
     while (!rst_n)
-      @(posedge clk);
+      clk_step();
     if (active) begin
       source_enable <= 1'b1;
       sink_enable <= 1'b1;
@@ -1039,7 +1134,7 @@ module adelaide_ibp_tb;
     int waited;
     waited = 0;
     while (source_position < position && waited < 100000) begin
-      @(posedge clk);
+      clk_step();
       waited++;
     end
     if (source_position < position)
@@ -1050,7 +1145,7 @@ module adelaide_ibp_tb;
     int waited;
     waited = 0;
     while (sink_position < position && waited < 100000) begin
-      @(posedge clk);
+      clk_step();
       waited++;
     end
     if (sink_position < position)
@@ -1068,7 +1163,7 @@ module adelaide_ibp_tb;
     last_source = source_position;
     last_sink = sink_position;
     while (quiet < cycles && polls < 200000) begin
-      @(posedge clk);
+      clk_step();
       polls++;
       if (source_position != last_source || sink_position != last_sink)
         quiet = 0;
@@ -1134,11 +1229,11 @@ module adelaide_ibp_tb;
     // two long holds fill every buffer, so smp_ready must fall inside a segment
     wait_sink(expect_lines / 5);
     sink_mode <= SINK_HOLD;
-    repeat (1500) @(posedge clk);
+    repeat (1500) clk_step();
     sink_mode <= SINK_RANDOM;
     wait_sink(expect_lines * 3 / 5);
     sink_mode <= SINK_HOLD;
-    repeat (1200 + pick(0, 300)) @(posedge clk);
+    repeat (1200 + pick(0, 300)) clk_step();
     sink_mode <= SINK_RANDOM;
     wait_stream(20000);
     $display("stalls: smp_ready low for %0d cycles with a beat offered", source_ready_low);
@@ -1363,7 +1458,7 @@ module adelaide_ibp_tb;
   task automatic set_edge_origins();
     @(negedge clk);
     clk_origin = cycle;
-    clk_origin_ns = $realtime - clk_period_ns / 2.0;
+    clk_origin_ns = $realtime - clk_high_ns;
     @(negedge apb_pclk);
     pclk_origin = pclk_edges;
     pclk_origin_ns = $realtime - pclk_period_ns / 2.0;
@@ -1372,7 +1467,7 @@ module adelaide_ibp_tb;
   task automatic wait_until(input real moment);
     if ($realtime > moment)
       abort($sformatf("frame %0d: planned moment %0.3f ns already passed", frame_count, moment));
-    #(moment - $realtime);
+    #(off_edge(moment) - $realtime);
   endtask
 
   // a moment in the clk cycle that ends at the given edge, as far from apb_pclk edges as it can be
@@ -1500,15 +1595,15 @@ module adelaide_ibp_tb;
 
   // extra beats placed after the case's own lines
   task automatic inject(input int count);
-    @(posedge clk);
+    clk_step();
     source_enable <= 1'b0;
     sink_enable <= 1'b0;
-    @(posedge clk);
+    clk_step();
     source_first <= stim_lines;
     source_end <= stim_lines + count;
     sink_first <= 0;
     sink_end <= 0;
-    @(posedge clk);
+    clk_step();
     source_enable <= 1'b1;
     sink_enable <= 1'b1;
     wait_source(stim_lines + count);
@@ -1546,12 +1641,12 @@ module adelaide_ibp_tb;
     stray_count = 400;
     for (int index = 0; index < stray_count; index++)
       stim[stim_lines + index] = {4'b0000, 32'h5A5A_0000 + index, 32'h0BAD_1000 + index};
-    @(posedge clk);
+    clk_step();
     source_enable <= 1'b0;
-    @(posedge clk);
+    clk_step();
     source_first <= stim_lines;
     source_end <= stim_lines + stray_count;
-    @(posedge clk);
+    clk_step();
     source_enable <= 1'b1;
     wait_source(stim_lines + 40);
     for (int attempt = 0; attempt < clear_attempts; attempt++) begin
@@ -1629,7 +1724,7 @@ module adelaide_ibp_tb;
       begin
         if (!early) begin
           wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_paddr == ADDR_TABLE_DATA);
-          repeat (delay) @(posedge clk);
+          repeat (delay) clk_step();
           completed_before = (apb_psel === 1'b0);
         end
         pulse_core_reset(CORE_RESET_CYCLES, pick(1, 8) * 1.0);
@@ -1705,9 +1800,9 @@ module adelaide_ibp_tb;
       end
       begin
         wait (apb_psel === 1'b1);
-        #(3.0);
+        wait_clear(3.0);
         apb_presetn = 1'b0;
-        #(APB_RESET_CYCLES * pclk_period_ns);
+        wait_clear(APB_RESET_CYCLES * pclk_period_ns);
         apb_presetn = 1'b1;
         sink_mode <= SINK_READY;
         apb_transfer(1'b0, ADDR_CTRL, 32'd0, 1'b1);
@@ -1746,12 +1841,12 @@ module adelaide_ibp_tb;
         apb_transfer(offset % 2 == 1, ADDR_TABLE_DATA, block_table[700 + offset], 1'b0);
         begin
           wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_paddr == ADDR_TABLE_DATA);
-          #(1.0 + 1.3 * offset);
+          wait_clear(1.0 + 1.3 * offset);
           apb_presetn = 1'b0;
-          #(APB_RESET_CYCLES * pclk_period_ns);
+          wait_clear(APB_RESET_CYCLES * pclk_period_ns);
           apb_presetn = 1'b1;
           while (apb_psel === 1'b1)
-            @(posedge apb_pclk);
+            pclk_step();
           apb_transfer(1'b0, ADDR_TABLE_DATA, 32'd0, 1'b1);
           if (apb_slverr || apb_rdata !== block_table[0])
             fail($sformatf("%s of entry %0d met by the APB reset %0.0f ns into its access phase, then entry 0 reads 0x%08h PSLVERR %b, expected 0x%08h",
@@ -1776,9 +1871,9 @@ module adelaide_ibp_tb;
       fork
         stream(segment, segment + 1, SINK_READY, 0);
         begin
-          #(1.0 + 3.0 * offset);
+          wait_clear(1.0 + 3.0 * offset);
           apb_presetn = 1'b0;
-          #(APB_RESET_CYCLES * pclk_period_ns);
+          wait_clear(APB_RESET_CYCLES * pclk_period_ns);
           apb_presetn = 1'b1;
         end
       join
@@ -1816,18 +1911,18 @@ module adelaide_ibp_tb;
         follow_core_reset();
       join
     end else begin
-      #(phase);
+      wait_clear(phase);
       fork
         begin
           apb_presetn = 1'b0;
           repeat (apb_cycles) @(posedge apb_pclk);
-          #(pick(1, 19) * 1.0);
+          wait_clear(pick(1, 19) * 1.0);
           apb_presetn = 1'b1;
         end
         if (kind == RESET_BOTH) begin
           rst_n = 1'b0;
           repeat (core_cycles) @(posedge clk);
-          #(pick(1, 8) * 1.0);
+          wait_clear(pick(1, 8) * 1.0);
           rst_n = 1'b1;
         end
         if (kind == RESET_BOTH)
@@ -1994,14 +2089,13 @@ module adelaide_ibp_tb;
         pattern = ~(8'd1 << (step - 8));
       else
         pattern = 8'(pick(0, 255));
-      @(posedge clk);
+      clk_step();
       scan_in <= pattern;
-      @(posedge clk);
-      #1;
+      clk_step();
       if (scan_out !== 8'h00)
         fail($sformatf("scan_out 0x%02h for scan_in 0x%02h with test_mode 0", scan_out, pattern));
     end
-    @(posedge clk);
+    clk_step();
     scan_in <= 8'h00;
   endtask
 
@@ -2020,9 +2114,9 @@ module adelaide_ibp_tb;
     state = on_apb ? 32'h1F2E_3D4C : 32'h7A6B_5C4D;
     for (int cycle = 0; cycle < FLUSH_CYCLES; cycle++) begin
       if (on_apb)
-        @(posedge apb_pclk);
+        pclk_step();
       else
-        @(posedge clk);
+        clk_step();
       state = next_random(state);
       sent[cycle] = state[7:0];
       for (int chain = first; chain <= last; chain++)
@@ -2103,7 +2197,7 @@ module adelaide_ibp_tb;
     // back to normal operation under both resets
     rst_n = 1'b0;
     apb_presetn = 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (2) clk_step();
     test_mode = 1'b0;
     init_block();
     check_scan_low();

@@ -598,15 +598,16 @@
     wait_until(fall_ns);
     rst_n = 1'b0;
     release_ns = fall_ns + CORE_RESET_CYCLES * clk_period_ns;
-    repeat (5) @(posedge clk);
+    repeat (4) @(posedge clk);
+    clk_step();
     source_enable <= 1'b0;
     sink_enable <= 1'b0;
-    @(posedge clk);
+    clk_step();
     source_first <= error_after_beat;
     source_end <= error_after_beat + 1;
     sink_first <= error_after_sound;
     sink_end <= error_after_sound;
-    @(posedge clk);
+    clk_step();
     source_enable <= 1'b1;
     sink_enable <= 1'b1;
     wait_until(release_ns);
@@ -713,7 +714,8 @@
     apb_presetn = 1'b0;
     fork
       begin
-        repeat (5) @(posedge clk);
+        repeat (4) @(posedge clk);
+        clk_step();
         source_enable <= 1'b0;
         sink_enable <= 1'b0;
         wait_until(fall_ns + CORE_RESET_CYCLES * clk_period_ns);
@@ -723,7 +725,7 @@
         if (apb_last) begin
           wait (rst_n === 1'b1);
           @(posedge apb_pclk);
-          #(pclk_period_ns / 2.0);
+          wait_clear(pclk_period_ns / 2.0);
         end else begin
           wait_until(fall_ns + APB_RESET_CYCLES * pclk_period_ns);
         end

@@ -237,6 +237,7 @@
       fall_edge = clk_after(level_core_fall[index]);
       while (cycle < fall_edge + 3)
         @(negedge clk);
+      wait_clear(clk_high_ns / 2.0);
       source_enable <= 1'b0;
       sink_enable <= 1'b0;
       if (!(level_apb_planned && level_apb_fall > level_core_rise[index]))
@@ -871,11 +872,12 @@
                        reference_edge));
     end
 
+    // the reader starts 10 ps after a release, so a release just before an edge is met at the next
     if (release_ns > 0.0) begin
       bit first_read;
       first_read = 1'b0;
       for (int read = 0; read < level_read_total; read++)
-        if (level_read_setup[read] == pclk_after(release_ns))
+        if (level_read_setup[read] == pclk_after(release_ns + 0.01))
           first_read = 1'b1;
       if (!first_read)
         fail($sformatf("%s: no read set up in the first apb_pclk cycle after the reset ended", what));

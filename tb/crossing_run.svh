@@ -15,7 +15,8 @@
   localparam int RUN_NONE = -1;
   localparam int RUN_NEVER = 1 << 29;
   localparam int RUN_FIRST_SHIFT = -2;
-  localparam int RUN_RISE_LAST_SHIFT = 9;
+  localparam real RUN_RISE_SPAN_NS = 76.6;
+  localparam real RUN_READ_SPAN_NS = 60.0;
   localparam int RUN_TRACE = 2048;
   localparam int RUN_ITEMS = 128;
   localparam int RUN_ACCESSES = 24;
@@ -465,17 +466,18 @@
     end
     fork
       if (core) begin
-        repeat (5) @(posedge clk);
+        repeat (4) @(posedge clk);
+        clk_step();
         run_moved = 1'b1;
         source_enable <= 1'b0;
         sink_enable <= 1'b0;
-        @(posedge clk);
+        clk_step();
         source_first <= run_header(1);
         source_end <= run_header(2);
         sink_first <= run_soundings(1);
         sink_end <= run_soundings(2);
         repeat (CORE_RESET_CYCLES - 6) @(posedge clk);
-        #(run_fall_ns - clk_at(edge_number - 1));
+        wait_clear(run_fall_ns - clk_at(edge_number - 1));
         rst_n = 1'b1;
         run_core_rise_ns = $realtime;
         source_enable <= 1'b1;
@@ -485,9 +487,9 @@
         if (run_kind == RUN_BOTH_APB_LAST) begin
           wait (rst_n === 1'b1);
           @(posedge apb_pclk);
-          #(pclk_period_ns / 2.0);
+          wait_clear(pclk_period_ns / 2.0);
         end else begin
-          #(APB_RESET_CYCLES * pclk_period_ns);
+          wait_clear(APB_RESET_CYCLES * pclk_period_ns);
         end
         apb_presetn = 1'b1;
         run_apb_rise_ns = $realtime;
@@ -592,7 +594,7 @@
           fail($sformatf("frame %0d: CTRL write at W refused", frame_count));
       end
       if (run_open) begin
-        while (cycle < run_header_plan - 4)
+        while (cycle < run_header_plan - 5)
           @(negedge clk);
         stream_beats(run_header(0), run_header(0) + 1, run_soundings(0), run_soundings(1), SINK_READY, 0);
         while (cycle < run_release_plan - 1)
@@ -804,13 +806,16 @@
     run_regs = RUN_DEFAULTS;
     run_reference();
 
-    // RUN rising, each reset in each cycle up to the RUNNING read
+    // RUN rising, each reset in each cycle up to the RUNNING read, which samples the running
+    // flag up to 76.6 ns after S1
+    last_shift = int'($ceil(RUN_RISE_SPAN_NS / clk_period_ns));
     for (int kind = RUN_CORE; kind <= RUN_BOTH_APB_LAST; kind++)
-      for (int shift = RUN_FIRST_SHIFT; shift <= RUN_RISE_LAST_SHIFT; shift++)
+      for (int shift = RUN_FIRST_SHIFT; shift <= last_shift; shift++)
         run_frame(RUN_RISE, kind, shift, -1.0, 1'b1);
 
-    // RUN falling with a segment open, up to the RUNNING read after the last sounding
-    last_shift = 3 + RUN_SAMPLES + run_offset[RUN_SAMPLES - 1] + 6 + 6;
+    // RUN falling with a segment open, up to the RUNNING read after the last sounding, whose
+    // setup edge comes up to three apb_pclk cycles after the running flag falls
+    last_shift = 3 + RUN_SAMPLES + run_offset[RUN_SAMPLES - 1] + 6 + int'($ceil(RUN_READ_SPAN_NS / clk_period_ns));
     for (int kind = RUN_CORE; kind <= RUN_BOTH_APB_LAST; kind++)
       for (int shift = RUN_FIRST_SHIFT; shift <= last_shift; shift++)
         run_frame(RUN_FALL, kind, shift, -1.0, 1'b1);
