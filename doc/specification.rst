@@ -23,6 +23,9 @@ Clocks, modes and resets
    * - core clock
      - ``clk``
      - 8.51 ns in mode ``func``
+   * - core clock range
+     - ``clk``
+     - 7.400 ns to 9.500 ns, with ``apb_pclk`` at 20 ns
    * - APB clock
      - ``apb_pclk``
      - 20 ns in mode ``func``, asynchronous to ``clk``
@@ -35,6 +38,27 @@ Clocks, modes and resets
    * - APB reset
      - ``apb_presetn``
      - asserted asynchronously, released through a synchronizer
+
+The outcomes of every clock crossing in the interface page and the two
+reset minimum lengths below hold for every ``clk`` period in the range, so
+one RTL serves the sign-off period of 8.51 ns and the 135 MHz speed grade at
+7.400 ns, whose timing is closed apart. The testbench takes a period of
+the range under two rules, which it checks at its start, stopping with a
+message that names the rule it breaks:
+
+* The period is a whole number of picoseconds, so that every edge falls on
+  the time grid and the two clocks share a common period of at most
+  190 us, at a multiple of which the cycle-slip crossing repeats its
+  frames.
+* The two clocks meet at phases 0.5 ns apart or closer (the greatest
+  common divisor of the two periods), since the crossing runs place an
+  edge of one clock within 1 ns of the other's. This rules out, for
+  example, 8.000 ns (phases 4 ns apart) and 9.000 ns (1 ns apart).
+
+Its ``apb_pclk`` starts
+``1 + (7.919 x seed mod 17)`` ns after ``clk`` (in whole picoseconds), so runs
+with other seeds meet the two clocks at other phases, also between the 37
+phases 200 ps apart that a fixed start reaches at 7.400 ns.
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``capture``, ``test_mode``
 is 1 and ``scan_en`` is 0, and in ``shift`` both are 1. Scan chains never mix
