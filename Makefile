@@ -227,7 +227,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
 
 .PHONY: test model_test function early signoff
-test: model_test function eco_function check equiv early
+test: model_test function eco_function bench_periods check equiv early
 
 model_test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -247,7 +247,7 @@ equiv_final: $(BUILD_DIR)/12_final.v
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 # Both levels are built and checked first, then each is signed off in a run of its own.
-signoff: gds check clock_check spare_check scan_check reset_check equiv_final spare_list \
+signoff: bench_periods gds check clock_check spare_check scan_check reset_check equiv_final spare_list \
 		eco_gds eco_equiv eco_checks eco_spare_list gds_compare
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_DESIGN)
@@ -306,8 +306,9 @@ path_report:
 	PATH_NETLIST=$(PATH_NETLIST) PATH_SPEF_DIR=$(PATH_SPEF_DIR) PATH_REPORT=$(PATH_REPORT) PATH_LOOP_FLOP=$(PATH_LOOP_FLOP) PATH_NETS="$(PATH_NETS)" $(PNR) checks/path_report.tcl
 
 # Every bench run of both levels at the ends of the clk period range and at the sign-off period,
-# in the sign-off's bench simulator (Verilator); tools/sim.mk adds the same runs in the team's
-# simulator. Each level's bench is rebuilt when the content of its sources changes.
+# in the sign-off's bench simulator (Verilator); tools/bench.mk adds the same runs in the team's
+# simulator. Each level's bench is rebuilt when the content of its sources changes, and the two
+# builds run side by side.
 BENCH_PERIODS = 7.400 8.510 9.500
 BENCH_DIR = build/bench_periods
 BENCH_JOBS ?= 8
@@ -337,7 +338,8 @@ $(BENCH_DIR)/%/obj/bench: $(BENCH_DIR)/%/sources.sum
 		|| { tail -20 $(BENCH_DIR)/$*/build.log; exit 1; }
 
 # both levels run before the target fails, so that one report shows every miss
-bench_periods_verilator: $(BENCH_DIR)/base/obj/bench $(BENCH_DIR)/eco/obj/bench
+bench_periods_verilator: $(ECO_DIR)/sources.sum
+	$(MAKE) --no-print-directory -j2 $(BENCH_DIR)/base/obj/bench $(BENCH_DIR)/eco/obj/bench
 	status=0; for level in base eco; do design=$(BENCH_DESIGN_base); [ $$level = eco ] && design=$(BENCH_DESIGN_eco); \
 		python3 checks/bench_runs.py run $$design --label $$level --periods $(BENCH_PERIODS) \
 			--command "$(BENCH_DIR)/$$level/obj/bench +verilator+seed+1" --jobs $(BENCH_JOBS) \
