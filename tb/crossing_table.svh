@@ -144,8 +144,7 @@
       error = 1'b1;
       ready_edge = status_edge + 3;
     end
-    abandoned = table_kind != RESET_CORE
-                && table_fall_ns + table_skew(choice, 4) < pclk_at(ready_edge) + pclk_period_ns / 2.0;
+    abandoned = table_kind != RESET_CORE && table_fall_ns + table_skew(choice, 4) < pclk_at(ready_edge + 1);
     trace = (trace * 31 + fall_edge) * 31 + int'(abandoned);
     if (table_kind != RESET_APB)
       trace = trace * 31 + status_edge;
@@ -425,7 +424,10 @@
       begin
         table_ready_edge = -1;
         transfer_at(table_setup, OP_TRANSFER, write, ADDR_TABLE_DATA, new_value, 32'd0, 1'b0);
-        seen_abandoned = apb_abandoned;
+
+        // The agent takes the transfer as completed at the falling edge that sees PREADY, but
+        // on the bus it completes at the next rising edge, and an APB reset in between abandons it.
+        seen_abandoned = apb_abandoned || table_ready_edge < 0;
         seen_error = apb_slverr;
         seen_data = apb_rdata;
         seen_ready = table_ready_edge < 0 ? TABLE_NONE : table_ready_edge - table_setup;
@@ -461,8 +463,8 @@
     if (kind != RESET_APB)
       wait_status(CORE_RESET, 32'd0, 100, "CORE_RESET cleared");
 
-    // TABLE_ADDR and the entries, read back
-    address_after = seen_abandoned ? 0 : seen_error ? address : (address + 1) % 1024;
+    // TABLE_ADDR and the entries, read back; an APB reset clears TABLE_ADDR even after the access completed
+    address_after = kind != RESET_CORE ? 0 : seen_error ? address : (address + 1) % 1024;
     follow_address = address_after;
     if (!follow_error && !follow_abandoned)
       address_after = (address_after + 1) % 1024;
