@@ -7,12 +7,13 @@
   localparam int TABLE_NONE = 63;
   localparam int TABLE_READ = 2;
   localparam int TABLE_PLAN_EDGES = 24;
+  localparam int TABLE_LEADS = 12;
 
   int table_checks = 0;
   int table_open = 0;
   int table_outcomes [0:8];
   int table_near_outcomes [0:8];
-  int table_follows [0:1];
+  int table_follows [0:2];
   int table_near_frames = 0;
   int table_open_frames = 0;
   bit table_known [0:1023];
@@ -21,6 +22,7 @@
   int table_kind = RESET_CORE;
   bit table_apb_last = 1'b0;
   bit table_write = 1'b0;
+  bit table_follow_write = 1'b0;
   int table_setup = 0;
   int table_follow = 0;
   real table_fall_ns = 0.0;
@@ -53,7 +55,7 @@
   // outcome codes
 
   function automatic int table_code(input int abandoned, input int error, input int stored, input int ready,
-                                    input int follow_error, input int follow_ready);
+                                    input int follow_error, input int follow_ready, input int follow_stored);
     if (ready < 0 || ready > TABLE_NONE)
       ready = TABLE_NONE - 1;
     if (follow_ready < 0 || follow_ready > TABLE_NONE)
@@ -62,7 +64,8 @@
       error = 0;
       ready = TABLE_NONE;
     end
-    return abandoned + 2 * error + 4 * stored + 16 * ready + 1024 * follow_error + 2048 * follow_ready;
+    return abandoned + 2 * error + 4 * stored + 16 * ready + 1024 * follow_error + 2048 * follow_ready
+           + 131072 * follow_stored;
   endfunction
 
   function automatic int table_field(input int code, input int field);
@@ -72,7 +75,8 @@
       2: return (code / 4) % 4;
       3: return (code / 16) % 64;
       4: return (code / 1024) % 2;
-      default: return (code / 2048) % 64;
+      5: return (code / 2048) % 64;
+      default: return (code / 131072) % 4;
     endcase
   endfunction
 
@@ -81,7 +85,7 @@
     text = $sformatf("%0d", value);
     if (field == 0)
       text = value != 0 ? "abandoned" : "completed";
-    if (field == 2) begin
+    if (field == 2 || field == 6) begin
       text = "neither value";
       if (value == 1)
         text = "stored";
@@ -103,6 +107,18 @@
     return choice[index] ? EDGE_MARGIN_NS : -EDGE_MARGIN_NS;
   endfunction
 
+  // CORE_RESET as the APB side sees it at an edge: the core's reset flag as sampled two edges
+  // before, or 0 while the APB side's synchronizer is still cleared by its own reset, which
+  // samples again from the second edge after the release edge R
+  function automatic bit table_core_seen(input int edge_number, input int status_edge, input int free_edge,
+                                         input int release_edge);
+    if (table_kind == RESET_APB)
+      return 1'b0;
+    if (table_kind == RESET_BOTH && edge_number < release_edge + 4)
+      return 1'b0;
+    return edge_number >= status_edge + 2 && edge_number <= free_edge + 1;
+  endfunction
+
   // Outcome of the planned frame for one resolution of each clock crossing. Bit i of choice
   // takes the crossing as if the sampling edge came EDGE_MARGIN_NS before (0) or after (1)
   // the event, so crossings with edges further apart than the margin give one answer.
@@ -118,8 +134,10 @@
     int core_edge;
     int free_edge;
     int release_edge;
+    int take_edge;
     int follow_request;
     int follow_ready;
+    int follow_stored;
     int stored;
     int done_fall;
     bit error;
@@ -149,7 +167,7 @@
     if (table_kind != RESET_APB)
       trace = trace * 31 + status_edge;
 
-    // access after the reset
+    // access after the reset, taken up at T, or after an APB reset at R+3 at the earliest
     core_edge = clk_after(table_core_rise_ns + table_skew(choice, 5));
     free_edge = pclk_after(clk_at(core_edge + 3) + table_skew(choice, 6));
     release_edge = pclk_after(table_apb_rise_ns + table_skew(choice, 7));
@@ -157,27 +175,35 @@
       trace = (trace * 31 + core_edge) * 31 + free_edge;
     if (table_kind != RESET_CORE)
       trace = trace * 31 + release_edge;
-    if (table_kind == RESET_CORE || (table_kind == RESET_BOTH && !table_apb_last)) begin
-      follow_error = 1'b1;
-      follow_ready = table_follow;
-      if (table_follow > free_edge + 1)
-        return -1;
-      if (table_kind == RESET_CORE && table_follow < status_edge + 2)
-        return -1;
-      if (table_kind == RESET_BOTH && (table_follow < release_edge + 4 || free_edge <= release_edge + 2))
-        return -1;
+    take_edge = table_follow;
+    if (table_kind != RESET_CORE && take_edge < release_edge + 3)
+      take_edge = release_edge + 3;
+    follow_error = 1'b1;
+    follow_stored = table_follow_write ? 0 : TABLE_READ;
+    if (table_core_seen(take_edge, status_edge, free_edge, release_edge)) begin
+      follow_ready = take_edge;
+    end else if (table_core_seen(take_edge + 1, status_edge, free_edge, release_edge)) begin
+
+      // A request raised at the take-up edge falls again one edge later. A core that leaves
+      // reset before that still takes it, so a write is stored although PSLVERR ends it.
+      follow_ready = take_edge + 2;
+      if (table_follow_write && free_edge <= take_edge + 1)
+        follow_stored = 1;
     end else begin
-      if (table_kind == RESET_BOTH && free_edge > release_edge + 2)
+      if (table_kind != RESET_APB && take_edge + 1 < status_edge + 2)
         return -1;
       done_fall = request_edge + 6 > fall_edge + 2 ? request_edge + 6 : fall_edge + 2;
       if (table_kind == RESET_APB && clk_at(done_fall) + EDGE_MARGIN_NS > pclk_at(release_edge + 2))
         return -1;
-      follow_request = clk_after(pclk_at(release_edge + 3) + table_skew(choice, 8));
+      follow_request = clk_after(pclk_at(take_edge) + table_skew(choice, 8));
       follow_ready = pclk_after(clk_at(follow_request + 5) + table_skew(choice, 9)) + 3;
       follow_error = 1'b0;
+      if (table_follow_write)
+        follow_stored = 1;
       trace = (trace * 31 + follow_request) * 31 + follow_ready;
     end
-    return table_code(abandoned, error, stored, ready_edge - table_setup, follow_error, follow_ready - table_follow);
+    return table_code(abandoned, error, stored, ready_edge - table_setup, follow_error, follow_ready - table_follow,
+                      follow_stored);
   endfunction
 
   // checks
@@ -307,7 +333,11 @@
 
   // one frame
 
-  task automatic table_frame(input int kind, input bit apb_last, input bit write, input int shift, input real offset_ns);
+  // lead_ns, where not negative, moves the release of apb_presetn to that long before rst_n's
+  // in a frame of both resets, and follow picks the access after the reset (-1 at random
+  // after rst_n alone and a read otherwise, 0 a read, 1 a write)
+  task automatic table_frame(input int kind, input bit apb_last, input bit write, input int shift, input real offset_ns,
+                             input real lead_ns = -1.0, input int follow = -1);
     int address;
     int request_edge;
     int count;
@@ -316,6 +346,7 @@
     int seen_ready;
     int seen_follow_ready;
     int stored;
+    int follow_stored;
     int outcome;
     int follow_address;
     int address_after;
@@ -335,6 +366,7 @@
     logic [31:0] follow_value;
     logic [31:0] follow_old;
     logic [31:0] follow_data;
+    logic [31:0] follow_entry;
     logic [31:0] seen_entry;
     int codes [0:TABLE_CODES-1];
     string what;
@@ -344,7 +376,7 @@
     string allowed_text;
     string ending;
     string entry;
-    string follow;
+    string follow_text;
 
     frame_count++;
     table_kind = kind;
@@ -353,7 +385,11 @@
 
     // entry, TABLE_ADDR and quiet time before the access
     address = pick(TABLE_FREE, 1022);
-    follow_write = kind == RESET_CORE && pick(0, 1) == 1;
+    if (follow < 0)
+      follow_write = kind == RESET_CORE && pick(0, 1) == 1;
+    else
+      follow_write = follow == 1;
+    table_follow_write = follow_write;
     table_know(address);
     if (kind == RESET_CORE)
       table_know(address + 1);
@@ -372,9 +408,11 @@
     table_apb_rise_ns = table_fall_ns + APB_RESET_CYCLES * pclk_period_ns;
     if (kind == RESET_BOTH && apb_last)
       table_apb_rise_ns = pclk_at(pclk_after(table_core_rise_ns)) + pclk_period_ns / 2.0;
-    if (kind == RESET_CORE)
-      table_follow = pclk_after(table_core_rise_ns);
-    else if (kind == RESET_APB || apb_last)
+    else if (kind == RESET_BOTH && lead_ns >= 0.0)
+      table_apb_rise_ns = table_core_rise_ns - lead_ns;
+    if (table_apb_rise_ns < table_fall_ns + APB_RESET_CYCLES * pclk_period_ns)
+      abort($sformatf("frame %0d: apb_presetn planned shorter than its minimum", frame_count));
+    if (kind == RESET_APB || apb_last)
       table_follow = pclk_after(table_apb_rise_ns);
     else
       table_follow = pclk_after(table_core_rise_ns);
@@ -385,7 +423,8 @@
     else if (kind == RESET_BOTH && apb_last)
       kind_name = "both resets, apb_presetn released last,";
     else if (kind == RESET_BOTH)
-      kind_name = "both resets, rst_n released last,";
+      kind_name = $sformatf("both resets, rst_n released last (%0.2f ns after apb_presetn),",
+                            table_core_rise_ns - table_apb_rise_ns);
     access_name = "read";
     if (write)
       access_name = "write";
@@ -403,8 +442,10 @@
         first_trace = trace;
       else if (trace != first_trace)
         edges_near = 1'b1;
-      if (code < 0)
+      if (code < 0) begin
         abort($sformatf("%s: timing outside the outcome model", what));
+        return;
+      end
       known = 1'b0;
       for (int index = 0; index < count; index++)
         if (codes[index] == code)
@@ -418,8 +459,9 @@
 
     // access and reset
     follow_value = table_random();
-    if (follow_value == old_value || follow_value == new_value || follow_value == block_table[address + 1])
-      follow_value = ~(old_value ^ new_value ^ block_table[address + 1]);
+    while (follow_value == old_value || follow_value == new_value || follow_value == block_table[address + 1]
+           || follow_value == block_table[0])
+      follow_value = table_random();
     fork
       begin
         table_ready_edge = -1;
@@ -483,18 +525,26 @@
 
     // the refused write may aim at the frame's own entry, so its old value is taken only now
     follow_old = block_table[follow_address];
+    follow_stored = TABLE_READ;
     if (follow_write) begin
       reg_write(ADDR_TABLE_ADDR, follow_address, 1'b0);
       reg_read(ADDR_TABLE_DATA, 1'b0);
-      table_exact({what, ", write after the reset"}, $sformatf("entry %0d read back", follow_address),
-                  follow_error ? follow_old : follow_value, apb_rdata);
-      if (apb_rdata !== follow_old)
+      follow_entry = apb_rdata;
+      follow_stored = follow_entry === follow_value ? 1 : follow_entry === follow_old ? 0 : 3;
+
+      // rows 0 and 1 serve the restart's segments, so their entry is written back
+      if (follow_entry !== follow_old && follow_address < TABLE_FREE) begin
+        reg_write(ADDR_TABLE_ADDR, follow_address, 1'b0);
+        reg_write(ADDR_TABLE_DATA, follow_old, 1'b0);
+      end else if (follow_entry !== follow_old) begin
         table_known[follow_address] = 1'b0;
+      end
     end
 
     // outcome against the model, the whole of it reported only where no part has failed
     errors_before = control_errors;
-    seen_code = table_code(seen_abandoned, seen_error, stored, seen_ready, follow_error, seen_follow_ready);
+    seen_code = table_code(seen_abandoned, seen_error, stored, seen_ready, follow_error, seen_follow_ready,
+                           follow_stored);
     table_judge(what, "transfer", 0, codes, count, seen_code % 2);
     table_judge(what, "PREADY at", 3, codes, count, table_field(seen_code, 3));
     table_judge(what, "PSLVERR", 1, codes, count, table_field(seen_code, 1));
@@ -505,6 +555,9 @@
     table_judge({what, ", access after the reset"}, "PREADY at", 5, codes, count,
                 table_field(seen_code, 5));
     table_judge({what, ", access after the reset"}, "PSLVERR", 4, codes, count, follow_error);
+    if (follow_write)
+      table_judge({what, ", write after the reset"}, $sformatf("entry %0d", follow_address), 6, codes, count,
+                  follow_stored);
     if (!follow_write && !follow_abandoned)
       table_exact({what, ", read after the reset"}, "PRDATA", follow_error ? 32'd0 : follow_old, follow_data);
     table_checks++;
@@ -523,7 +576,7 @@
       if (edges_near)
         table_near_outcomes[outcome]++;
     end
-    table_follows[follow_error]++;
+    table_follows[!follow_error ? 2 : seen_follow_ready == 0 ? 0 : 1]++;
     if (edges_near)
       table_near_frames++;
     if (near)
@@ -534,27 +587,30 @@
     else if (seen_error)
       ending = "ended with PSLVERR";
     entry = write ? {"entry ", table_value(2, stored)} : "entry kept";
-    follow = "read";
-    if (follow_write)
-      follow = "write";
-    if (follow_error)
-      follow = {follow, " refused"};
+    follow_text = follow_write ? "write" : "read";
+    if (!follow_error)
+      follow_text = {follow_text, " made"};
+    else if (seen_follow_ready == 0)
+      follow_text = {follow_text, " refused"};
     else
-      follow = {follow, " made"};
-    follow = {follow, " with PREADY at T", counted(seen_follow_ready)};
+      follow_text = {follow_text, " ended with PSLVERR"};
+    follow_text = {follow_text, " with PREADY at T", counted(seen_follow_ready)};
+    if (follow_write)
+      follow_text = {follow_text, ", entry ", table_value(6, follow_stored)};
     ready_text = "PREADY never";
     if (seen_ready != TABLE_NONE)
       ready_text = {"PREADY at S", counted(seen_ready)};
     allowed_text = "";
     if (edges_near)
       allowed_text = $sformatf(", edges within %0.1f ns, %0d outcomes allowed", EDGE_MARGIN_NS, count);
-    $display("table_crossing %s: %s, %s, %s, then %s%s", what, ending, ready_text, entry, follow, allowed_text);
+    $display("table_crossing %s: %s, %s, %s, then %s%s", what, ending, ready_text, entry, follow_text, allowed_text);
 
     table_restart(what, kind != RESET_CORE);
   endtask
 
   task automatic test_table_crossing();
     string names [0:8];
+    real span;
     init_block();
     set_edge_origins();
     frame_count = 0;
@@ -566,8 +622,8 @@
       table_outcomes[index] = 0;
       table_near_outcomes[index] = 0;
     end
-    table_follows[0] = 0;
-    table_follows[1] = 0;
+    for (int index = 0; index < 3; index++)
+      table_follows[index] = 0;
     for (int address = 0; address < 1024; address++)
       table_known[address] = 1'b0;
 
@@ -603,6 +659,17 @@
     table_frame(RESET_BOTH, 1'b1, 1'b1, 1, 0.6);
     table_frame(RESET_BOTH, 1'b1, 1'b0, 0, 8.2);
 
+    // both resets with rst_n released from just after apb_presetn to as late as their minimum
+    // lengths allow, apb_presetn being held longer
+    span = CORE_RESET_CYCLES * clk_period_ns - APB_RESET_CYCLES * pclk_period_ns;
+    for (int index = 0; index < TABLE_LEADS; index++) begin
+      int shift;
+      real offset;
+      shift = pick(1, TABLE_SHIFTS - 1);
+      offset = 1.3 + pick(0, 590) / 100.0;
+      table_frame(RESET_BOTH, 1'b0, index % 2 == 1, shift, offset, span * (index + 0.5) / TABLE_LEADS, index / 2 % 2);
+    end
+
     names[0] = "completed, entry stored";
     names[1] = "completed, entry not stored";
     names[2] = "read completed";
@@ -618,8 +685,8 @@
       if (table_outcomes[index] > 0)
         $display("table_crossing outcome %s: %0d frames, %0d of them with edges within %0.1f ns", names[index],
                  table_outcomes[index], table_near_outcomes[index], EDGE_MARGIN_NS);
-    $display("table_crossing access after the reset: %0d refused at its setup edge, %0d made", table_follows[1],
-             table_follows[0]);
+    $display("table_crossing access after the reset: %0d refused at its setup edge, %0d ended with PSLVERR later, %0d made",
+             table_follows[0], table_follows[1], table_follows[2]);
     $display("table_crossing: %0d frames with edges within %0.1f ns, %0d frames with more than one outcome allowed",
              table_near_frames, EDGE_MARGIN_NS, table_open_frames);
   endtask
