@@ -1,6 +1,5 @@
   // table access crossing
 
-  localparam int TABLE_SHIFTS = 15;
   localparam int TABLE_FREE = 64;
   localparam int TABLE_CHOICES = 1024;
   localparam int TABLE_CODES = 64;
@@ -105,6 +104,43 @@
 
   function automatic real table_skew(input int choice, input int index);
     return choice[index] ? EDGE_MARGIN_NS : -EDGE_MARGIN_NS;
+  endfunction
+
+  // apb_pclk edge that first samples the done flag of an access whose request rises at the
+  // given edge, or -1 where the order of close edges leaves it open
+  function automatic int table_done_edge(input int request_edge);
+    int first;
+    int done;
+    first = -1;
+    for (int choice = 0; choice < 4; choice++) begin
+      done = pclk_after(clk_at(clk_after(pclk_at(request_edge) + table_skew(choice, 0)) + 5) + table_skew(choice, 1));
+      if (choice == 0)
+        first = done;
+      else if (done != first)
+        return -1;
+    end
+    return first;
+  endfunction
+
+  // Offset of Q after S for a sweep frame, spread from low to high but for the band in which
+  // Q+5 comes within 1.3 ns of S+2, because there the done flag's arrival at the APB side
+  // rests on the order of the two edges. Only periods below 8.2 ns have such a band.
+  function automatic real table_offset(input real low, input real high, input int draw, input int draws);
+    real band_low;
+    real band_high;
+    real cut;
+    real offset;
+    band_low = 2 * pclk_period_ns - 5 * clk_period_ns - 1.3;
+    band_high = band_low + 2.6;
+    if (band_low < low)
+      band_low = low;
+    if (band_high > high)
+      band_high = high;
+    cut = band_high > band_low ? band_high - band_low : 0.0;
+    offset = low + draw * (high - low - cut) / draws;
+    if (cut > 0.0 && offset > band_low)
+      offset += cut;
+    return offset;
   endfunction
 
   // CORE_RESET as the APB side sees it at an edge: the core's reset flag as sampled two edges
@@ -306,6 +342,28 @@
     return moment;
   endfunction
 
+  // a moment in the clk cycle ending at the given edge, 2 ns clear of both its clk edges and as
+  // far from apb_pclk edges as it can be
+  function automatic real table_moment(input int edge_number);
+    real best;
+    real moment;
+    real candidate;
+    real behind;
+    real ahead;
+    best = -1.0;
+    moment = 0.0;
+    for (int step = 0; 2.0 + 0.25 * step <= clk_period_ns - 2.0; step++) begin
+      candidate = clk_at(edge_number - 1) + 2.0 + 0.25 * step;
+      behind = candidate - pclk_at(pclk_after(candidate) - 1);
+      ahead = pclk_at(pclk_after(candidate)) - candidate;
+      if ((behind < ahead ? behind : ahead) > best) begin
+        best = behind < ahead ? behind : ahead;
+        moment = candidate;
+      end
+    end
+    return moment;
+  endfunction
+
   // restart with a header waiting, which must be taken at the first edge that sees smp_ready high
   task automatic table_restart(input string what, input bit apb_cleared);
     int segment;
@@ -403,19 +461,28 @@
     // plan
     table_plan(offset_ns, pick(0, 8));
     request_edge = clk_after(pclk_at(table_setup));
-    table_fall_ns = shift == 0 ? table_first_moment(request_edge) : reset_moment(request_edge + shift);
+    table_fall_ns = shift == 0 ? table_first_moment(request_edge) : table_moment(request_edge + shift);
     table_core_rise_ns = table_fall_ns + CORE_RESET_CYCLES * clk_period_ns;
     table_apb_rise_ns = table_fall_ns + APB_RESET_CYCLES * pclk_period_ns;
     if (kind == RESET_BOTH && apb_last)
       table_apb_rise_ns = pclk_at(pclk_after(table_core_rise_ns)) + pclk_period_ns / 2.0;
     else if (kind == RESET_BOTH && lead_ns >= 0.0)
       table_apb_rise_ns = table_core_rise_ns - lead_ns;
+
+    // The access after an APB reset raises its request at R+3. Below 8.2 ns the cycle in which
+    // its done flag arrives can rest on the order of close edges, and the reset is then held
+    // a cycle or more longer.
+    if (kind == RESET_APB || apb_last)
+      for (int extra = 0; extra < 3 && table_done_edge(pclk_after(table_apb_rise_ns) + 3) < 0; extra++)
+        table_apb_rise_ns += pclk_period_ns;
     if (table_apb_rise_ns < table_fall_ns + APB_RESET_CYCLES * pclk_period_ns)
       abort($sformatf("frame %0d: apb_presetn planned shorter than its minimum", frame_count));
+
+    // T must follow the release, so a release that falls on an apb_pclk edge takes the next one
     if (kind == RESET_APB || apb_last)
-      table_follow = pclk_after(table_apb_rise_ns);
+      table_follow = pclk_after(table_apb_rise_ns + 0.01);
     else
-      table_follow = pclk_after(table_core_rise_ns);
+      table_follow = pclk_after(table_core_rise_ns + 0.01);
 
     kind_name = "rst_n";
     if (kind == RESET_APB)
@@ -608,8 +675,18 @@
     table_restart(what, kind != RESET_CORE);
   endtask
 
+  // a frame in which the clk edge Q + k comes delta_ns after S + j, played where Q can lie so
+  task automatic table_near(input int kind, input bit apb_last, input bit write, input int shift, input int k,
+                            input int j, input real delta_ns);
+    real offset;
+    offset = j * pclk_period_ns - k * clk_period_ns + delta_ns;
+    if (offset > 0.3 && offset < clk_period_ns - 0.3)
+      table_frame(kind, apb_last, write, shift, offset);
+  endtask
+
   task automatic test_table_crossing();
     string names [0:8];
+    int shifts;
     real span;
     init_block();
     set_edge_origins();
@@ -637,27 +714,40 @@
     end
     write_config();
 
-    // each reset in each cycle from the setup edge to the done flag's fall
-    for (int shift = 0; shift < TABLE_SHIFTS; shift++)
+    // Each reset in each cycle from the setup edge to the done flag's fall. The request falls
+    // at S+5 at the latest and the done flag three clk edges later, so E comes at most
+    // 100 ns / clk_period_ns + 3 cycles after Q. Q is kept 1.3 ns clear of S and of the clk
+    // edge before it.
+    shifts = int'($floor(5.0 * pclk_period_ns / clk_period_ns)) + 4;
+    for (int shift = 0; shift < shifts; shift++)
       for (int variant = 0; variant < 8; variant++)
         table_frame(variant / 2 == 3 ? RESET_BOTH : variant / 2, variant / 2 == 3, variant % 2 == 1, shift,
-                    shift == 0 ? 4.2 + pick(0, 300) / 100.0 : 1.3 + pick(0, 590) / 100.0);
+                    shift == 0 ? table_offset(4.2, clk_period_ns - 1.31, pick(0, 300), 300)
+                               : table_offset(1.3, clk_period_ns - 1.31, pick(0, 590), 590));
 
-    // a clk edge within the margin of an apb_pclk edge: Q against S, and C against S+3
-    table_frame(RESET_CORE, 1'b0, 1'b1, 0, 0.5);
-    table_frame(RESET_CORE, 1'b0, 1'b1, 1, 0.5);
-    table_frame(RESET_CORE, 1'b0, 1'b1, 1, 8.1);
-    table_frame(RESET_CORE, 1'b0, 1'b0, 5, 0.4);
-    table_frame(RESET_CORE, 1'b0, 1'b1, 5, 1.2);
-    table_frame(RESET_CORE, 1'b0, 1'b0, 0, 3.0);
-    table_frame(RESET_CORE, 1'b0, 1'b1, 2, 6.0);
-    table_frame(RESET_APB, 1'b0, 1'b1, 0, 0.5);
-    table_frame(RESET_APB, 1'b0, 1'b1, 1, 0.6);
-    table_frame(RESET_APB, 1'b0, 1'b1, 1, 8.1);
-    table_frame(RESET_BOTH, 1'b0, 1'b1, 0, 0.7);
-    table_frame(RESET_BOTH, 1'b0, 1'b1, 1, 8.2);
-    table_frame(RESET_BOTH, 1'b1, 1'b1, 1, 0.6);
-    table_frame(RESET_BOTH, 1'b1, 1'b0, 0, 8.2);
+    // a clk edge within the margin of an apb_pclk edge: Q against S, Q+2 against S+1 and
+    // Q+4 against S+2 for rst_n in the cycles ending at Q and Q+2, and C against S+3
+    table_near(RESET_CORE, 1'b0, 1'b1, 0, 0, 0, 0.5);
+    table_near(RESET_CORE, 1'b0, 1'b1, 1, 0, 0, 0.5);
+    table_near(RESET_CORE, 1'b0, 1'b1, 1, -1, 0, -0.41);
+    table_near(RESET_CORE, 1'b0, 1'b0, 5, 7, 3, -0.03);
+    table_near(RESET_CORE, 1'b0, 1'b1, 5, 7, 3, 0.77);
+    table_near(RESET_CORE, 1'b0, 1'b0, 0, 2, 1, 0.02);
+    table_near(RESET_CORE, 1'b0, 1'b1, 2, 4, 2, 0.04);
+    table_near(RESET_APB, 1'b0, 1'b1, 0, 0, 0, 0.5);
+    table_near(RESET_APB, 1'b0, 1'b1, 1, 0, 0, 0.6);
+    table_near(RESET_APB, 1'b0, 1'b1, 1, -1, 0, -0.41);
+    table_near(RESET_BOTH, 1'b0, 1'b1, 0, 0, 0, 0.7);
+    table_near(RESET_BOTH, 1'b0, 1'b1, 1, -1, 0, -0.31);
+    table_near(RESET_BOTH, 1'b1, 1'b1, 1, 0, 0, 0.6);
+    table_near(RESET_BOTH, 1'b1, 1'b0, 0, -1, 0, -0.31);
+
+    // Q+5 against S+2, which decides between S+2 and S+3 for the done flag's arrival below
+    // 8 ns, and C = Q+6 against S+3 above 8.57 ns
+    table_near(RESET_CORE, 1'b0, 1'b1, 4, 5, 2, -0.03);
+    table_near(RESET_CORE, 1'b0, 1'b0, 3, 5, 2, 0.77);
+    table_near(RESET_CORE, 1'b0, 1'b1, 4, 6, 3, -0.03);
+    table_near(RESET_CORE, 1'b0, 1'b0, 4, 6, 3, 0.77);
 
     // both resets with rst_n released from just after apb_presetn to as late as their minimum
     // lengths allow, apb_presetn being held longer
@@ -665,8 +755,8 @@
     for (int index = 0; index < TABLE_LEADS; index++) begin
       int shift;
       real offset;
-      shift = pick(1, TABLE_SHIFTS - 1);
-      offset = 1.3 + pick(0, 590) / 100.0;
+      shift = pick(1, shifts - 1);
+      offset = table_offset(1.3, clk_period_ns - 1.31, pick(0, 590), 590);
       table_frame(RESET_BOTH, 1'b0, index % 2 == 1, shift, offset, span * (index + 0.5) / TABLE_LEADS, index / 2 % 2);
     end
 
