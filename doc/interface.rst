@@ -1163,13 +1163,16 @@ and raises its request. The request passes two synchronizer stages in the
 the first ``clk`` edge after ``S``. The sequencer loads the macro pins at
 that edge, and at ``Q + 3`` the macro stores a written entry or reads the
 entry. At ``Q + 5`` it raises its done flag with the read data. The done flag
-passes two synchronizer stages in the ``apb_pclk`` domain. ``Q + 5`` comes
-42.5 to 51.1 ns after ``S``, between ``S + 2`` and ``S + 3``, so the
-synchronizer passes the flag on at ``S + 4``, and the APB side lowers its
-request at ``S + 5``, taking the read data. The request's fall reaches the
-sequencer at the second ``clk`` edge after ``S + 5``, and the sequencer
-lowers its done flag at the third (``E``), which is ``Q + 14`` when ``Q``
-comes less than 6.39 ns after ``S`` and ``Q + 13`` otherwise.
+passes two synchronizer stages in the ``apb_pclk`` domain, and the first
+takes it at ``D``, the first ``apb_pclk`` edge after ``Q + 5``. With t the ``clk``
+period, ``Q + 5`` comes 5t to 6t after ``S`` (37.0 to 44.4 ns at 7.4 ns,
+42.6 to 51.1 ns at 8.51 ns, 47.5 to 57.0 ns at 9.5 ns), so ``D`` is
+``S + 3``, or ``S + 2`` where ``Q + 5`` comes before ``S + 2``, which can
+happen only below 8 ns. The synchronizer passes the flag on at ``D + 1``,
+and the APB side lowers its request at ``D + 2``, taking the read data. The
+request's fall reaches the sequencer at the second ``clk`` edge after
+``D + 2``, and the sequencer lowers its done flag at the third (``E``), 2t
+to 3t after ``D + 2``.
 
 .. list-table::
    :header-rows: 1
@@ -1190,28 +1193,45 @@ comes less than 6.39 ns after ``S`` and ``Q + 13`` otherwise.
    * - ``Q + 5``
      - ``clk``
      - the done flag rises with the read data
-   * - ``S + 5``
+   * - ``D``
+     - ``apb_pclk``
+     - the first synchronizer stage takes the done flag, ``S + 3`` or
+       ``S + 2``
+   * - ``D + 2``
      - ``apb_pclk``
      - the request falls, the read data is taken
-   * - ``S + 6``
+   * - ``D + 3``
      - ``apb_pclk``
      - ``PREADY`` rises with ``PRDATA``, ``TABLE_ADDR`` increments
-   * - ``S + 7``
+   * - ``D + 4``
      - ``apb_pclk``
-     - the transfer completes, after six wait states
+     - the transfer completes, after six wait states, or five where ``D``
+       is ``S + 2``
    * - ``E``
      - ``clk``
      - the done flag falls
    * - second after ``E``
      - ``apb_pclk``
-     - the synchronizer passes the flag's fall on, at ``S + 7`` or ``S + 8``
+     - the synchronizer passes the flag's fall on, at ``D + 4`` or ``D + 5``
 
-``PREADY`` rises at ``S + 6`` whatever the order of a ``clk`` edge that
-comes close to ``S``. That order moves ``Q`` by one cycle, but ``Q + 5``
-stays more than 1.5 ns after ``S + 2`` and 7.9 ns before ``S + 3``. A table
+Counted from ``Q``, ``E`` is ``Q + 13`` or ``Q + 14`` at 8.51 ns
+(``Q + 14`` where ``Q`` lies less than 100 ns - 11t, 6.39 ns, after
+``S``) and ``Q + 12`` or ``Q + 13`` at 9.5 ns (``Q + 13`` where ``Q`` lies
+less than 100 ns - 10t, 5.0 ns, after ``S``). At 7.4 ns it is ``Q + 13``
+where ``D`` is ``S + 2``, ``Q + 16`` where ``Q`` lies 3.0 to 3.8 ns after
+``S`` and ``Q + 15`` otherwise. It never comes later than ``Q + 3`` plus the
+whole part of 100 ns / t, nor later than 100 ns + 3t after ``S``, so it
+always comes before the transfer completes.
+
+The order of a ``clk`` edge that comes close to ``S`` moves ``Q`` by one
+cycle. ``Q + 5`` then still lies 5t - 1 ns to 6t + 1 ns after ``S``, which
+from 8.2 ns on keeps it after ``S + 2`` and before ``S + 3`` (by 1.55 ns and
+7.94 ns at 8.51 ns, by 6.5 ns and 2.0 ns at 9.5 ns), so ``D`` is ``S + 3``
+and ``PREADY`` rises at ``S + 6`` either way. Below 8.2 ns that order can
+also decide whether ``D`` is ``S + 2`` or ``S + 3``. A table
 access whose setup edge comes at or before the edge that passes the done
 flag's fall on raises its request one ``apb_pclk`` edge after that edge, and
-its ``PREADY`` rises six edges after its request.
+then runs as a transfer whose setup edge is the edge of its request.
 
 Where two edges of the two clocks come closer than a flop's setup and
 clock-to-output time, the order between them is free, and so is the
@@ -1227,15 +1247,15 @@ lasts at least its minimum length.
     The banks stop at the second ``clk`` edge after ``rst_n`` falls and the
     core clears at the third (``C``), which drops the request at the core
     and the done flag. The APB side keeps its request. If the done flag has
-    been seen by then, which is the case when ``C`` comes after ``S + 3``,
-    the access completes normally. Otherwise it ends with ``PSLVERR`` once
+    been seen by then, which is the case when ``C`` comes after ``D``, the
+    access completes normally. Otherwise it ends with ``PSLVERR`` once
     ``CORE_RESET`` reads 1, and ``PREADY`` rises at the fourth ``apb_pclk``
     edge after ``C``. The entry is stored when ``rst_n`` falls after ``Q``,
     because the banks then stop after the sequencer has loaded the pins.
 
 ``apb_presetn`` alone
     The transfer is abandoned at once: ``PREADY`` stays low, or falls if it
-    has risen at ``S + 6``, and ``TABLE_ADDR`` clears to 0. When
+    has risen at ``D + 3``, and ``TABLE_ADDR`` clears to 0. When
     ``apb_presetn`` falls after ``Q``, the request has entered the
     synchronizer and the sequencer carries out the access in full, with
     the held address and data, which have no reset. A write is then
@@ -1276,20 +1296,26 @@ Both, started in the same cycle
      - 0
      - stored
      - unchanged
-   * - ``rst_n``, ``Q + 3`` or ``Q + 4``
-     - ``S + 6``
+   * - ``rst_n``, ``Q + 3``
+     - ``D + 3``
      - 1
      - 0
      - stored
      - unchanged
+   * - ``rst_n``, ``Q + 4``
+     - ``D + 3``
+     - 1, or 0 when ``D`` comes before ``Q + 6``
+     - 0, or the entry without ``PSLVERR``
+     - stored
+     - unchanged, or plus one without ``PSLVERR``
    * - ``rst_n``, ``Q + 5``
-     - ``S + 6``
-     - 0, or 1 when ``Q + 7`` comes before ``S + 3``
+     - ``D + 3``
+     - 0, or 1 when ``D`` comes after ``Q + 7``
      - the entry, or 0 with ``PSLVERR``
      - stored
      - plus one, or unchanged with ``PSLVERR``
    * - ``rst_n``, ``Q + 6`` to ``E``
-     - ``S + 6``
+     - ``D + 3``
      - 0
      - the entry
      - stored
@@ -1307,31 +1333,76 @@ Both, started in the same cycle
      - stored
      - 0
 
-In time, ``Q + 2`` comes after ``S + 1`` when ``Q`` lies more than 2.98 ns
-after ``S``, ``Q + 4`` after ``S + 2`` when it lies more than 5.96 ns after,
-and ``Q + 7`` before ``S + 3`` only when it lies less than 0.43 ns after. A
-core reset therefore ends a table write as follows: with ``PSLVERR`` and the
-entry not stored when ``rst_n`` falls between ``S`` and ``Q``, with
-``PSLVERR`` and the entry stored when it falls in the cycles ending at
-``Q + 1`` to ``Q + 4``, and with the entry stored and no ``PSLVERR`` from the
-cycle ending at ``Q + 5`` on, except that a reset in that cycle also gives
-``PSLVERR`` when ``Q`` lies less than 0.43 ns after ``S``. A table access
-whose setup edge comes after ``rst_n`` falls and before ``CORE_RESET`` reads
-0 again ends with ``PSLVERR`` and no effect. Firmware that sees ``PSLVERR``
-on a table write writes the entry again.
+Each condition in the table holds for ``Q`` in a band of the ``clk`` cycle
+that the period sets. With ``q`` the time from ``S`` to ``Q``, the bands
+are as follows.
+
+.. list-table:: Edge orders in time
+   :header-rows: 1
+   :widths: 28 28 14 15 15
+
+   * - order
+     - holds where
+     - 7.4 ns
+     - 8.51 ns
+     - 9.5 ns
+   * - ``Q + 2`` after ``S + 1``
+     - q > 20 ns - 2t
+     - q > 5.2 ns
+     - q > 2.98 ns
+     - q > 1.0 ns
+   * - ``Q + 4`` after ``S + 2``
+     - q > 40 ns - 4t
+     - never
+     - q > 5.96 ns
+     - q > 2.0 ns
+   * - ``D`` is ``S + 2``
+     - q < 40 ns - 5t
+     - q < 3.0 ns
+     - never
+     - never
+   * - ``D`` before ``Q + 6``
+     - ``D`` is ``S + 2``, or q > 60 ns - 6t
+     - q < 3.0 ns
+     - never
+     - q > 3.0 ns
+   * - ``D`` after ``Q + 7``
+     - ``D`` is ``S + 3`` and q < 60 ns - 7t
+     - q > 3.0 ns
+     - q < 0.43 ns
+     - never
+
+A core reset therefore ends a table write with ``PSLVERR`` and the entry
+not stored when ``rst_n`` falls between ``S`` and ``Q``, and with ``PSLVERR``
+and the entry stored when it falls in the cycles ending at ``Q + 1`` to
+``Q + 3``. In the cycles ending at ``Q + 4`` and ``Q + 5`` the entry is
+stored, and whether ``PSLVERR`` ends the write depends on ``D`` as the
+tables give. From the cycle ending at ``Q + 6`` on the entry is stored and
+the write completes without ``PSLVERR``. A table access whose setup edge
+comes after ``rst_n`` falls and before ``CORE_RESET`` reads 0 again ends
+with ``PSLVERR`` and no effect, except after both resets as given below.
+Firmware that sees ``PSLVERR`` on a table write writes the entry again.
 
 After an APB reset the core can still be working on the abandoned access.
-Its done flag falls at the latest 6 ``clk`` cycles (51.1 ns) after
-``apb_presetn`` falls, while the APB side looks at the flag again only from
-the third ``apb_pclk`` edge after ``apb_presetn`` rises, at least 140 ns
-after the fall. A new access right after the reset therefore always finds
-the flag low, and is carried out in full at the entry that ``TABLE_ADDR``
-then gives. This rests on the reset's minimum length. The APB side clears
-its view of the flag in reset, so a new access that met a flag still high
-would complete on it with the earlier access's data.
+Its done flag falls at the latest 6 ``clk`` cycles after ``apb_presetn``
+falls (44.4 ns at 7.4 ns, 51.1 ns at 8.51 ns, 57.0 ns at 9.5 ns), while the
+APB side looks at the flag again only from the third ``apb_pclk`` edge after
+``apb_presetn`` rises, at least 140 ns after the fall. A new access right
+after the reset therefore always finds the flag low, and is carried out in
+full at the entry that ``TABLE_ADDR`` then gives. This rests on the reset's
+minimum length. The APB side clears its view of the flag in reset, so a new
+access that met a flag still high would complete on it with the earlier
+access's data.
 
 The access after a reset is a ``TABLE_DATA`` transfer whose setup edge
-``T`` is the first ``apb_pclk`` edge after the reset ends.
+``T`` is the first ``apb_pclk`` edge after the reset ends. ``R`` is the
+first ``apb_pclk`` edge after ``apb_presetn`` rises. The APB side leaves
+reset at ``R + 1`` and takes a transfer up from ``R + 3`` on. Its
+synchronizers sample again from ``R + 2``, so at ``R + 3`` it still reads
+``CORE_RESET`` as 0, and from ``R + 4`` on it reads the core's state of two
+edges before. ``K`` is the fourth ``clk`` edge after ``rst_n`` rises, at which
+the core's flag behind ``CORE_RESET`` clears and its synchronizers sample
+again.
 
 .. list-table:: Table access after a reset
    :header-rows: 1
@@ -1343,21 +1414,35 @@ The access after a reset is a ``TABLE_DATA`` transfer whose setup edge
      - Refused at ``T``: ``PREADY`` rises at ``T`` with ``PSLVERR``,
        ``PRDATA`` reads 0, the entry is not stored and ``TABLE_ADDR`` is
        unchanged. ``CORE_RESET`` still reads 1, since it reads 0 only from
-       the second ``apb_pclk`` edge after the fourth ``clk`` edge after
-       ``rst_n`` rises.
+       the second ``apb_pclk`` edge after ``K``.
    * - ``apb_presetn`` alone
-     - The APB side leaves reset at ``T + 1`` and takes the transfer up in
-       its access phase at ``T + 3``. ``PREADY`` rises at ``T + 9`` without
-       ``PSLVERR``, and the access is made at entry 0, so ``TABLE_ADDR``
-       reads 1 afterwards.
+     - ``T`` is ``R``. The APB side takes the transfer up in its access
+       phase at ``T + 3``, and the access runs as one set up there, so
+       ``PREADY`` rises at ``T + 9``, or at ``T + 8`` where its done flag
+       reaches the APB side at ``T + 5``, without ``PSLVERR``. The access
+       is made at entry 0, so ``TABLE_ADDR`` reads 1 afterwards.
    * - both, ``rst_n`` released last
-     - Refused at ``T`` as after ``rst_n`` alone, with ``TABLE_ADDR``
-       left at 0. This holds where ``rst_n`` rises four ``apb_pclk`` cycles
-       or more after ``apb_presetn``, so that the APB side has seen
-       ``CORE_RESET``, as with both at their minimum lengths.
+     - Where ``T`` comes at ``R + 4`` or later, refused at ``T`` as after
+       ``rst_n`` alone, with ``TABLE_ADDR`` left at 0. Where it comes at
+       ``R + 3`` or earlier, that is where ``rst_n`` rises before
+       ``R + 3``, the APB side takes the transfer up at ``R + 3`` and
+       raises its request. If ``K`` comes after ``R + 2``, the access then
+       ends with ``PSLVERR``: ``PREADY`` rises at ``R + 5``, ``PRDATA``
+       reads 0 and ``TABLE_ADDR`` stays 0. A write is nonetheless stored at
+       entry 0 where ``K`` comes before ``R + 4``, because the sequencer
+       then takes the request before it falls. If ``K`` comes before
+       ``R + 2``, the access is made as after ``apb_presetn`` alone. With
+       both resets started together and held for their minimum lengths,
+       ``rst_n`` rises 24t - 100 ns after ``apb_presetn`` (77.6 ns at
+       7.4 ns, 104.2 ns at 8.51 ns, 128 ns at 9.5 ns), so ``T`` is
+       ``R + 3`` or ``R + 4`` at 7.4 ns, ``R + 5`` or ``R + 6`` at 8.51 ns
+       and ``R + 6`` or ``R + 7`` at 9.5 ns. ``T`` can be ``R + 3`` only
+       below 7.5 ns, and ``K`` then always comes after ``R + 2``.
    * - both, ``apb_presetn`` released last
-     - As after ``apb_presetn`` alone. The core has left reset before the
-       APB side looks at ``CORE_RESET`` at ``T + 2``.
+     - As after ``apb_presetn`` alone. ``K`` comes at most 4t (38 ns at
+       9.5 ns) after ``rst_n`` rises, and ``R + 2`` more than 40 ns after
+       ``apb_presetn`` rises, so the core has left reset before the APB side
+       looks at ``CORE_RESET``.
 
 Resets
 ------
@@ -1400,11 +1485,12 @@ Where a reset meets other activity the outcome is as follows.
 
 * A core reset that starts during a table write ends it with ``PSLVERR``
   and the entry not stored when ``rst_n`` falls before the first ``clk``
-  edge after the setup edge, with ``PSLVERR`` and the entry stored when it
-  falls in the four cycles after that edge, and with the entry stored and
-  no ``PSLVERR`` when it falls later, except where that edge comes less than
-  0.43 ns after the setup edge (see Table access crossing). Firmware that
-  sees ``PSLVERR`` writes the entry again.
+  edge after the setup edge, and with ``PSLVERR`` and the entry stored when
+  it falls in the three cycles after that edge. In the two cycles after
+  those the entry is stored, with or without ``PSLVERR`` as the done flag's
+  arrival at the APB side and the ``clk`` period decide, and when it falls
+  later the entry is stored without ``PSLVERR`` (see Table access crossing).
+  Firmware that sees ``PSLVERR`` writes the entry again.
 * ``SEGMENTS`` read while the core enters reset returns the count or 0, and
   only a read whose sample falls within a flop's window of the clear returns
   a mix of the two, a count whose Gray code holds a subset of the count's
@@ -1435,7 +1521,11 @@ transfer whose setup edge falls in the first ``apb_pclk`` cycle completes.
 After ``apb_presetn`` it is taken up at ``Q4``, the fourth ``apb_pclk`` edge
 after the rise, with ``PREADY`` low until then. After ``rst_n``,
 ``CORE_RESET`` still reads 1 for a few cycles, so a ``TABLE_DATA`` access
-then is refused with ``PSLVERR``.
+then is refused with ``PSLVERR``. After both resets with ``rst_n`` released
+last but before the fourth ``apb_pclk`` edge after ``apb_presetn`` rises,
+the APB side takes such an access up while it still reads ``CORE_RESET`` as
+0, and the access ends with ``PSLVERR`` two edges later or completes (see
+Table access after a reset).
 
 Test mode
 ---------
