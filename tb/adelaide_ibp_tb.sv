@@ -643,6 +643,14 @@ module adelaide_ibp_tb;
             fail($sformatf("table access took %0d wait cycles", apb_waits));
         end
       end
+
+      // the transfer completes at the next rising edge, and an APB reset before it abandons it
+      @(posedge apb_pclk);
+      if (!apb_abandoned && !apb_presetn) begin
+        apb_abandoned = 1'b1;
+        apb_rdata = 32'd0;
+        apb_slverr = 1'b0;
+      end
       @(negedge apb_pclk);
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
