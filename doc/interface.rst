@@ -1196,8 +1196,8 @@ the first ``clk`` edge after ``S``. The sequencer loads the macro pins at
 that edge, and at ``Q + 3`` the macro stores a written entry or reads the
 entry. At ``Q + 5`` it raises its done flag with the read data. The done flag
 passes two synchronizer stages in the ``apb_pclk`` domain, and the first
-takes it at ``D``, the first ``apb_pclk`` edge after ``Q + 5``. With t the ``clk``
-period, ``Q + 5`` comes 5t to 6t after ``S`` (37.0 to 44.4 ns at 7.4 ns,
+takes it at ``D``, the first ``apb_pclk`` edge after ``Q + 5``. With t short for
+``t_clk``, ``Q + 5`` comes 5t to 6t after ``S`` (37.0 to 44.4 ns at 7.4 ns,
 42.6 to 51.1 ns at 8.51 ns, 47.5 to 57.0 ns at 9.5 ns), so ``D`` is
 ``S + 3``, or ``S + 2`` where ``Q + 5`` comes before ``S + 2``, which can
 happen only below 8 ns. The synchronizer passes the flag on at ``D + 1``,
