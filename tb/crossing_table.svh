@@ -725,29 +725,32 @@
                     shift == 0 ? table_offset(4.2, clk_period_ns - 1.31, pick(0, 300), 300)
                                : table_offset(1.3, clk_period_ns - 1.31, pick(0, 590), 590));
 
-    // a clk edge within the margin of an apb_pclk edge: Q against S, Q+2 against S+1 and
-    // Q+4 against S+2 for rst_n in the cycles ending at Q and Q+2, and C against S+3
-    table_near(RESET_CORE, 1'b0, 1'b1, 0, 0, 0, 0.5);
-    table_near(RESET_CORE, 1'b0, 1'b1, 1, 0, 0, 0.5);
-    table_near(RESET_CORE, 1'b0, 1'b1, 1, -1, 0, -0.41);
-    table_near(RESET_CORE, 1'b0, 1'b0, 5, 7, 3, -0.03);
-    table_near(RESET_CORE, 1'b0, 1'b1, 5, 7, 3, 0.77);
-    table_near(RESET_CORE, 1'b0, 1'b0, 0, 2, 1, 0.02);
-    table_near(RESET_CORE, 1'b0, 1'b1, 2, 4, 2, 0.04);
-    table_near(RESET_APB, 1'b0, 1'b1, 0, 0, 0, 0.5);
-    table_near(RESET_APB, 1'b0, 1'b1, 1, 0, 0, 0.6);
-    table_near(RESET_APB, 1'b0, 1'b1, 1, -1, 0, -0.41);
-    table_near(RESET_BOTH, 1'b0, 1'b1, 0, 0, 0, 0.7);
-    table_near(RESET_BOTH, 1'b0, 1'b1, 1, -1, 0, -0.31);
-    table_near(RESET_BOTH, 1'b1, 1'b1, 1, 0, 0, 0.6);
-    table_near(RESET_BOTH, 1'b1, 1'b0, 0, -1, 0, -0.31);
+    // A clk edge within the margin of an apb_pclk edge: Q against S, Q+2 against S+1 and
+    // Q+4 against S+2 for rst_n in the cycles ending at Q and Q+2, and C against S+3. Each frame
+    // runs once as planned and once with a read for a write and a write for a read.
+    for (int flip = 0; flip < 2; flip++) begin
+      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 0, 0, 0, 0.5);
+      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 1, 0, 0, 0.5);
+      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 1, -1, 0, -0.41);
+      table_near(RESET_CORE, 1'b0, 1'b0 ^ flip, 5, 7, 3, -0.03);
+      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 5, 7, 3, 0.77);
+      table_near(RESET_CORE, 1'b0, 1'b0 ^ flip, 0, 2, 1, 0.02);
+      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 2, 4, 2, 0.04);
+      table_near(RESET_APB, 1'b0, 1'b1 ^ flip, 0, 0, 0, 0.5);
+      table_near(RESET_APB, 1'b0, 1'b1 ^ flip, 1, 0, 0, 0.6);
+      table_near(RESET_APB, 1'b0, 1'b1 ^ flip, 1, -1, 0, -0.41);
+      table_near(RESET_BOTH, 1'b0, 1'b1 ^ flip, 0, 0, 0, 0.7);
+      table_near(RESET_BOTH, 1'b0, 1'b1 ^ flip, 1, -1, 0, -0.31);
+      table_near(RESET_BOTH, 1'b1, 1'b1 ^ flip, 1, 0, 0, 0.6);
+      table_near(RESET_BOTH, 1'b1, 1'b0 ^ flip, 0, -1, 0, -0.31);
 
-    // Q+5 against S+2, which decides between S+2 and S+3 for the done flag's arrival below
-    // 8 ns, and C = Q+6 against S+3 above 8.57 ns
-    table_near(RESET_CORE, 1'b0, 1'b1, 4, 5, 2, -0.03);
-    table_near(RESET_CORE, 1'b0, 1'b0, 3, 5, 2, 0.77);
-    table_near(RESET_CORE, 1'b0, 1'b1, 4, 6, 3, -0.03);
-    table_near(RESET_CORE, 1'b0, 1'b0, 4, 6, 3, 0.77);
+      // Q+5 against S+2, which decides between S+2 and S+3 for the done flag's arrival below
+      // 8 ns, and C = Q+6 against S+3 above 8.57 ns
+      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 4, 5, 2, -0.03);
+      table_near(RESET_CORE, 1'b0, 1'b0 ^ flip, 3, 5, 2, 0.77);
+      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 4, 6, 3, -0.03);
+      table_near(RESET_CORE, 1'b0, 1'b0 ^ flip, 4, 6, 3, 0.77);
+    end
 
     // both resets with rst_n released from just after apb_presetn to as late as their minimum
     // lengths allow, apb_presetn being held longer
