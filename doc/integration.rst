@@ -52,7 +52,11 @@ Clocks and resets
 -----------------
 
 ``clk`` is 117.5 MHz and ``apb_pclk`` 50 MHz, asynchronous to each other,
-each driven by the equivalent of an sg13g2_buf_8. The block's clock trees
+each driven by the equivalent of an sg13g2_buf_8. The crossing outcomes of
+``doc/interface.rst`` and the reset minimum lengths below hold for a ``clk``
+period from 7.400 ns to 9.500 ns, but the layout is timed and signed off at
+8.51 ns only, so a faster grade (135 MHz, 7.400 ns) needs its own timing
+closure. The block's clock trees
 start at the pins. ``make clock_check`` measured in runs ``signoff5`` and ``signoff6``, at the slow corner, an
 insertion delay of 1.752 ns on ``clk`` (5,970 sinks, skew 0.291 ns) and
 0.507 ns on ``apb_pclk`` (308 sinks), and 0.831 ns and 0.234 ns at the fast
