@@ -676,6 +676,27 @@
   endtask
 
   // a frame in which the clk edge Q + k comes delta_ns after S + j, played where Q can lie so
+  localparam int TABLE_NEAR_PLANS = 18;
+
+  int near_plan_kind [0:TABLE_NEAR_PLANS-1];
+  bit near_plan_last [0:TABLE_NEAR_PLANS-1];
+  bit near_plan_write [0:TABLE_NEAR_PLANS-1];
+  int near_plan_shift [0:TABLE_NEAR_PLANS-1];
+  int near_plan_clk [0:TABLE_NEAR_PLANS-1];
+  int near_plan_pclk [0:TABLE_NEAR_PLANS-1];
+  real near_plan_delta [0:TABLE_NEAR_PLANS-1];
+
+  function automatic void table_near_plan(input int index, input int kind, input bit apb_last, input bit write,
+                                          input int shift, input int k, input int j, input real delta_ns);
+    near_plan_kind[index] = kind;
+    near_plan_last[index] = apb_last;
+    near_plan_write[index] = write;
+    near_plan_shift[index] = shift;
+    near_plan_clk[index] = k;
+    near_plan_pclk[index] = j;
+    near_plan_delta[index] = delta_ns;
+  endfunction
+
   task automatic table_near(input int kind, input bit apb_last, input bit write, input int shift, input int k,
                             input int j, input real delta_ns);
     real offset;
@@ -726,31 +747,33 @@
                                : table_offset(1.3, clk_period_ns - 1.31, pick(0, 590), 590));
 
     // A clk edge within the margin of an apb_pclk edge: Q against S, Q+2 against S+1 and
-    // Q+4 against S+2 for rst_n in the cycles ending at Q and Q+2, and C against S+3. Each frame
-    // runs once as planned and once with a read for a write and a write for a read.
-    for (int flip = 0; flip < 2; flip++) begin
-      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 0, 0, 0, 0.5);
-      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 1, 0, 0, 0.5);
-      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 1, -1, 0, -0.41);
-      table_near(RESET_CORE, 1'b0, 1'b0 ^ flip, 5, 7, 3, -0.03);
-      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 5, 7, 3, 0.77);
-      table_near(RESET_CORE, 1'b0, 1'b0 ^ flip, 0, 2, 1, 0.02);
-      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 2, 4, 2, 0.04);
-      table_near(RESET_APB, 1'b0, 1'b1 ^ flip, 0, 0, 0, 0.5);
-      table_near(RESET_APB, 1'b0, 1'b1 ^ flip, 1, 0, 0, 0.6);
-      table_near(RESET_APB, 1'b0, 1'b1 ^ flip, 1, -1, 0, -0.41);
-      table_near(RESET_BOTH, 1'b0, 1'b1 ^ flip, 0, 0, 0, 0.7);
-      table_near(RESET_BOTH, 1'b0, 1'b1 ^ flip, 1, -1, 0, -0.31);
-      table_near(RESET_BOTH, 1'b1, 1'b1 ^ flip, 1, 0, 0, 0.6);
-      table_near(RESET_BOTH, 1'b1, 1'b0 ^ flip, 0, -1, 0, -0.31);
-
-      // Q+5 against S+2, which decides between S+2 and S+3 for the done flag's arrival below
-      // 8 ns, and C = Q+6 against S+3 above 8.57 ns
-      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 4, 5, 2, -0.03);
-      table_near(RESET_CORE, 1'b0, 1'b0 ^ flip, 3, 5, 2, 0.77);
-      table_near(RESET_CORE, 1'b0, 1'b1 ^ flip, 4, 6, 3, -0.03);
-      table_near(RESET_CORE, 1'b0, 1'b0 ^ flip, 4, 6, 3, 0.77);
-    end
+    // Q+4 against S+2 for rst_n in the cycles ending at Q and Q+2, and C against S+3, then
+    // Q+5 against S+2, which decides between S+2 and S+3 for the done flag's arrival below
+    // 8 ns, and C = Q+6 against S+3 above 8.57 ns. Each frame runs once as planned and once
+    // with the other access kind. One call site keeps the simulator's expansion of the frame
+    // task to a single copy.
+    table_near_plan(0, RESET_CORE, 1'b0, 1'b1, 0, 0, 0, 0.5);
+    table_near_plan(1, RESET_CORE, 1'b0, 1'b1, 1, 0, 0, 0.5);
+    table_near_plan(2, RESET_CORE, 1'b0, 1'b1, 1, -1, 0, -0.41);
+    table_near_plan(3, RESET_CORE, 1'b0, 1'b0, 5, 7, 3, -0.03);
+    table_near_plan(4, RESET_CORE, 1'b0, 1'b1, 5, 7, 3, 0.77);
+    table_near_plan(5, RESET_CORE, 1'b0, 1'b0, 0, 2, 1, 0.02);
+    table_near_plan(6, RESET_CORE, 1'b0, 1'b1, 2, 4, 2, 0.04);
+    table_near_plan(7, RESET_APB, 1'b0, 1'b1, 0, 0, 0, 0.5);
+    table_near_plan(8, RESET_APB, 1'b0, 1'b1, 1, 0, 0, 0.6);
+    table_near_plan(9, RESET_APB, 1'b0, 1'b1, 1, -1, 0, -0.41);
+    table_near_plan(10, RESET_BOTH, 1'b0, 1'b1, 0, 0, 0, 0.7);
+    table_near_plan(11, RESET_BOTH, 1'b0, 1'b1, 1, -1, 0, -0.31);
+    table_near_plan(12, RESET_BOTH, 1'b1, 1'b1, 1, 0, 0, 0.6);
+    table_near_plan(13, RESET_BOTH, 1'b1, 1'b0, 0, -1, 0, -0.31);
+    table_near_plan(14, RESET_CORE, 1'b0, 1'b1, 4, 5, 2, -0.03);
+    table_near_plan(15, RESET_CORE, 1'b0, 1'b0, 3, 5, 2, 0.77);
+    table_near_plan(16, RESET_CORE, 1'b0, 1'b1, 4, 6, 3, -0.03);
+    table_near_plan(17, RESET_CORE, 1'b0, 1'b0, 4, 6, 3, 0.77);
+    for (int flip = 0; flip < 2; flip++)
+      for (int index = 0; index < TABLE_NEAR_PLANS; index++)
+        table_near(near_plan_kind[index], near_plan_last[index], near_plan_write[index] ^ flip, near_plan_shift[index],
+                   near_plan_clk[index], near_plan_pclk[index], near_plan_delta[index]);
 
     // both resets with rst_n released from just after apb_presetn to as late as their minimum
     // lengths allow, apb_presetn being held longer
