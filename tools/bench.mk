@@ -6,7 +6,7 @@ BENCH_SIM = poppy sim --top adelaide_ibp_tb --seed 1 --threads 1 --build-threads
 .PHONY: bench_periods_simulator
 bench_periods_simulator: $(BENCH_DIR)/base/sources.sum $(BENCH_DIR)/eco/sources.sum
 	status=0; for level in base eco; do design=$(BENCH_DESIGN_base); [ $$level = eco ] && design=$(BENCH_DESIGN_eco); \
-		mkdir -p $(BENCH_DIR)/$$level; \
+		mkdir -p $(BENCH_DIR)/$$level; rm -rf $(BENCH_DIR)/$$level/sim_logs; \
 		printf '%s\n' +define+FUNCTIONAL -nospecify +incdir+$(CURDIR) $(BENCH_MODELS) \
 			$$(python3 checks/bench_runs.py files $$design) > $(BENCH_DIR)/$$level/sim.f; \
 		$(BENCH_SIM) -f $(BENCH_DIR)/$$level/sim.f --cache $(BENCH_DIR)/$$level/sim_cache --lint-only \
