@@ -341,6 +341,7 @@ $(BENCH_DIR)/%/obj/bench: $(BENCH_DIR)/%/sources.sum
 bench_periods_verilator: $(ECO_DIR)/sources.sum
 	$(MAKE) --no-print-directory -j2 $(BENCH_DIR)/base/obj/bench $(BENCH_DIR)/eco/obj/bench
 	status=0; for level in base eco; do design=$(BENCH_DESIGN_base); [ $$level = eco ] && design=$(BENCH_DESIGN_eco); \
+		rm -rf $(BENCH_DIR)/$$level/logs; \
 		python3 checks/bench_runs.py run $$design --label $$level --periods $(BENCH_PERIODS) \
 			--command "$(BENCH_DIR)/$$level/obj/bench +verilator+seed+1" --jobs $(BENCH_JOBS) \
 			--folder $(BENCH_DIR)/$$level/logs --report $(BENCH_DIR)/$$level.rpt || status=1; done; exit $$status
