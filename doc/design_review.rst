@@ -266,3 +266,57 @@ ports covers it, or what is left untested.
        sampled at the same instant, and the mixed outcomes of a metastable
        flop, which neither RTL nor zero-delay gate-level simulation
        produces.
+   * - W10
+     - The benches held only at the clock ratio of 8.51 ns against 20 ns.
+       Closed for ``clk`` periods of 7.400 to 9.500 ns under the two rules of
+       the specification (Clocks, modes and resets); what stays open is
+       given here.
+     - On release 1.2 at 7.400 ns, ``slip_crossing`` stopped ("frame 1 could
+       not start at 241605.700 ns, the one before ran too long") because its
+       clear-against-set frames lay one common period of the two clocks
+       apart, 370 ns there against 17.02 us at 8.51 ns. ``table_crossing``
+       stopped on a frame of both resets with ``rst_n`` released last
+       ("timing outside the outcome model"), since its model and the
+       interface covered only a release of ``rst_n`` four ``apb_pclk``
+       cycles or more after ``apb_presetn``, which both minimum lengths give
+       at 8.51 ns (104 ns) and not at 7.400 ns (77.6 ns). At 7.406 ns the
+       bench stopped in mid-run for want of a common period under 40 us, at
+       7.407 ns its ``clk`` drifted from the planned edges, and at 9.500 ns
+       the slip crossing's frames that lean on A put the rise of
+       ``apb_presetn`` on an ``apb_pclk`` edge and ``table_crossing``
+       misbooked ``TABLE_ADDR`` after an APB reset that followed a completed
+       access. The frames now lie as many common periods apart as a frame
+       needs, the leaning frames take an offset clear of the edges, the
+       table model and the interface give the access after both resets for
+       every release order that the minimum lengths allow, the sweeps of
+       ``run_crossing`` and ``table_crossing`` follow the period, ``clk``
+       runs on the picosecond grid, and the bench checks its period at its
+       start. ``make bench_periods`` runs every run of both benches at
+       7.400, 8.510 and 9.500 ns (run ``periods1``). Open: a few plans lose
+       their intent at some periods of the range and still pass (the sharp
+       error pairs have no solution at 7.400 ns, the 18.5 ns frames of the
+       error and slip crossings give either outcome from 9.25 ns, the slip
+       crossing's offsets of 2.05, 3.05, 5.1 and 13.6 ns place F and A + 9
+       near an edge only at 8.51 ns, and its 50 ns bound on the
+       acknowledge's fall is short from 8.0 to 8.33 ns), and periods other
+       than those three are run only in the sweeps of ``periods1``.
+   * - W11
+     - The bench's outcome followed the simulator's order of events.
+       Closed.
+     - Stimulus tasks wrote the source's and sink's controls with
+       nonblocking assignments at the rising ``clk`` edge they had waited
+       for, and polled the source's and sink's counters at that edge. The
+       standard updates a nonblocking assignment after every process that
+       the edge wakes, so a clocked process sees it at the next edge, while
+       Verilator shows it at the same edge (``tests/cases/simulator_order``,
+       ``make simulator_order``: seen at edge 3 in the team's simulator,
+       edge 2 in Verilator). Every run of release 1.2's base bench printed
+       other lines in the two simulators (``workload_512: 4104 samples in
+       4107 cycles`` against 4108), and ``run_crossing`` failed in the team's
+       simulator from frame 49 ("A header accepted at edge 9801, expected
+       9800"). The bench now writes a quarter cycle after the edge and moves
+       every reset or input change at a random moment off both clocks'
+       edges. ``make bench_periods`` compares each run's printed lines
+       across the two simulators, and all 48 runs at 7.400 and 8.510 ns
+       print alike (run ``periods1``). Open: the sign-off's gate-level runs
+       use Verilator alone.
