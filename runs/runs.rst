@@ -218,3 +218,37 @@ router's markers.
      - 0
      - 858,794
      - :doc:`eco4`
+   * - ``periods1``
+     - ``make bench_periods`` of 4947e8e: every bench run of both levels at
+       7.400, 8.510 and 9.500 ns in Verilator (36 of 36 each) and at 7.400
+       and 8.510 ns in the team's simulator (24 of 24 each), 48 of 48
+       printing alike; the failures of release 1.2's bench before and after
+       their fixes
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - :doc:`periods1`
+   * - ``signoff9``
+     - clean-checkout ``make signoff`` of bca033b, base level, with the
+       bench of ``periods1``: SIGNOFF PASS (29 passed); layout identical to
+       ``route3``
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff9`
+   * - ``eco5``
+     - the same ``make signoff``, respin level: SIGNOFF PASS (30 passed)
+       with the frozen goals; DEF identical to ``eco1``
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`eco5`

@@ -1,5 +1,5 @@
 name,figure,value
-adelaide_ibp,bench_cycles,29957
+adelaide_ibp,bench_cycles,29959
 adelaide_ibp,bench_header_hold_cycles,3
 adelaide_ibp,bench_sample_stall_cycles,0
 adelaide_ibp,bench_sample_stall_cycles_mix,0
@@ -8,8 +8,8 @@ adelaide_ibp,bench_segment_gap_cycles,1
 adelaide_ibp,bench_segment_gap_cycles_mix,1
 adelaide_ibp,bench_segment_gap_cycles_seg512,1
 adelaide_ibp,bench_table_access_wait_cycles,6
-adelaide_ibp,bench_workload_end_ns,254938
-adelaide_ibp,bench_workload_start_ns,188935
+adelaide_ibp,bench_workload_end_ns,254955
+adelaide_ibp,bench_workload_start_ns,189011
 adelaide_ibp,cell_area_um2,858794
 adelaide_ibp,core_area_um2,3.44179e+06
 adelaide_ibp,die_area_um2,3.47369e+06
@@ -18,12 +18,12 @@ adelaide_ibp,exceptions,14
 adelaide_ibp,hold_slack_ns,0.078126
 adelaide_ibp,max_delays_ns,48.51
 adelaide_ibp,period_ns,8.51
-adelaide_ibp,power_mw,50.9466
+adelaide_ibp,power_mw,50.9456
 adelaide_ibp,setup_slack_ns,0.772163
 adelaide_ibp,synth_cells,45100
 adelaide_ibp,timed_endpoints,41002
 adelaide_ibp,wire_length_um,2.44861e+06
-adelaide_ibp_eco,bench_cycles,29957
+adelaide_ibp_eco,bench_cycles,29959
 adelaide_ibp_eco,bench_header_hold_cycles,3
 adelaide_ibp_eco,bench_sample_stall_cycles,0
 adelaide_ibp_eco,bench_sample_stall_cycles_mix,0
@@ -32,8 +32,8 @@ adelaide_ibp_eco,bench_segment_gap_cycles,1
 adelaide_ibp_eco,bench_segment_gap_cycles_mix,1
 adelaide_ibp_eco,bench_segment_gap_cycles_seg512,1
 adelaide_ibp_eco,bench_table_access_wait_cycles,6
-adelaide_ibp_eco,bench_workload_end_ns,254938
-adelaide_ibp_eco,bench_workload_start_ns,188935
+adelaide_ibp_eco,bench_workload_end_ns,254955
+adelaide_ibp_eco,bench_workload_start_ns,189011
 adelaide_ibp_eco,cell_area_um2,858794
 adelaide_ibp_eco,core_area_um2,3.44179e+06
 adelaide_ibp_eco,die_area_um2,3.47369e+06
@@ -42,7 +42,7 @@ adelaide_ibp_eco,exceptions,14
 adelaide_ibp_eco,hold_slack_ns,0.078126
 adelaide_ibp_eco,max_delays_ns,48.51
 adelaide_ibp_eco,period_ns,8.51
-adelaide_ibp_eco,power_mw,50.95
+adelaide_ibp_eco,power_mw,50.949
 adelaide_ibp_eco,setup_slack_ns,0.772163
 adelaide_ibp_eco,synth_cells,44941
 adelaide_ibp_eco,timed_endpoints,41029
