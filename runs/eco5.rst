@@ -81,3 +81,35 @@ Not run or not checked
   produced in RTL or zero-delay gate-level simulation.
 * The respin's bench is judged by the sign-off at 8.51 ns only; ``make
   bench_periods`` ran it at 7.400, 8.510 and 9.500 ns on RTL (``runs/periods1.rst``).
+
+Release runs and hand-off
+-------------------------
+
+After the recorded runs, ``signoff run --release`` of each level on the same
+build, each in its own folder and with ``-j 14``, one after the other (run
+``release4``, 07:26:40 to 07:37:57 and 07:37:57 to 07:51:10)::
+
+    SIGNOFF PASS adelaide_ibp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS adelaide_ibp_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed 26 of 26 items at both levels, and the bench (16 of
+16) and gate-level (24 of 24) checks ran the bench of release 1.3 again.
+These runs left out the kit's extra DRC rules, as the sign-off does for a
+release of over 10,000 cells; the recorded runs ran them, and they passed.
+
+Then ``make handoff`` and ``make eco_handoff`` wrote the hand-off views of
+both revisions on that build, each corner's timing view in a session of its
+own. The read-back gave the same sizes and ``snd_valid`` clock-to-output as
+in ``release3``::
+
+    adelaide_ibp
+    slow         748319     73718820          2.785          2.638
+    typ          751892     73718813          1.798          1.680
+    fast         764017     73718808          1.222          1.147
+    abstract: 238 signal pins, 875536 bytes
+
+    adelaide_ibp_eco
+    slow         748062     73799011          2.757          2.613
+    typ          751047     73799005          1.780          1.667
+    fast         764158     73798998          1.211          1.138
+    abstract: 238 signal pins, 873756 bytes

@@ -252,3 +252,14 @@ router's markers.
      - 0
      - 858,794
      - :doc:`eco5`
+   * - ``release4``
+     - ``signoff run --release`` of both levels on the build of ``signoff9``
+       and ``eco5``: SIGNOFF PASS at both (30 and 31 passed), record 26 of
+       26 items; hand-off views written again
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`eco5`

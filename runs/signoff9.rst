@@ -118,8 +118,5 @@ What was not run or not checked
   periods and the second simulator are the project's own ``make
   bench_periods``, on RTL only.
 * DRC density rules are not run (no fill), as in earlier runs.
-* The hand-off views were not written again: the layout is that of release
-  1.2, whose views ``make handoff`` and ``make eco_handoff`` wrote in run
-  ``release3``.
 * The weaknesses of ``runs/periods1.rst`` (Open) and ``doc/design_review.rst``
   stand.
