@@ -277,3 +277,11 @@ Open
   ``CORE_RESET`` at 0 by an order of edges other than the ones the table
   crossing plans.
 * Timing at 7.400 ns is not closed: the block is signed off at 8.51 ns.
+
+CI
+--
+
+``make test`` now includes ``make bench_periods``. ``.ci/run`` on a fresh
+clone of commit 41abeb9 with an empty home folder, alone on the machine,
+passed in 19 min 12 s (against 12 min 4 s for release 1.2), with the same
+reports of ``make bench_periods`` as above.
