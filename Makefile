@@ -293,6 +293,7 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 # the respin level; its own calls of the base rules leave it out, so that no rule is named twice
 ifndef ECO_NESTED
 include eco/eco.mk
+include fast/fast.mk
 endif
 
 # worst paths of the routed block in each mode, timed on the sign-off's extracted parasitics
