@@ -16,3 +16,15 @@ $(FAST_DIR)/sources.sum: $(ECO_DIR)/sources.sum fast/rtl.patch fast/fast.mk
 		cmp -s $(FAST_DIR)/patching/$$file $(FAST_DIR)/$$file || cp $(FAST_DIR)/patching/$$file $(FAST_DIR)/$$file; done
 	@rm -rf $(FAST_DIR)/patching
 	@sha256sum $(FAST_RTL) > $@
+
+# The respin's signed-off layout timed at the grade's period before any change to its RTL: every
+# failing endpoint in each mode at each corner, by path group, on the respin sign-off's parasitics.
+FAST_BASELINE_NETLIST ?= $(ECO_DIR)/12_final.v
+FAST_BASELINE_SPEF ?= $(SIGNOFF_OUT)/$(ECO_DESIGN)/parasitics
+FAST_SDC = func=constraints/fast/func.sdc capture=constraints/capture.sdc shift=constraints/shift.sdc
+
+.PHONY: fast_baseline
+fast_baseline: PNR_THREADS = 4
+fast_baseline:
+	GROUPS_NETLIST=$(FAST_BASELINE_NETLIST) GROUPS_SPEF_DIR=$(FAST_BASELINE_SPEF) GROUPS_SDC="$(FAST_SDC)" \
+		GROUPS_REPORT=$(FAST_DIR)/reports/respin_at_7400.rpt $(PNR) checks/path_groups.tcl
