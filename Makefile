@@ -28,6 +28,7 @@ export SIGNOFF_HELPER_DIR = /opt/signoff
 export SYNTH_THREADS SYNTH_EFFORT PNR_THREADS FLOW_PARAMETERS
 export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*
 
+export FLOOR_FROM ?=
 export FLOOR_UTILIZATION ?= 0.53
 export FLOOR_ASPECT ?= 1.6
 export FLOOR_GROWTH ?= 0.04
@@ -45,7 +46,9 @@ export SPARE_SHARE ?= 3
 
 STAMPS = $(BUILD_DIR)/stamps
 LOGS = $(BUILD_DIR)/logs
-FLOW_COMMON = flow/setup.tcl $(wildcard constraints/*.sdc) $(PNR_HOOKS) tools/tools.mk
+# a level whose constraints lie in a folder of their own adds that folder's files
+SDC_FILES = $(wildcard constraints/*.sdc) $(filter-out $(wildcard constraints/*.sdc),$(wildcard $(dir $(FLOW_SDC))*.sdc))
+FLOW_COMMON = flow/setup.tcl $(SDC_FILES) $(PNR_HOOKS) tools/tools.mk
 
 # A stamp holds the hashes of a stage's inputs and settings. It is rewritten only when they
 # change, so a stage is redone when the content of its inputs changes, not their dates.
@@ -72,7 +75,7 @@ power: $(BUILD_DIR)/4_power.odb
 place: $(BUILD_DIR)/8_place.odb
 
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(SYNTH_VERSION) $(FLOW_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(FLOW_LIBS_SLOW))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(FLOW_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(FLOW_LIBS_SLOW))
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
@@ -80,7 +83,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sum
 		echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 
 $(STAMPS)/floorplan.sum: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_GROWTH) $(FLOOR_SPARES) $(FLOOR_HALO) $(FLOOR_CHANNEL) $(FLOOR_STRIP))
+	$(call stamp,$< $(FLOOR_FROM) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_GROWTH) $(FLOOR_SPARES) $(FLOOR_HALO) $(FLOOR_CHANNEL) $(FLOOR_STRIP))
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_stage,floorplan,flow/floorplan.tcl)
@@ -154,6 +157,8 @@ export CTS_CLUSTER_SIZE ?= 8
 export CTS_MAX_SKEW ?= 0.3
 export CTS_SETUP_MARGIN ?= 0.2
 export SRAM_HOLD_MARGIN ?= 0.1
+export CTS_SRAM_EARLY ?=
+export CTS_SRAM_EARLY_SPAN ?=
 export ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ROUTE_ANTENNA_MARGIN ?= 30
 export CLOCK_MAX_INSERTION ?= 3.0
@@ -170,7 +175,7 @@ final: $(BUILD_DIR)/12_final.odb
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/8_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK))
+	$(call stamp,$< flow/cts.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN))
 
 $(BUILD_DIR)/9_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts,flow/cts.tcl)

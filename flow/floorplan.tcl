@@ -40,13 +40,47 @@ foreach inst [[block] getInsts] {
     }
 }
 set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth + $spares)}]
-set core_area [expr {($placed_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
 
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+# Another level's floorplan, when given, sets the die, the core, the macros and the pins, so
+# that this block drops into the same place on the chip.
+set outline_def [expr {[info exists ::env(FLOOR_FROM)] ? $::env(FLOOR_FROM) : ""}]
+if {$outline_def ne ""} {
+    set file [open $outline_def]
+    set text [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units]} {
+        flow_fail "$outline_def gives no distance units"
+    }
+    if {![regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $text -> die_x0 die_y0 die_x1 die_y1]} {
+        flow_fail "$outline_def gives no die area"
+    }
+    set row_x0 1e12
+    set row_y0 1e12
+    set row_x1 -1e12
+    set row_y1 -1e12
+    foreach {- x y count step} [regexp -all -inline -line {^ROW \S+ CoreSite (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;} $text] {
+        set row_x0 [expr {min($row_x0, $x)}]
+        set row_y0 [expr {min($row_y0, $y)}]
+        set row_x1 [expr {max($row_x1, $x + $count * $step)}]
+        set row_y1 [expr {max($row_y1, $y + round($row_height * $def_units))}]
+    }
+    if {$row_x1 < 0} {
+        flow_fail "$outline_def has no rows"
+    }
+    set to_um [expr {1.0 / $def_units}]
+    set core_width [expr {($row_x1 - $row_x0) * $to_um}]
+    set core_height [expr {($row_y1 - $row_y0) * $to_um}]
+    initialize_floorplan -site CoreSite \
+        -die_area [lmap value [list $die_x0 $die_y0 $die_x1 $die_y1] {expr {$value * $to_um}}] \
+        -core_area [lmap value [list $row_x0 $row_y0 $row_x1 $row_y1] {expr {$value * $to_um}}]
+} else {
+    set core_area [expr {($placed_area + $macro_area) / $utilization}]
+    set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
+    set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+    initialize_floorplan -site CoreSite \
+        -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+        -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+}
 
 # tracks as the kit lays them
 set tracks [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/sg13g2_stdcell/tracks.info]
@@ -153,11 +187,23 @@ proc place_at {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
-place_pair $upper_even $upper_odd $left $bottom $channel
-place_pair $lower_even $lower_odd $left [expr {$top - 2 * $seg_height - $channel}] $channel
-place_pair [lindex $delay_lines 0] [lindex $delay_lines 1] $middle_start $bottom $channel
-place_pair [dict get $banks 0] [dict get $banks 1] $east_start $bottom $channel
-place_pair [dict get $banks 2] [dict get $banks 3] $east_start [expr {$top - 2 * $bank_height - $channel}] $channel
+if {$outline_def ne ""} {
+    set orients {N R0 FS MX}
+    foreach inst [macro_insts] {
+        set pattern "\n *- [string map {. \\. [ \\[ ] \\]} [$inst getName]] [[$inst getMaster] getName] \\+ (?:FIXED|PLACED|FIRM) \\( (\\d+) (\\d+) \\) (N|FS) ;"
+        if {![regexp $pattern $text -> x y orient]} {
+            flow_fail "$outline_def does not place [$inst getName]"
+        }
+        place_macro -macro_name [$inst getName] -location [list [expr {$x * $to_um}] [expr {$y * $to_um}]] \
+            -orientation [dict get $orients $orient]
+    }
+} else {
+    place_pair $upper_even $upper_odd $left $bottom $channel
+    place_pair $lower_even $lower_odd $left [expr {$top - 2 * $seg_height - $channel}] $channel
+    place_pair [lindex $delay_lines 0] [lindex $delay_lines 1] $middle_start $bottom $channel
+    place_pair [dict get $banks 0] [dict get $banks 1] $east_start $bottom $channel
+    place_pair [dict get $banks 2] [dict get $banks 3] $east_start [expr {$top - 2 * $bank_height - $channel}] $channel
+}
 
 foreach inst [macro_insts] {
     $inst setPlacementStatus FIRM
@@ -185,12 +231,34 @@ set output_band_bottom [expr {$bottom + 2 * $bank_height + $channel + $halo}]
 set output_band_top [expr {$top - 2 * $bank_height - $channel - $halo}]
 set middle_end [expr {$middle_start + $delay_width}]
 
-set_io_pin_constraint -pin_names [concat [port_names clk] [port_names rst_n]] -region left:[expr {$margin_y + 20}]-200
-set_io_pin_constraint -pin_names [port_names smp_*] -region left:$input_band_bottom-$input_band_top
-set_io_pin_constraint -pin_names [port_names snd_*] -region right:$output_band_bottom-$output_band_top
-set_io_pin_constraint -pin_names [port_names apb_*] -region top:$middle_start-$middle_end
-set_io_pin_constraint -pin_names [concat [port_names scan_*] [port_names test_mode]] -region bottom:$middle_start-$middle_end
-place_pins -hor_layers Metal3 -ver_layers Metal4
+if {$outline_def ne ""} {
+    if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> pin_count pin_text]} {
+        flow_fail "$outline_def has no pins"
+    }
+    set pins [regexp -all -inline {\n *- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE \w+\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $pin_text]
+    if {[llength $pins] / 9 != $pin_count || $pin_count != [llength [[block] getBTerms]]} {
+        flow_fail "$outline_def: [expr {[llength $pins] / 9}] pins read of $pin_count, the block has [llength [[block] getBTerms]]"
+    }
+    set scale [expr {double([[block] getDefUnits]) / $def_units}]
+    foreach {- name layer x0 y0 x1 y1 x y} $pins {
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL"} {
+            flow_fail "$outline_def has pin $name, which the block lacks"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+        $bpin setPlacementStatus PLACED
+    }
+} else {
+    set_io_pin_constraint -pin_names [concat [port_names clk] [port_names rst_n]] -region left:[expr {$margin_y + 20}]-200
+    set_io_pin_constraint -pin_names [port_names smp_*] -region left:$input_band_bottom-$input_band_top
+    set_io_pin_constraint -pin_names [port_names snd_*] -region right:$output_band_bottom-$output_band_top
+    set_io_pin_constraint -pin_names [port_names apb_*] -region top:$middle_start-$middle_end
+    set_io_pin_constraint -pin_names [concat [port_names scan_*] [port_names test_mode]] -region bottom:$middle_start-$middle_end
+    place_pins -hor_layers Metal3 -ver_layers Metal4
+}
 
 set report [open $reports/floorplan.rpt w]
 puts $report "standard cells      [format %10.0f $cell_area] um2"
@@ -200,6 +268,9 @@ puts $report "spare allowance     [format %10.1f [expr {100 * $spares}]] %"
 puts $report "macros              [format %10.0f $macro_area] um2"
 puts $report "core                [format %10.1f $core_width] x [format %.1f $core_height] um"
 puts $report "core area           [format %10.0f [expr {$core_width * $core_height}]] um2"
+if {$outline_def ne ""} {
+    puts $report "outline, macros, pins from $outline_def"
+}
 puts $report "expected utilization [format %9.1f [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]] %"
 puts $report "zone gaps           [format %10.1f $side_gap] um beside the middle zone, [format %.1f $input_band] um input band"
 foreach inst [macro_insts] {
