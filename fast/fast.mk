@@ -28,3 +28,25 @@ fast_baseline: PNR_THREADS = 4
 fast_baseline:
 	GROUPS_NETLIST=$(FAST_BASELINE_NETLIST) GROUPS_SPEF_DIR=$(FAST_BASELINE_SPEF) GROUPS_SDC="$(FAST_SDC)" \
 		GROUPS_REPORT=$(FAST_DIR)/reports/respin_at_7400.rpt $(PNR) checks/path_groups.tcl
+
+FAST_MAX_SKEW ?= 0.1
+FAST_SRAM_EARLY ?= 0.35
+FAST_SRAM_EARLY_SPAN ?= 0.15
+
+# the grade's layout, by the base's flow with its own sources, constraints and settings, in the
+# base's die with the base's macros and pins
+FAST_FLOW = ECO_NESTED=1 BUILD_DIR=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" FLOW_SDC=constraints/fast/func.sdc \
+	FLOOR_FROM=$(BUILD_DIR)/2_floorplan.def CTS_MAX_SKEW=$(FAST_MAX_SKEW) CTS_SRAM_EARLY=$(FAST_SRAM_EARLY) CTS_SRAM_EARLY_SPAN=$(FAST_SRAM_EARLY_SPAN)
+
+.PHONY: fast_synth fast_place fast_cts fast_groute fast_route fast_final fast_gds
+fast_synth: $(FAST_DIR)/sources.sum
+	$(MAKE) --no-print-directory synth $(FAST_FLOW)
+
+fast_synth fast_place: $(BUILD_DIR)/2_floorplan.odb
+fast_place fast_cts fast_groute fast_route fast_final fast_gds: $(FAST_DIR)/sources.sum
+	$(MAKE) --no-print-directory $(@:fast_%=%) $(FAST_FLOW)
+
+# the base's stream port registers' clock arrivals, which the grade's must not exceed
+$(FLOW_REPORTS)/clock_ports.rpt: $(BUILD_DIR)/12_final.odb checks/clock_check.tcl
+	@mkdir -p $(LOGS)
+	CHECK_DESIGN=$< CLOCK_PORT_TABLE=$@ $(PNR) checks/clock_check.tcl > $(LOGS)/clock_ports.log 2>&1 || { tail -5 $(LOGS)/clock_ports.log; exit 1; }
