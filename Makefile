@@ -338,9 +338,13 @@ $(BENCH_DIR)/%/obj/bench: $(BENCH_DIR)/%/sources.sum
 		$$(python3 checks/bench_runs.py files $(BENCH_DESIGN_$*)) > $(BENCH_DIR)/$*/build.log 2>&1 \
 		|| { tail -20 $(BENCH_DIR)/$*/build.log; exit 1; }
 
+# Verilator drops its own -j under a make jobserver and takes its compile jobs from it, so
+# the builds share the slots of this make rather than two.
+BENCH_BUILD_JOBS ?= 14
+
 # both levels run before the target fails, so that one report shows every miss
 bench_periods_verilator: $(ECO_DIR)/sources.sum
-	$(MAKE) --no-print-directory -j2 $(BENCH_DIR)/base/obj/bench $(BENCH_DIR)/eco/obj/bench
+	$(MAKE) --no-print-directory -j$(BENCH_BUILD_JOBS) $(BENCH_DIR)/base/obj/bench $(BENCH_DIR)/eco/obj/bench
 	status=0; for level in base eco; do design=$(BENCH_DESIGN_base); [ $$level = eco ] && design=$(BENCH_DESIGN_eco); \
 		rm -rf $(BENCH_DIR)/$$level/logs; \
 		python3 checks/bench_runs.py run $$design --label $$level --periods $(BENCH_PERIODS) \
