@@ -71,9 +71,28 @@ def run_one(command, folder, label, period, plusargs, timeout):
     return label, period, run_name(plusargs), passed, reason, time.time() - start, log_path
 
 
+# The bench takes the first +period_ns it is given, so a run that names its own period would
+# ignore the one appended here. Such a run is refused at any other period.
+def period_conflicts(runs, periods):
+    conflicts = []
+    for plusargs in runs:
+        own = [word.split("=", 1)[1] for word in shlex.split(plusargs) if word.startswith("+period_ns=")]
+        for period in periods:
+            if any(float(value) != float(period) for value in own):
+                conflicts.append(f"{run_name(plusargs)}: sets +period_ns={own[0]}, asked for {period} ns")
+    return conflicts
+
+
 def run_matrix(args):
     _, runs = design_runs(args.design)
     os.makedirs(args.folder, exist_ok=True)
+    conflicts = period_conflicts(runs, args.periods)
+    if conflicts:
+        with open(args.report, "w") as report:
+            report.write(f"{args.label}: no run started, {len(conflicts)} set another clk period\n")
+            report.writelines(f"{line}\n" for line in conflicts)
+        sys.stdout.write(open(args.report).read())
+        return 1
     jobs = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for period in args.periods:
