@@ -306,31 +306,40 @@ path_report: PNR_THREADS = 4
 path_report:
 	PATH_NETLIST=$(PATH_NETLIST) PATH_SPEF_DIR=$(PATH_SPEF_DIR) PATH_REPORT=$(PATH_REPORT) PATH_LOOP_FLOP=$(PATH_LOOP_FLOP) PATH_NETS="$(PATH_NETS)" $(PNR) checks/path_report.tcl
 
-# Every bench run of both levels at the ends of the clk period range and at the sign-off period,
-# in the sign-off's bench simulator (Verilator); tools/bench.mk adds the same runs in the team's
-# simulator. Each level's bench is rebuilt when the content of its sources changes, and the two
-# builds run side by side.
+# Every bench run of the base and the respin at the ends of the clk period range and at the
+# sign-off period, and of the speed grade at its own period, in the sign-off's bench simulator
+# (Verilator); tools/bench.mk adds the same runs in the team's simulator. Each level's bench is
+# rebuilt when the content of its sources changes, and the three builds run side by side.
+BENCH_LEVELS = base eco fast
 BENCH_PERIODS = 7.400 8.510 9.500
 BENCH_DIR = build/bench_periods
 BENCH_JOBS ?= 8
 BENCH_MODELS = tb/models/sg13g2_slgcp_1.v $(SIM_SRAMS)
-BENCH_DESIGN_base = design.json
-BENCH_DESIGN_eco = design_eco.json
 BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	--output-split-cfuncs 1000 --output-groups $(BENCH_JOBS) -j $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
+BENCH_DESIGN_base = design.json
+BENCH_DESIGN_eco = design_eco.json
+BENCH_DESIGN_fast = design_fast.json
+BENCH_PERIODS_base = $(BENCH_PERIODS)
+BENCH_PERIODS_eco = $(BENCH_PERIODS)
+BENCH_PERIODS_fast = 7.400
+
 .PHONY: bench_periods bench_periods_verilator
 bench_periods: bench_periods_verilator bench_periods_simulator
-	status=0; for level in base eco; do design=$(BENCH_DESIGN_base); [ $$level = eco ] && design=$(BENCH_DESIGN_eco); \
-		python3 checks/bench_runs.py compare $$design --first $(BENCH_DIR)/$$level/logs --second $(BENCH_DIR)/$$level/sim_logs \
-			--periods $(BENCH_SIM_PERIODS) --report $(BENCH_DIR)/$$level-alike.rpt || status=1; done; exit $$status
+	status=0; $(foreach level,$(BENCH_LEVELS),python3 checks/bench_runs.py compare $(BENCH_DESIGN_$(level)) \
+		--first $(BENCH_DIR)/$(level)/logs --second $(BENCH_DIR)/$(level)/sim_logs --periods $(call bench_sim_periods,$(level)) \
+		--report $(BENCH_DIR)/$(level)-alike.rpt || status=1;) exit $$status
 
 $(BENCH_DIR)/base/sources.sum: FORCE
 	$(call stamp,design.json $(RTL_FILES) tb/adelaide_ibp_tb.sv $(wildcard tb/*.svh) $(BENCH_MODELS) checks/bench_runs.py,$(BENCH_VERILATOR))
 
 $(BENCH_DIR)/eco/sources.sum: $(ECO_DIR)/sources.sum FORCE
 	$(call stamp,design_eco.json $(ECO_RTL) $(ECO_BENCH) $(wildcard tb/*.svh) $(BENCH_MODELS) checks/bench_runs.py,$(BENCH_VERILATOR))
+
+$(BENCH_DIR)/fast/sources.sum: $(FAST_DIR)/sources.sum FORCE
+	$(call stamp,design_fast.json $(FAST_RTL) $(ECO_BENCH) $(wildcard tb/*.svh) $(BENCH_MODELS) checks/bench_runs.py,$(BENCH_VERILATOR))
 
 $(BENCH_DIR)/%/obj/bench: $(BENCH_DIR)/%/sources.sum
 	rm -rf $(BENCH_DIR)/$*/obj
@@ -342,14 +351,13 @@ $(BENCH_DIR)/%/obj/bench: $(BENCH_DIR)/%/sources.sum
 # the builds share the slots of this make rather than two.
 BENCH_BUILD_JOBS ?= 14
 
-# both levels run before the target fails, so that one report shows every miss
-bench_periods_verilator: $(ECO_DIR)/sources.sum
-	$(MAKE) --no-print-directory -j$(BENCH_BUILD_JOBS) $(BENCH_DIR)/base/obj/bench $(BENCH_DIR)/eco/obj/bench
-	status=0; for level in base eco; do design=$(BENCH_DESIGN_base); [ $$level = eco ] && design=$(BENCH_DESIGN_eco); \
-		rm -rf $(BENCH_DIR)/$$level/logs; \
-		python3 checks/bench_runs.py run $$design --label $$level --periods $(BENCH_PERIODS) \
-			--command "$(BENCH_DIR)/$$level/obj/bench +verilator+seed+1" --jobs $(BENCH_JOBS) \
-			--folder $(BENCH_DIR)/$$level/logs --report $(BENCH_DIR)/$$level.rpt || status=1; done; exit $$status
+# every level runs before the target fails, so that one report shows every miss
+bench_periods_verilator: $(ECO_DIR)/sources.sum $(FAST_DIR)/sources.sum
+	$(MAKE) --no-print-directory -j$(BENCH_BUILD_JOBS) $(BENCH_LEVELS:%=$(BENCH_DIR)/%/obj/bench)
+	status=0; $(foreach level,$(BENCH_LEVELS),rm -rf $(BENCH_DIR)/$(level)/logs; \
+		python3 checks/bench_runs.py run $(BENCH_DESIGN_$(level)) --label $(level) --periods $(BENCH_PERIODS_$(level)) \
+			--command "$(BENCH_DIR)/$(level)/obj/bench +verilator+seed+1" --jobs $(BENCH_JOBS) \
+			--folder $(BENCH_DIR)/$(level)/logs --report $(BENCH_DIR)/$(level).rpt || status=1;) exit $$status
 
 # the minimal case of the order in which the two simulators show a write made at a clock edge
 .PHONY: simulator_order simulator_order_verilator
