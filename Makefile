@@ -227,7 +227,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
 
 .PHONY: test model_test function early signoff
-test: model_test function eco_function bench_periods check equiv early
+test: model_test function eco_function fast_function bench_periods check equiv early
 
 model_test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py

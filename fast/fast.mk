@@ -17,6 +17,11 @@ $(FAST_DIR)/sources.sum: $(ECO_DIR)/sources.sum fast/rtl.patch fast/fast.mk
 	@rm -rf $(FAST_DIR)/patching
 	@sha256sum $(FAST_RTL) > $@
 
+# continuous integration: sources and bench of the grade on its patched RTL
+.PHONY: fast_function
+fast_function: $(FAST_DIR)/sources.sum
+	signoff run signoff/$(FAST_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/fast_function
+
 # The respin's signed-off layout timed at the grade's period before any change to its RTL: every
 # failing endpoint in each mode at each corner, by path group, on the respin sign-off's parasitics.
 FAST_BASELINE_NETLIST ?= $(ECO_DIR)/12_final.v
