@@ -309,7 +309,8 @@ PATH_REPORT ?= $(FLOW_REPORTS)/path_report.rpt
 .PHONY: path_report
 path_report: PNR_THREADS = 4
 path_report:
-	PATH_NETLIST=$(PATH_NETLIST) PATH_SPEF_DIR=$(PATH_SPEF_DIR) PATH_REPORT=$(PATH_REPORT) PATH_LOOP_FLOP=$(PATH_LOOP_FLOP) PATH_NETS="$(PATH_NETS)" $(PNR) checks/path_report.tcl
+	PATH_NETLIST=$(PATH_NETLIST) PATH_SPEF_DIR=$(PATH_SPEF_DIR) PATH_REPORT=$(PATH_REPORT) PATH_LOOP_FLOP=$(PATH_LOOP_FLOP) PATH_NETS="$(PATH_NETS)" \
+		PATH_SDC_FUNC=$(PATH_SDC_FUNC) PATH_LOOP_MIN=$(PATH_LOOP_MIN) $(PNR) checks/path_report.tcl
 
 # Every bench run of the base and the respin at the ends of the clk period range and at the
 # sign-off period, and of the speed grade at its own period, in the sign-off's bench simulator

@@ -75,7 +75,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
 note "utilization [format %.2f $utilization] %"
-if {abs($utilization - 53) > 2} {
+if {[info exists ::env(FLOOR_MAX_UTILIZATION)] && $::env(FLOOR_MAX_UTILIZATION) ne ""} {
+    # a level in another level's outline: a ceiling, since the outline is not sized to it
+    if {$utilization > $::env(FLOOR_MAX_UTILIZATION)} {
+        fail "utilization [format %.2f $utilization] %, over $::env(FLOOR_MAX_UTILIZATION)"
+    }
+} elseif {abs($utilization - 53) > 2} {
     fail "utilization [format %.2f $utilization] %, outside 53 +- 2"
 }
 if {[llength $macros] != 10} {

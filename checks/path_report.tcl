@@ -38,6 +38,15 @@ proc spef_of {side} {
     return [file join $::spef_dir [corner_of $side].spef]
 }
 
+# a level's own constraints for a mode, where it has them
+proc sdc_of {mode} {
+    set name PATH_SDC_[string toupper $mode]
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return [file join $::constraints $mode.sdc]
+}
+
 proc name {object} {
     return [get_full_name $object]
 }
@@ -63,14 +72,14 @@ if {[info exists ::env(PATH_JOB)]} {
 
     set ::clock_tree_built 1
     sta::redirect_string_begin
-    set failed [catch {source $constraints/$mode.sdc} message]
+    set failed [catch {source [sdc_of $mode]} message]
     set log [sta::redirect_string_end]
     if {$failed} {
-        fail "$mode.sdc: $message"
+        fail "[sdc_of $mode]: $message"
     }
     set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no objects).*$} $log]
     if {[llength $unmatched]} {
-        fail "$mode.sdc: [join $unmatched {; }]"
+        fail "[sdc_of $mode]: [join $unmatched {; }]"
     }
 
     foreach clock [all_clocks] {
@@ -285,7 +294,7 @@ foreach side {slow fast} {
     need_file [spef_of $side]
 }
 foreach mode $modes {
-    need_file $constraints/$mode.sdc
+    need_file [sdc_of $mode]
 }
 file mkdir [file dirname $report] $parts
 
@@ -344,7 +353,7 @@ puts $out ""
 puts $out "parasitics: $spef_dir ([corner_of slow].spef, [corner_of fast].spef)"
 puts $out "setup at [corner_of slow]: $::env(FLOW_LIBS_SLOW)"
 puts $out "hold at [corner_of fast]: $::env(FLOW_LIBS_FAST)"
-puts $out "constraints: [join [lmap mode $modes {file join $constraints $mode.sdc}] {, }], propagated clocks"
+puts $out "constraints: [join [lmap mode $modes {sdc_of $mode}] {, }], propagated clocks"
 puts $out "port delays referenced to:"
 foreach reference $references {
     puts $out "  $reference"
@@ -359,3 +368,17 @@ puts $out ""
 puts -nonewline $out $details
 close $out
 puts "path report: [llength $rows] paths in $report"
+
+# the unwrapper loop's reserve, where the caller sets one
+if {[info exists ::env(PATH_LOOP_MIN)] && $::env(PATH_LOOP_MIN) ne ""} {
+    set loops [lsearch -all -inline -index 0 -glob $rows "unwrapper loop*"]
+    if {![llength $loops]} {
+        fail "no unwrapper loop path in the report"
+    }
+    foreach row $loops {
+        if {[lindex $row 5] < $::env(PATH_LOOP_MIN)} {
+            fail "[lindex $row 0]: slack [lindex $row 5] ns, under $::env(PATH_LOOP_MIN)"
+        }
+    }
+    puts "path report: [llength $loops] unwrapper loop paths at least $::env(PATH_LOOP_MIN) ns"
+}

@@ -55,3 +55,34 @@ fast_place fast_cts fast_groute fast_route fast_final fast_gds: $(FAST_DIR)/sour
 $(FLOW_REPORTS)/clock_ports.rpt: $(BUILD_DIR)/12_final.odb checks/clock_check.tcl
 	@mkdir -p $(LOGS)
 	CHECK_DESIGN=$< CLOCK_PORT_TABLE=$@ $(PNR) checks/clock_check.tcl > $(LOGS)/clock_ports.log 2>&1 || { tail -5 $(LOGS)/clock_ports.log; exit 1; }
+
+# the project's own checks of the grade's routed database and netlist
+FAST_LOGS = $(FAST_DIR)/logs
+FAST_MAX_UTILIZATION ?= 57
+FAST_CLOCK = CLOCK_SRAM_EARLY=0.30 CLOCK_REGISTER_SPREAD=0.25 CLOCK_PORT_BASE=$(FLOW_REPORTS)/clock_ports.rpt \
+	CLOCK_PORT_TABLE=$(FAST_DIR)/reports/clock_ports.rpt
+
+.PHONY: fast_checks fast_equiv fast_path_report fast_spare_list
+fast_checks: $(FAST_DIR)/12_final.odb $(FAST_DIR)/sources.sum $(FLOW_REPORTS)/clock_ports.rpt
+	$(MAKE) --no-print-directory check $(FAST_FLOW) CHECK_DESIGN=$(FAST_DIR)/12_final.odb FLOOR_MAX_UTILIZATION=$(FAST_MAX_UTILIZATION)
+	$(MAKE) --no-print-directory clock_check $(FAST_FLOW) CLOCK_DESIGN=$(FAST_DIR)/12_final.odb $(FAST_CLOCK)
+	$(MAKE) --no-print-directory spare_check $(FAST_FLOW) SPARE_DESIGN=$(FAST_DIR)/12_final.odb
+	$(MAKE) --no-print-directory scan_check SCAN_NETLIST=$(FAST_DIR)/12_final.v SCAN_DIR=$(FAST_DIR)/scan_check \
+		SCAN_STITCH_REPORT=$(FAST_DIR)/reports/scan.rpt
+	$(MAKE) --no-print-directory reset_check RESET_RTL="$(FAST_RTL)" RESET_NETLIST=$(FAST_DIR)/12_final.v RESET_DIR=$(FAST_DIR)/reset_check
+
+$(FAST_DIR)/12_final.odb $(FAST_DIR)/12_final.v: fast_final ;
+
+# equivalence of the grade's routed netlist with its RTL
+fast_equiv: $(FAST_DIR)/12_final.v
+	$(MAKE) --no-print-directory equiv $(FAST_FLOW) EQUIV_THREADS=8 EQUIV_WALL_S=1500 \
+		EQUIV_NETLIST=$(FAST_DIR)/12_final.v EQUIV_DIR=$(FAST_DIR)/equiv_final
+
+# worst paths on the grade's sign-off parasitics; the unwrapper loop must keep its reserve
+FAST_LOOP_MIN ?= 0.7
+fast_path_report:
+	$(MAKE) --no-print-directory path_report ECO_NESTED=1 BUILD_DIR=$(FAST_DIR) PATH_SDC_FUNC=constraints/fast/func.sdc \
+		PATH_SPEF_DIR=$(SIGNOFF_OUT)/$(FAST_DESIGN)/parasitics PATH_LOOP_FLOP='u_unwrap.hold*' PATH_LOOP_MIN=$(FAST_LOOP_MIN)
+
+fast_spare_list: $(FAST_DIR)/12_final.odb
+	$(MAKE) --no-print-directory spare_list $(FAST_FLOW)
