@@ -600,3 +600,191 @@ slow corner (``make path_report`` and ``make eco_path_report`` on runs
 ``u_unwrap.reference`` has 2.440 ns in the base and 1.752 ns in the respin,
 the new path from the ``hold`` flop 1.995 ns, and the loop from
 ``reference`` to itself 2.718 and 2.713 ns.
+
+Speed grade
+-----------
+
+The speed grade ``adelaide_ibp_fast`` carries out the respin's function
+with ``clk`` at 7.400 ns, laid out anew in the base's outline with the
+base's pins and pin order, so that it takes the base's place on the chip.
+Its RTL is the respin's RTL with the patch ``fast/rtl.patch``, which
+``make fast_sources`` applies in ``build/adelaide_ibp_fast/rtl``. The patch
+changes only pipeline stages ahead of the unwrapper, so every result at the
+ports and registers, ``ID`` included, is the respin's, and only the latency
+from sample to sounding differs.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - base and respin
+     - speed grade
+   * - ``clk`` in ``func``
+     - 8.51 ns (117.5 MHz)
+     - 7.400 ns (135.1 MHz at the slow corner)
+   * - ``apb_pclk`` in ``func``
+     - 20 ns
+     - 20 ns
+   * - both clocks in ``capture`` and ``shift``
+     - 40 ns
+     - 40 ns
+
+At 7.400 ns, 100 ``clk`` cycles last exactly as long as 37 ``apb_pclk``
+cycles (740 ns), so with a fixed start the edges of the two clocks meet at
+only 37 relative phases, 200 ps apart. The testbench therefore starts
+``apb_pclk`` at a phase that follows the seed (see Clocks, modes and
+resets). Uncertainty, derate, port budgets and the reset minimum lengths in
+cycles are those of the base.
+
+Added stages
+~~~~~~~~~~~~
+
+The respin's layout, timed at 7.400 ns before any change, fails by up to
+0.339 ns in the CORDIC (register banks 1 to 7, each written by a stage of
+two iterations) and by up to 0.231 ns in the coherence unit, at the sum of
+the scaled power and the compare into ``ch_pass``
+(``make fast_baseline``). Each vectoring iteration feeds one full-width sum
+into the next, so the CORDIC takes one iteration per stage. In the
+coherence unit no stage has more than one full-width sum or compare after a
+product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - respin
+     - speed grade
+     - cycles added
+   * - ``ibp_cordic``
+     - input stage and 8 stages of two iterations, 9 registers deep
+     - input stage and 16 stages of one iteration, 17 registers deep. The
+       last stage forms no ``y``, and the sideband pipes (valid, first,
+       last, full, nonzero and both scaled sums) follow the same depth.
+     - 8
+   * - ``ibp_coherence``
+     - partial products of 8 bits, the power and ``lhs``, partial
+       products of the scaled power, then ``rhs`` and the compare in one
+       stage, 4 registers deep
+     - partial products of 4 bits in each of its products, the power and
+       ``lhs``, partial products of the scaled power, ``rhs``, then the
+       compare, 5 registers deep
+     - 1
+
+The scale from the threshold takes four configuration stages instead of
+three, with its product by the CORDIC gain split into two partial products.
+These stages run on the ungated clock from the static configuration and add
+no latency. The CORDIC keeps its clock gate on ``advance`` and its ports,
+and both units give the respin's results bit for bit. The two units hold
+1,056 flops more than in the respin (792 in the CORDIC and 264 in the
+coherence unit, counted from the RTL).
+
+Latency
+~~~~~~~
+
+The latencies below are counted from the RTL as registers on the path of
+the valid bit, for a sample inside a segment of 51 samples or more, with
+the input at one sample per cycle and ``snd_ready`` high. A sample accepted
+at the port at edge ``E`` is written to the ring and counted in
+``ring_written`` at ``E + 2``. The reader issues it once 50 more samples of
+its segment are counted, which loads its issue register at ``E + 53``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - respin (cycles)
+     - speed grade (cycles)
+   * - acceptance at the port to the reader's issue register
+     - 53
+     - 53
+   * - issue register to the unwrapper (``ch_valid`` taken)
+     - 25
+     - 34
+   * - through the unwrapper, to the edge ``T`` at which the sample leaves it
+     - 2
+     - 2
+   * - ``T`` to the edge that ends the first cycle in which the sounding is
+       offered
+     - 12
+     - 12
+   * - sample to sounding
+     - 92
+     - 101
+
+Samples that the reader issues after their segment has closed wait less
+for the look-ahead, so their latency is up to two cycles shorter. The
+latency from the unwrapper to the sounding port stays the respin's 12
+cycles, which the respin's slip-crossing runs measure. The testbench's
+reference frames show the 9 added cycles: in run ``fast_function``
+(``signoff run`` of ``adelaide_ibp_fast``, 7.400 ns) the sounding of case
+``slip_two`` comes at cycle 219 of its frame and that of ``slip_pair`` at
+cycle 133, against 210 and 124 for the respin's RTL on the same bench at
+7.400 ns (``make bench_periods``).
+
+Descriptor queues
+~~~~~~~~~~~~~~~~~
+
+The queues keep four entries each, as in the respin. The reader pops a
+descriptor when it issues the segment's last sample, which the added stages
+do not move. The unwrapper pops when the segment's first sample reaches it,
+9 cycles later than in the respin. A segment's first sample reaches the
+unwrapper at most 53 + 34 = 87 cycles after it is accepted (78 in the
+respin), and
+sooner in a segment shorter than 51 samples, which the reader issues once
+the segment has closed. With segments of 32 samples or more, descriptors
+are pushed at least 33 cycles apart, and three such intervals (99 cycles)
+exceed 87 cycles, so at most three descriptors are queued and the input
+never waits on a queue. The added stages only delay the first sample, so
+the start value and rate of a descriptor, ready at most 25 cycles after
+the first of four pushes, still come ahead of it.
+
+With shorter segments, a header can wait on a full queue. A full
+reader queue empties when the reader issues the last sample of its oldest
+segment, at most the look-ahead after that segment closes, as in the
+respin. A full unwrapper queue empties when the first sample of its oldest
+segment reaches the unwrapper. That segment has closed, so the reader
+issues the sample at once if it has not yet done so, and the sample arrives
+34 cycles after its issue. Both waits stay inside the 64 cycles of the
+interface.
+
+Design budgets
+~~~~~~~~~~~~~~
+
+These rules hold for the speed grade's layout in place of the base's
+budgets where they differ. They are design rules, and the layout runs of
+the speed grade measure them.
+
+The 2P 512x32 read access is 6.56 ns at the smallest output load and
+6.70 ns at the largest in the kit's slow Liberty, and 6.89 ns at the
+smallest load with the 5% derate. In the base, setup, wire and the
+difference between the two clock paths took
+8.510 - 0.250 - 6.888 - 0.996 = 0.376 ns, so at 7.400 ns the same path
+misses by 0.114 ns. The clock pins of the four macros are therefore placed
+on leaves of their own, which split from the branch of the reader's capture
+flops only at the last buffer level above those flops, and are scheduled at
+least 0.30 ns early. Under the derate the early schedule counts at 0.95 of
+its value (0.285 ns), which leaves about +0.17 ns. The register sinks of
+``clk`` keep a spread of at most 0.25 ns, so that the whole tree, the early
+macro leaves included, stays within the 0.6 ns skew limit, with insertion
+delay at most 3.0 ns.
+
+The stream port registers are placed on clock leaves no later than the
+base's. An output register loses 1.05 ns of port slack for each nanosecond
+of clock latency, and ``smp_ready`` keeps only 0.17 ns at 7.400 ns on the
+base's tree. The sample inputs have 7.400 - 3.8 = 3.60 ns to the first
+flop.
+
+Utilization, counted as in Floorplan, is at most 57% in the base's
+outline, where the base routes at 53.8%. Of the core of
+3,441,793 um2, 57% less the 993,088 um2 of SRAMs leaves 968,734 um2 for
+standard cells, about 12% more than the 858,794 um2 of the base.
+
+The unwrapper loop keeps at least 0.7 ns of setup slack on the routed
+speed grade, the time that the respin's hysteresis took when wired from
+spare cells (2.440 - 1.752 = 0.69 ns), so that a like change can again be
+made in metal. The speed grade synthesizes the hysteresis with the rest of
+the unwrapper. On the respin's layout timed at 7.400 ns the path from
+``ch_pass`` into ``reference`` has +0.642 ns (``make fast_baseline``).
