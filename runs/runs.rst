@@ -263,3 +263,26 @@ router's markers.
      - 0
      - 858,794
      - :doc:`eco5`
+   * - ``fast1``
+     - ``make fast_baseline``: the respin's routed netlist of ``eco5`` on its
+       sign-off parasitics, timed at the grade's 7.400 ns in every mode and
+       corner before any RTL change; 251 endpoints fail setup at slow
+     - -0.339
+     - not summed
+     - passes
+     - not routed again
+     - not routed again
+     - 858,794
+     - :doc:`fast1`
+   * - ``fast2``
+     - ``make fast_gds`` of the speed grade at 7.400 ns in the base's outline
+       and pins, on the respin's RTL and on the grade's RTL (figures of the
+       second); the clock check fails on the stream port registers and the
+       register spread
+     - +0.210 (flow)
+     - 0
+     - +0.057 (flow)
+     - not judged
+     - not judged
+     - 954,324
+     - :doc:`fast2`
