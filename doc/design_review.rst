@@ -173,6 +173,93 @@ are named by their plusargs.
      - The cycle jump is 0 for the first passing sample of each segment.
      - model tests; ``test=slip``
 
+Speed grade
+-----------
+
+Findings F1 to F8 come from the review of the speed grade's plan, made
+before the grade's design work. Where the covering run has not yet been
+made on a finished layout of the grade, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The 2P 512x32 read closes with at most 76 ps. Setup, wire and clock
+       difference took 0.376 ns in the base, so at 7.400 ns the path misses
+       by 0.114 ns, and an early schedule of 0.2 ns counts as 0.19 ns under
+       the derate.
+     - serious
+     - The four macros' clock pins hang on leaves of their own, taken off
+       the reader's clock path at the net that feeds its clock gate and
+       scheduled at least 0.30 ns early. Register sinks keep a spread of at
+       most 0.25 ns.
+     - ``fast1`` (-0.114 ns on the respin's layout); ``fast2`` (0.43 ns
+       early, register spread 0.257 ns, over the limit); open until the
+       grade's sign-off run
+   * - F2
+     - A new tree can make the stream outputs fail: ``smp_ready`` keeps
+       0.17 ns at 7.400 ns on the base's tree and loses 1.05 ns per ns of
+       latency at its register.
+     - serious
+     - Stream port registers stay on leaves no later than the base's,
+       measured by the clock check against the base's routed tree.
+     - ``fast1`` (+0.165 ns); ``fast2``: fails, up to 0.265 ns later than
+       the base's; open
+   * - F3
+     - The plan's 7 ns of slack on the macro input paths cannot hold at
+       7.400 ns, and the stall enable that qualifies MEN and REN crosses the
+       core from the east skid buffer.
+     - minor
+     - The paths are measured, the stall enable named.
+     - ``fast1``: inputs of every SRAM kind at 1.1 ns or more, the stall
+       enable at 1.125 ns on the respin's layout
+   * - F4
+     - 7.400 ns is 135.1 MHz, and its 100 to 37 ratio with ``apb_pclk``
+       gives only 37 relative edge phases, 200 ps apart.
+     - minor
+     - The label says 7 ps inside 135 MHz, and the bench draws the phase of
+       ``apb_pclk`` from the seed in whole picoseconds.
+     - every crossing run of ``design_fast.json`` at 7.400 ns in ``make
+       bench_periods`` and ``make fast_function``
+   * - F5
+     - The cell ceiling limits nothing in the frozen outline, and the plan
+       had dropped a utilization target.
+     - minor
+     - Utilization at most 57 % in the base's outline, measured by the
+       project's floorplan check.
+     - ``fast2``: 56.58 % on the grade's routed layout
+   * - F6
+     - The CORDIC fix was not shown to close, since each vectoring pair
+       feeds one full-width sum into the next in every stage.
+     - minor
+     - Stages sized from the slack of every CORDIC stage at 7.400 ns: one
+       iteration a stage.
+     - ``fast1`` (every stage listed); ``fast2`` (setup +0.210 ns in the
+       flow's extraction); open until the grade's sign-off run
+   * - F7
+     - Keeping the unwrapper-to-port latency in cycles does not keep the
+       slip check's timing in ns, and the bench had not been run at
+       7.400 ns.
+     - minor
+     - The benches were run at 7.400 ns, corrected and released as 1.3
+       before the lock.
+     - ``periods1``; ``make fast_function`` (16 of 16 runs on the grade's
+       RTL)
+   * - F8
+     - No reserve was kept in the unwrapper loop (+0.64 ns), though spares
+       are kept so that the grade can be respun in metal.
+     - minor
+     - The loop keeps at least 0.7 ns, and the grade synthesizes the
+       hysteresis whole. ``make fast_path_report`` fails under 0.7 ns.
+     - ``fast1`` (0.642 ns, the check fails); open until the grade's
+       sign-off parasitics
+
 Listed weaknesses
 -----------------
 

@@ -63,13 +63,19 @@ FAST_CLOCK = CLOCK_SRAM_EARLY=0.30 CLOCK_REGISTER_SPREAD=0.25 CLOCK_PORT_BASE=$(
 	CLOCK_PORT_TABLE=$(FAST_DIR)/reports/clock_ports.rpt
 
 .PHONY: fast_checks fast_equiv fast_path_report fast_spare_list
+# Every check runs before the target fails, so that one run shows every miss. Each call names the
+# grade's sources and settings, since a call without them would rebuild the grade's folder from
+# the base's RTL.
 fast_checks: $(FAST_DIR)/12_final.odb $(FAST_DIR)/sources.sum $(FLOW_REPORTS)/clock_ports.rpt
-	$(MAKE) --no-print-directory check $(FAST_FLOW) CHECK_DESIGN=$(FAST_DIR)/12_final.odb FLOOR_MAX_UTILIZATION=$(FAST_MAX_UTILIZATION)
-	$(MAKE) --no-print-directory clock_check $(FAST_FLOW) CLOCK_DESIGN=$(FAST_DIR)/12_final.odb $(FAST_CLOCK)
-	$(MAKE) --no-print-directory spare_check $(FAST_FLOW) SPARE_DESIGN=$(FAST_DIR)/12_final.odb
-	$(MAKE) --no-print-directory scan_check SCAN_NETLIST=$(FAST_DIR)/12_final.v SCAN_DIR=$(FAST_DIR)/scan_check \
-		SCAN_STITCH_REPORT=$(FAST_DIR)/reports/scan.rpt
-	$(MAKE) --no-print-directory reset_check RESET_RTL="$(FAST_RTL)" RESET_NETLIST=$(FAST_DIR)/12_final.v RESET_DIR=$(FAST_DIR)/reset_check
+	status=0; \
+	$(MAKE) --no-print-directory check $(FAST_FLOW) CHECK_DESIGN=$(FAST_DIR)/12_final.odb FLOOR_MAX_UTILIZATION=$(FAST_MAX_UTILIZATION) || status=1; \
+	$(MAKE) --no-print-directory clock_check $(FAST_FLOW) CLOCK_DESIGN=$(FAST_DIR)/12_final.odb $(FAST_CLOCK) || status=1; \
+	$(MAKE) --no-print-directory spare_check $(FAST_FLOW) SPARE_DESIGN=$(FAST_DIR)/12_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan_check $(FAST_FLOW) SCAN_NETLIST=$(FAST_DIR)/12_final.v SCAN_DIR=$(FAST_DIR)/scan_check \
+		SCAN_STITCH_REPORT=$(FAST_DIR)/reports/scan.rpt || status=1; \
+	$(MAKE) --no-print-directory reset_check $(FAST_FLOW) RESET_RTL="$(FAST_RTL)" RESET_NETLIST=$(FAST_DIR)/12_final.v \
+		RESET_DIR=$(FAST_DIR)/reset_check || status=1; \
+	exit $$status
 
 $(FAST_DIR)/12_final.odb $(FAST_DIR)/12_final.v: fast_final ;
 
