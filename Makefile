@@ -159,6 +159,8 @@ export CTS_SETUP_MARGIN ?= 0.2
 export SRAM_HOLD_MARGIN ?= 0.1
 export CTS_SRAM_EARLY ?=
 export CTS_SRAM_EARLY_SPAN ?=
+export CTS_PORT_BASE ?=
+export CTS_PORT_MARGIN ?=
 export ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ROUTE_ANTENNA_MARGIN ?= 30
 export CLOCK_MAX_INSERTION ?= 3.0
@@ -175,7 +177,7 @@ final: $(BUILD_DIR)/12_final.odb
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/8_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN))
+	$(call stamp,$< $(CTS_PORT_BASE) flow/cts.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN) $(CTS_PORT_MARGIN))
 
 $(BUILD_DIR)/9_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts,flow/cts.tcl)

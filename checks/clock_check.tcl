@@ -194,7 +194,7 @@ proc port_registers {net depth} {
             if {[get_property $pin lib_pin_name] in {D Q}} {
                 lappend found $cell
             }
-        } elseif {[regexp {^sg13g2_buf_} [get_property $cell ref_name]]} {
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
             set direction [get_property $pin direction]
             set other [get_pins -of_objects $cell -filter "direction == [expr {$direction eq "input" ? "output" : "input"}]"]
             lappend found {*}[port_registers [get_nets -quiet -of_objects $other] [expr {$depth + 1}]]

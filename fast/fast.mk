@@ -37,24 +37,37 @@ fast_baseline:
 FAST_MAX_SKEW ?= 0.1
 FAST_SRAM_EARLY ?= 0.35
 FAST_SRAM_EARLY_SPAN ?= 0.15
+# Stream port branches (run fast3) are off: with this tree they bring the sounding registers in
+# time but take the register spread to 0.60 ns. FAST_PORT_BASE=$(FLOW_REPORTS)/clock_ports_cts.rpt
+# turns them on.
+FAST_PORT_BASE ?=
+FAST_PORT_MARGIN ?= 0.0
 
 # the grade's layout, by the base's flow with its own sources, constraints and settings, in the
 # base's die with the base's macros and pins
 FAST_FLOW = ECO_NESTED=1 BUILD_DIR=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" FLOW_SDC=constraints/fast/func.sdc \
-	FLOOR_FROM=$(BUILD_DIR)/2_floorplan.def CTS_MAX_SKEW=$(FAST_MAX_SKEW) CTS_SRAM_EARLY=$(FAST_SRAM_EARLY) CTS_SRAM_EARLY_SPAN=$(FAST_SRAM_EARLY_SPAN)
+	FLOOR_FROM=$(BUILD_DIR)/2_floorplan.def CTS_MAX_SKEW=$(FAST_MAX_SKEW) CTS_SRAM_EARLY=$(FAST_SRAM_EARLY) CTS_SRAM_EARLY_SPAN=$(FAST_SRAM_EARLY_SPAN) \
+	CTS_PORT_BASE=$(FAST_PORT_BASE) CTS_PORT_MARGIN=$(FAST_PORT_MARGIN)
 
 .PHONY: fast_synth fast_place fast_cts fast_groute fast_route fast_final fast_gds
 fast_synth: $(FAST_DIR)/sources.sum
 	$(MAKE) --no-print-directory synth $(FAST_FLOW)
 
 fast_synth fast_place: $(BUILD_DIR)/2_floorplan.odb
+fast_cts fast_groute fast_route fast_final fast_gds: $(FAST_PORT_BASE)
 fast_place fast_cts fast_groute fast_route fast_final fast_gds: $(FAST_DIR)/sources.sum
 	$(MAKE) --no-print-directory $(@:fast_%=%) $(FAST_FLOW)
 
-# the base's stream port registers' clock arrivals, which the grade's must not exceed
+# The base's stream port registers' clock arrivals, which the grade's must not exceed: from the
+# routed block for the clock check, and from the built tree for the grade's tree stage, so that
+# the tree is judged against estimates of its own kind.
 $(FLOW_REPORTS)/clock_ports.rpt: $(BUILD_DIR)/12_final.odb checks/clock_check.tcl
 	@mkdir -p $(LOGS)
 	CHECK_DESIGN=$< CLOCK_PORT_TABLE=$@ $(PNR) checks/clock_check.tcl > $(LOGS)/clock_ports.log 2>&1 || { tail -5 $(LOGS)/clock_ports.log; exit 1; }
+
+$(FLOW_REPORTS)/clock_ports_cts.rpt: $(BUILD_DIR)/9_cts.odb checks/clock_check.tcl
+	@mkdir -p $(LOGS)
+	CHECK_DESIGN=$< CLOCK_PORT_TABLE=$@ $(PNR) checks/clock_check.tcl > $(LOGS)/clock_ports_cts.log 2>&1 || { tail -5 $(LOGS)/clock_ports_cts.log; exit 1; }
 
 # the project's own checks of the grade's routed database and netlist
 FAST_LOGS = $(FAST_DIR)/logs

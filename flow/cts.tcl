@@ -196,6 +196,142 @@ foreach inst $early_srams {
         [$inst getName] [$leaf getName] [$chosen getName] $delays $offset [llength $captures]]
 }
 
+# Stream port registers keep their clock no later than the base's, because an output loses port
+# slack one for one with its register's clock. Each stream's registers move to leaves of their
+# own under branch buffers, taken from the lowest net of their clock path that brings every one
+# of them in time.
+proc port_registers {term depth} {
+    set found {}
+    set net [$term getNet]
+    if {$net eq "NULL" || $depth > 3} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            # the register's data pin or output, not a scan neighbour's scan input
+            if {[[$iterm getMTerm] getName] in {D Q}} {
+                lappend found $inst
+            }
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            set other [$inst findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]]
+            if {$other ne "NULL" && $other ne $iterm} {
+                lappend found {*}[port_registers $other [expr {$depth + 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc latest_arrival {insts} {
+    set latest -1e9
+    foreach inst $insts {
+        with_output_to_variable text {report_arrival -scene slow -digits 4 [get_pins [string map {[ \\[ ] \\]} [$inst getName]/CLK]]}
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            flow_fail "no clk arrival at [$inst getName]/CLK"
+        }
+        set latest [expr {max($latest, $late)}]
+    }
+    return $latest
+}
+
+proc clock_buffer {master name x y} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create [block] "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc centre {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+set port_base [expr {[info exists ::env(CTS_PORT_BASE)] ? $::env(CTS_PORT_BASE) : ""}]
+if {$port_base ne ""} {
+    set targets {}
+    set file [open $port_base]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line name corner latest
+        if {$corner eq "slow"} {
+            dict set targets $name [expr {$latest - $::env(CTS_PORT_MARGIN)}]
+        }
+    }
+    close $file
+    foreach stream {smp snd} {
+        set registers {}
+        set target 1e9
+        dict for {name latest} $targets {
+            if {![string match ${stream}_* $name]} continue
+            set bterm [[block] findBTerm $name]
+            if {$bterm eq "NULL"} {
+                flow_fail "$port_base names port $name, which the block lacks"
+            }
+            lappend registers {*}[port_registers $bterm 0]
+            set target [expr {min($target, $latest)}]
+        }
+        set registers [lsort -unique $registers]
+        if {![llength $registers]} continue
+        estimate_parasitics -placement
+        set before [latest_arrival $registers]
+        set path [ungated_nets [lindex $registers 0]]
+
+        # leaves of eight by position, under branch buffers of eight leaves
+        set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $registers]
+        set leaves {}
+        for {set index 0} {$index < [llength $sorted]} {incr index 8} {
+            set cluster [lrange $sorted $index [expr {$index + 7}]]
+            set leaf [clock_buffer sg13g2_buf_8 "clk_port_${stream}_leaf[llength $leaves]" {*}[centre $cluster]]
+            foreach inst $cluster {
+                [$inst findITerm CLK] disconnect
+                [$inst findITerm CLK] connect [[$leaf findITerm X] getNet]
+            }
+            lappend leaves $leaf
+        }
+        set branches {}
+        for {set index 0} {$index < [llength $leaves]} {incr index 8} {
+            set group [lrange $leaves $index [expr {$index + 7}]]
+            set branch [clock_buffer sg13g2_buf_16 "clk_port_${stream}_branch[llength $branches]" {*}[centre $group]]
+            foreach leaf $group {
+                [$leaf findITerm A] connect [[$branch findITerm X] getNet]
+            }
+            lappend branches $branch
+        }
+
+        set chosen ""
+        set tried {}
+        foreach net [lrange $path 2 end] {
+            foreach branch $branches {
+                [$branch findITerm A] connect $net
+            }
+            estimate_parasitics -placement
+            set after [latest_arrival $registers]
+            lappend tried "[$net getName] [format %.3f $after]"
+            if {$after <= $target} {
+                set chosen $net
+                break
+            }
+            foreach branch $branches {
+                [$branch findITerm A] disconnect
+            }
+        }
+        if {$chosen eq ""} {
+            flow_fail "no net on the clock path of the $stream registers brings them to [format %.3f $target] ns: [join $tried {, }]"
+        }
+        lappend early_report [format "stream %s: %d registers on %d leaves under %d branches from %s, latest %.3f ns at slow, was %.3f, aim %.3f" \
+            $stream [llength $registers] [llength $leaves] [llength $branches] [$chosen getName] $after $before $target]
+    }
+}
+
 # trunk rule
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 foreach net [trunk_nets clk] {

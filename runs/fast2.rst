@@ -89,7 +89,21 @@ slowed it). The port timing itself passes in the flow's report, inside the
 setup WNS of +0.210 ns, but the rule in the specification is on the
 clock's latency, and it is not met.
 
-Not run on these layouts: the sign-off command, the grade's equivalence,
-scan shift and reset checks to completion, the spare checks, the path
-report of the unwrapper loop on sign-off parasitics, and the hand-off
-views. They are the next steps, with the clock tree.
+The grade's other checks were run on the second layout, rebuilt from an
+empty grade folder with the committed settings (setup +0.210 ns and hold
++0.266 ns at slow, the same figures), with ``make fast_checks`` and ``make
+fast_equiv``:
+
+.. code-block:: text
+
+   floorplan check: passed                      (utilization 56.58 %)
+   spare cells 2038 of 59088 placed cells, 3.45 %
+   core points 138180 on a 5 um grid, worst at (249.8, 163.8) um, 143.4 um from spare_g058_clk_flop_1
+   spare reach check: passed
+   scan shift: 8 passed, 0 failed
+   reset check: 8 passed, 0 failed              (RTL and routed netlist)
+   Verdict: EQUIVALENT (exit 0)                 (routed netlist against the grade's RTL)
+
+Not run on these layouts: the sign-off command, the path report of the
+unwrapper loop on sign-off parasitics, the spare lists and the hand-off
+views.

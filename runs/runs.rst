@@ -286,3 +286,14 @@ router's markers.
      - not judged
      - 954,324
      - :doc:`fast2`
+   * - ``fast3``
+     - ``make fast_gds`` of the grade with stream port branches in the tree
+       (``FAST_PORT_BASE``): sounding registers in time, register spread
+       and whole skew 0.602 ns; left off
+     - +0.244 (flow)
+     - 0
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - :doc:`fast3`
