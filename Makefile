@@ -161,6 +161,18 @@ export CTS_SRAM_EARLY ?=
 export CTS_SRAM_EARLY_SPAN ?=
 export CTS_PORT_BASE ?=
 export CTS_PORT_MARGIN ?=
+# register spread aimed at by taking delay buffers out of the latest branches and putting them
+# ahead of the earliest (empty: the tree stays as built); a delay buffer drives one clock cell
+# within the reach (um), and the step is the delay (ns) that one put in may add at most
+export CTS_REGISTER_SPREAD ?=
+export CTS_PAD_REACH ?= 60
+export CTS_PAD_CELL ?= sg13g2_buf_2
+export CTS_PAD_TRIAL_CELLS ?= sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_1
+export CTS_PAD_STEP ?= 0.1
+export CTS_SPEED_ROUNDS ?= 30
+# at global route: the spread aimed at, and the table of port register arrivals on the routed base
+export CTS_REGISTER_SPREAD_ROUTED ?=
+export CTS_PORT_BASE_ROUTED ?=
 export ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ROUTE_ANTENNA_MARGIN ?= 30
 export CLOCK_MAX_INSERTION ?= 3.0
@@ -177,13 +189,13 @@ final: $(BUILD_DIR)/12_final.odb
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/8_place.odb FORCE
-	$(call stamp,$< $(CTS_PORT_BASE) flow/cts.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN) $(CTS_PORT_MARGIN))
+	$(call stamp,$< $(CTS_PORT_BASE) flow/cts.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN) $(CTS_PORT_MARGIN) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_SPEED_ROUNDS)))
 
 $(BUILD_DIR)/9_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts,flow/cts.tcl)
 
 $(STAMPS)/groute.sum: $(BUILD_DIR)/9_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl $(LATE_COMMON),$(PNR_VERSION) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ANTENNA_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK))
+	$(call stamp,$< $(CTS_PORT_BASE_ROUTED) flow/route.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ANTENNA_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_REGISTER_SPREAD_ROUTED) $(CTS_PORT_MARGIN) $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_SPEED_ROUNDS)))
 
 $(BUILD_DIR)/10_groute.odb: $(STAMPS)/groute.sum
 	$(call run_stage,groute,flow/route.tcl)
@@ -253,17 +265,23 @@ equiv_final: $(BUILD_DIR)/12_final.v
 # the whole block from the sources to GDS, the sign-off command and the project's own checks;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Both levels are built and checked first, then each is signed off in a run of its own.
+# The three levels are built and checked first, then each is signed off in a run of its own, and
+# the grade's loop path is reported on its sign-off parasitics.
 signoff: bench_periods gds check clock_check spare_check scan_check reset_check equiv_final spare_list \
-		eco_gds eco_equiv eco_checks eco_spare_list gds_compare
+		eco_gds eco_equiv eco_checks eco_spare_list gds_compare fast_gds fast_checks fast_equiv fast_spare_list
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_DESIGN)
+	signoff run signoff/$(FAST_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FAST_DESIGN)
+	$(MAKE) --no-print-directory fast_path_report
 
 # views of the finished block for the SoC: abstract, netlist, constraints, and Liberty and SPEF at each corner
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF)/%,$(wildcard constraints/*.sdc))
+# the constraint files handed over, and the one that the timing views are written from
+HANDOFF_SDC_FILES ?= $(wildcard constraints/*.sdc)
+HANDOFF_FUNC_SDC ?= $(MODE).sdc
+HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF)/%,$(HANDOFF_SDC_FILES))
 
 .PHONY: handoff
 handoff: $(FLOW_REPORTS)/handoff.rpt $(HANDOFF_SDC)
@@ -279,14 +297,15 @@ $(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff.sum
 
 # The clock port's driving cell would be counted into every arc of a timing view, so the views
 # are timed from a copy of the constraints without set_driving_cell.
-$(HANDOFF_WORK)/ports.sdc: $(wildcard constraints/*.sdc)
+$(HANDOFF_WORK)/ports.sdc: $(HANDOFF_SDC_FILES)
 	@mkdir -p $(dir $@)
-	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(HANDOFF_WORK)/$$(basename $$file); done
-	! grep -n 'set_driving_cell' $(HANDOFF_WORK)/*.sdc
+	for file in $^; do mkdir -p $(HANDOFF_WORK)/$$(dirname $${file#constraints/}); \
+		grep -v '^[[:space:]]*set_driving_cell' $$file > $(HANDOFF_WORK)/$${file#constraints/}; done
+	! grep -rn 'set_driving_cell' $(HANDOFF_WORK) --include='*.sdc'
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(STAMPS)/handoff.sum $(HANDOFF_WORK)/ports.sdc
 	@mkdir -p $(LOGS)
-	HANDOFF_CORNER=$* FLOW_SDC=$(HANDOFF_WORK)/$(MODE).sdc FLOW_STAGE=handoff_$* $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || { tail -20 $(LOGS)/handoff_$*.log; exit 1; }
+	HANDOFF_CORNER=$* FLOW_SDC=$(HANDOFF_WORK)/$(HANDOFF_FUNC_SDC) FLOW_STAGE=handoff_$* $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || { tail -20 $(LOGS)/handoff_$*.log; exit 1; }
 
 # the views read back by OpenROAD, all corners together
 $(FLOW_REPORTS)/handoff.rpt: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)

@@ -184,7 +184,7 @@ if {$early_limit ne ""} {
 # the stream port registers' latest clock arrival at each corner, and against another level's
 proc port_registers {net depth} {
     set found {}
-    if {![llength $net] || $depth > 3} {
+    if {![llength $net] || $depth > 8} {
         return {}
     }
     foreach pin [get_pins -quiet -of_objects $net] {

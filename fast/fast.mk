@@ -37,17 +37,21 @@ fast_baseline:
 FAST_MAX_SKEW ?= 0.1
 FAST_SRAM_EARLY ?= 0.35
 FAST_SRAM_EARLY_SPAN ?= 0.15
-# Stream port branches (run fast3) are off: with this tree they bring the sounding registers in
-# time but take the register spread to 0.60 ns. FAST_PORT_BASE=$(FLOW_REPORTS)/clock_ports_cts.rpt
-# turns them on.
-FAST_PORT_BASE ?=
+# The tree is balanced twice (run fast5): at the tree stage against the base's tree at that stage,
+# on placement estimates, and at global route against the routed base, on global routing
+# estimates. The register spread is aimed at 0.20 and 0.22 ns, inside the check's 0.25, and the
+# stream port registers at no later than the base's.
+FAST_PORT_BASE ?= $(FLOW_REPORTS)/clock_ports_cts.rpt
 FAST_PORT_MARGIN ?= 0.0
+FAST_REGISTER_SPREAD ?= 0.2
+FAST_REGISTER_SPREAD_ROUTED ?= 0.22
 
 # the grade's layout, by the base's flow with its own sources, constraints and settings, in the
 # base's die with the base's macros and pins
 FAST_FLOW = ECO_NESTED=1 BUILD_DIR=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" FLOW_SDC=constraints/fast/func.sdc \
 	FLOOR_FROM=$(BUILD_DIR)/2_floorplan.def CTS_MAX_SKEW=$(FAST_MAX_SKEW) CTS_SRAM_EARLY=$(FAST_SRAM_EARLY) CTS_SRAM_EARLY_SPAN=$(FAST_SRAM_EARLY_SPAN) \
-	CTS_PORT_BASE=$(FAST_PORT_BASE) CTS_PORT_MARGIN=$(FAST_PORT_MARGIN)
+	CTS_PORT_BASE=$(FAST_PORT_BASE) CTS_PORT_MARGIN=$(FAST_PORT_MARGIN) CTS_REGISTER_SPREAD=$(FAST_REGISTER_SPREAD) \
+	CTS_REGISTER_SPREAD_ROUTED=$(FAST_REGISTER_SPREAD_ROUTED) CTS_PORT_BASE_ROUTED=$(FLOW_REPORTS)/clock_ports.rpt
 
 .PHONY: fast_synth fast_place fast_cts fast_groute fast_route fast_final fast_gds
 fast_synth: $(FAST_DIR)/sources.sum
@@ -55,6 +59,7 @@ fast_synth: $(FAST_DIR)/sources.sum
 
 fast_synth fast_place: $(BUILD_DIR)/2_floorplan.odb
 fast_cts fast_groute fast_route fast_final fast_gds: $(FAST_PORT_BASE)
+fast_groute fast_route fast_final fast_gds: $(FLOW_REPORTS)/clock_ports.rpt
 fast_place fast_cts fast_groute fast_route fast_final fast_gds: $(FAST_DIR)/sources.sum
 	$(MAKE) --no-print-directory $(@:fast_%=%) $(FAST_FLOW)
 
@@ -99,9 +104,16 @@ fast_equiv: $(FAST_DIR)/12_final.v
 
 # worst paths on the grade's sign-off parasitics; the unwrapper loop must keep its reserve
 FAST_LOOP_MIN ?= 0.7
+FAST_SPEF_DIR ?= $(SIGNOFF_OUT)/$(FAST_DESIGN)/parasitics
 fast_path_report:
 	$(MAKE) --no-print-directory path_report ECO_NESTED=1 BUILD_DIR=$(FAST_DIR) PATH_SDC_FUNC=constraints/fast/func.sdc \
-		PATH_SPEF_DIR=$(SIGNOFF_OUT)/$(FAST_DESIGN)/parasitics PATH_LOOP_FLOP='u_unwrap.hold*' PATH_LOOP_MIN=$(FAST_LOOP_MIN)
+		PATH_SPEF_DIR=$(FAST_SPEF_DIR) PATH_LOOP_FLOP='u_unwrap.hold*' PATH_LOOP_MIN=$(FAST_LOOP_MIN)
 
 fast_spare_list: $(FAST_DIR)/12_final.odb
 	$(MAKE) --no-print-directory spare_list $(FAST_FLOW)
+
+# the grade's views for the SoC, timed from its own constraints
+.PHONY: fast_handoff
+fast_handoff: $(FAST_DIR)/12_final.odb
+	$(MAKE) --no-print-directory handoff ECO_NESTED=1 BUILD_DIR=$(FAST_DIR) \
+		HANDOFF_SDC_FILES="$(wildcard constraints/*.sdc) $(wildcard constraints/fast/*.sdc)" HANDOFF_FUNC_SDC=fast/func.sdc

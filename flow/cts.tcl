@@ -50,6 +50,42 @@ set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$c
 insert_buffer -buffer_cell sg13g2_buf_16 -net [[$clk_port getNet] getName] -location [list [microns $x] [microns $y]] \
     -buffer_name clk_trunk -net_name clk_trunk
 
+source [file dirname [info script]]/clock_balance.tcl
+
+# register spread, first part: delay buffers out of the latest branches
+set register_spread [expr {[info exists ::env(CTS_REGISTER_SPREAD)] ? $::env(CTS_REGISTER_SPREAD) : ""}]
+set balance_report {}
+set ::pad_count 0
+set ::port_guard {}
+if {$register_spread ne ""} {
+    set removed [remove_delay_buffers]
+    lappend balance_report "register spread: $removed delay buffers taken out of the latest branches"
+}
+
+# register spread, second part: the latest registers get larger buffers on their way
+if {$register_spread ne ""} {
+    estimate_parasitics -placement
+    register_arrivals
+    set resized [speed_up [dict keys $::reg_arrival] 0 0 $::env(CTS_SPEED_ROUNDS)]
+    lappend balance_report "register spread: $resized clock buffers made larger or hung higher on the latest branches"
+}
+
+set port_base [expr {[info exists ::env(CTS_PORT_BASE)] ? $::env(CTS_PORT_BASE) : ""}]
+set ::port_guard {}
+if {$port_base ne ""} {
+    lappend balance_report {*}[balance_ports $port_base $::env(CTS_PORT_MARGIN) $register_spread]
+}
+
+# register spread, third part: delay buffers ahead of the earliest branches
+if {$register_spread ne ""} {
+    set added [add_delays $register_spread]
+    estimate_parasitics -placement
+    register_arrivals
+    lassign [spread_report "end"] earliest latest
+    lappend balance_report [format "register spread: %d delay buffers put in, registers %.3f to %.3f ns at slow, spread %.3f (aim %.3f)" \
+        $added $earliest $latest [expr {$latest - $earliest}] $register_spread]
+}
+
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -98,35 +134,6 @@ proc ungated_nets {inst} {
     return $nets
 }
 
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
-        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            flow_fail "no clk arrival at [get_full_name $pin]"
-        }
-        set sum [expr {$sum + ($early + $late) / 2}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-# early leaves of the read macros
-proc registers_behind {iterm} {
-    set found {}
-    foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        if {[$inst findITerm CLK] ne "NULL"} {
-            lappend found $inst
-        } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-            lappend found {*}[registers_behind [$inst findITerm X]]
-        }
-    }
-    return $found
-}
-
-# nets above a register's clock pin that no clock gate switches, lowest first
-
 set early_report {}
 foreach inst $early_srams {
     set captures {}
@@ -174,7 +181,7 @@ foreach inst $early_srams {
     # come far earlier than asked. Buffers ahead of the leaf take back what would only add skew.
     set delays 0
     while {$offset > $sram_early + $::env(CTS_SRAM_EARLY_SPAN) && $delays < 6} {
-        set delay [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_2] "[$leaf getName]_delay$delays"]
+        set delay [odb::dbInst_create [block] [[ord::get_db] findMaster [expr {$delays == 0 && $register_spread ne "" ? "sg13g2_buf_8" : "sg13g2_buf_2"}]] "[$leaf getName]_delay$delays"]
         set delay_net [odb::dbNet_create [block] "[$delay getName]_net"]
         $delay_net setSigType CLOCK
         set input [[$leaf findITerm A] getNet]
@@ -182,7 +189,14 @@ foreach inst $early_srams {
         [$delay findITerm A] connect $input
         [$delay findITerm X] connect $delay_net
         [$leaf findITerm A] connect $delay_net
-        $delay setLocation $pin_x $pin_y
+        # With the spread balanced, the buffer nearest the tapped net is a larger one beside that
+        # net's driver, so that the long way to the macro loads the chain and not the reader's clock.
+        if {$delays == 0 && $register_spread ne ""} {
+            lassign [[[$input getFirstOutput] getInst] getLocation] tap_x tap_y
+            $delay setLocation $tap_x $tap_y
+        } else {
+            $delay setLocation $pin_x $pin_y
+        }
         $delay setPlacementStatus PLACED
         estimate_parasitics -placement
         set last_offset $offset
@@ -194,142 +208,6 @@ foreach inst $early_srams {
     }
     lappend early_report [format "%-28s leaf %-40s from %-28s through %d buffers, early by %.3f ns at slow, %d capture registers" \
         [$inst getName] [$leaf getName] [$chosen getName] $delays $offset [llength $captures]]
-}
-
-# Stream port registers keep their clock no later than the base's, because an output loses port
-# slack one for one with its register's clock. Each stream's registers move to leaves of their
-# own under branch buffers, taken from the lowest net of their clock path that brings every one
-# of them in time.
-proc port_registers {term depth} {
-    set found {}
-    set net [$term getNet]
-    if {$net eq "NULL" || $depth > 3} {
-        return {}
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst findITerm CLK] ne "NULL"} {
-            # the register's data pin or output, not a scan neighbour's scan input
-            if {[[$iterm getMTerm] getName] in {D Q}} {
-                lappend found $inst
-            }
-        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-            set other [$inst findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]]
-            if {$other ne "NULL" && $other ne $iterm} {
-                lappend found {*}[port_registers $other [expr {$depth + 1}]]
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
-
-proc latest_arrival {insts} {
-    set latest -1e9
-    foreach inst $insts {
-        with_output_to_variable text {report_arrival -scene slow -digits 4 [get_pins [string map {[ \\[ ] \\]} [$inst getName]/CLK]]}
-        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            flow_fail "no clk arrival at [$inst getName]/CLK"
-        }
-        set latest [expr {max($latest, $late)}]
-    }
-    return $latest
-}
-
-proc clock_buffer {master name x y} {
-    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create [block] "${name}_net"]
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc centre {insts} {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
-}
-
-set port_base [expr {[info exists ::env(CTS_PORT_BASE)] ? $::env(CTS_PORT_BASE) : ""}]
-if {$port_base ne ""} {
-    set targets {}
-    set file [open $port_base]
-    foreach line [split [string trim [read $file]] \n] {
-        lassign $line name corner latest
-        if {$corner eq "slow"} {
-            dict set targets $name [expr {$latest - $::env(CTS_PORT_MARGIN)}]
-        }
-    }
-    close $file
-    foreach stream {smp snd} {
-        set registers {}
-        set target 1e9
-        dict for {name latest} $targets {
-            if {![string match ${stream}_* $name]} continue
-            set bterm [[block] findBTerm $name]
-            if {$bterm eq "NULL"} {
-                flow_fail "$port_base names port $name, which the block lacks"
-            }
-            lappend registers {*}[port_registers $bterm 0]
-            set target [expr {min($target, $latest)}]
-        }
-        set registers [lsort -unique $registers]
-        if {![llength $registers]} continue
-        estimate_parasitics -placement
-        set before [latest_arrival $registers]
-        set path [ungated_nets [lindex $registers 0]]
-
-        # leaves of eight by position, under branch buffers of eight leaves
-        set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $registers]
-        set leaves {}
-        for {set index 0} {$index < [llength $sorted]} {incr index 8} {
-            set cluster [lrange $sorted $index [expr {$index + 7}]]
-            set leaf [clock_buffer sg13g2_buf_8 "clk_port_${stream}_leaf[llength $leaves]" {*}[centre $cluster]]
-            foreach inst $cluster {
-                [$inst findITerm CLK] disconnect
-                [$inst findITerm CLK] connect [[$leaf findITerm X] getNet]
-            }
-            lappend leaves $leaf
-        }
-        set branches {}
-        for {set index 0} {$index < [llength $leaves]} {incr index 8} {
-            set group [lrange $leaves $index [expr {$index + 7}]]
-            set branch [clock_buffer sg13g2_buf_16 "clk_port_${stream}_branch[llength $branches]" {*}[centre $group]]
-            foreach leaf $group {
-                [$leaf findITerm A] connect [[$branch findITerm X] getNet]
-            }
-            lappend branches $branch
-        }
-
-        set chosen ""
-        set tried {}
-        foreach net [lrange $path 2 end] {
-            foreach branch $branches {
-                [$branch findITerm A] connect $net
-            }
-            estimate_parasitics -placement
-            set after [latest_arrival $registers]
-            lappend tried "[$net getName] [format %.3f $after]"
-            if {$after <= $target} {
-                set chosen $net
-                break
-            }
-            foreach branch $branches {
-                [$branch findITerm A] disconnect
-            }
-        }
-        if {$chosen eq ""} {
-            flow_fail "no net on the clock path of the $stream registers brings them to [format %.3f $target] ns: [join $tried {, }]"
-        }
-        lappend early_report [format "stream %s: %d registers on %d leaves under %d branches from %s, latest %.3f ns at slow, was %.3f, aim %.3f" \
-            $stream [llength $registers] [llength $leaves] [llength $branches] [$chosen getName] $after $before $target]
-    }
 }
 
 # trunk rule
@@ -375,7 +253,7 @@ foreach pin $sinks {
 lassign [[[[lindex [trunk_nets clk] end] getFirstOutput] getInst] getLocation] root_x root_y
 puts $report [format "sink centroid %.1f %.1f um, root of the tree %.1f %.1f um" \
     [microns [expr {$sum_x / [llength $sinks]}]] [microns [expr {$sum_y / [llength $sinks]}]] [microns $root_x] [microns $root_y]]
-foreach line $early_report {
+foreach line [concat $balance_report $early_report] {
     puts $report $line
 }
 close $report

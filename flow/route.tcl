@@ -16,6 +16,32 @@ switch $::env(FLOW_STAGE) {
 
         # repair on global routes
         global_route -start_incremental
+        # With a register spread set, the clock tree is balanced again on global routing
+        # estimates, which lie close to extraction; the read macros' early leaves stay as built.
+        if {[info exists ::env(CTS_REGISTER_SPREAD)] && $::env(CTS_REGISTER_SPREAD) ne ""} {
+            source [file dirname [info script]]/clock_balance.tcl
+            set ::balance_estimate -global_routing
+            set ::pad_prefix clk_gpad_
+            set ::pad_count 0
+            set ::capture_pins [capture_clock_pins]
+            set spread $::env(CTS_REGISTER_SPREAD_ROUTED)
+            set lines [list "global route: [remove_delay_buffers] delay buffers taken out of the latest branches"]
+            balance_estimate
+            register_arrivals
+            lappend lines "global route: [speed_up [dict keys $::reg_arrival] 0 0 $::env(CTS_SPEED_ROUNDS)] clock buffers made larger or hung higher on the latest branches"
+            if {$::env(CTS_PORT_BASE_ROUTED) ne ""} {
+                lappend lines {*}[balance_ports $::env(CTS_PORT_BASE_ROUTED) $::env(CTS_PORT_MARGIN) $spread]
+            }
+            set added [add_delays $spread]
+            balance_estimate
+            register_arrivals
+            lassign [spread_report "global route end"] earliest latest
+            lappend lines [format "global route: %d delay buffers put in, registers %.3f to %.3f ns at slow, spread %.3f (aim %.3f)" \
+                $added $earliest $latest [expr {$latest - $earliest}] $spread]
+            set channel [open $reports/groute_clock.rpt w]
+            puts $channel [join $lines \n]
+            close $channel
+        }
         set_repair_margins
         repair_design
         repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.0 -repair_tns 100

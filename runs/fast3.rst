@@ -62,3 +62,6 @@ differs. One such call did so here, and the grade's first equivalence run,
 made at the same time, ended NOT-EQUIVALENT on the mixed folder; it was not
 run again. ``make fast_checks`` now passes the grade's sources and settings
 to every call, and the folder was rebuilt from empty before this run.
+
+The port branches of this run were replaced by the balancing of run ``fast5``;
+``FAST_PORT_BASE`` now names the base's table that the balancing aims at.
