@@ -207,8 +207,8 @@ proc speed_up {pins target floor rounds} {
         if {$latest <= $target} break
         set worst [lindex $pins [lsearch -exact -real $late $latest]]
         # from the register up: the first buffer that can grow a size, else the first clock cell
-        # that can hang one level higher, on its driver's own input net, which the fanout limit
-        # of eight still allows
+        # that can hang one level higher, past a buffer, on that buffer's input net, which the
+        # fanout limit of eight still allows
         set move ""
         set net [$worst getNet]
         while {$net ne "NULL"} {
@@ -230,7 +230,9 @@ proc speed_up {pins target floor rounds} {
             }
             if {$input eq "NULL"} break
             set parent [[$input getNet] getFirstOutput]
-            if {$parent ne "NULL" && ![dict exists $tried "hoist $inst"] && ![string match clk_trunk* [[$parent getInst] getName]]} {
+            # only past a buffer: a clock gate above keeps its registers
+            if {$parent ne "NULL" && ![dict exists $tried "hoist $inst"] && ![string match clk_trunk* [[$parent getInst] getName]]
+                && [regexp {^sg13g2_buf_} [[[$parent getInst] getMaster] getName]]} {
                 set parent_input [clock_input [$parent getInst]]
                 if {$parent_input ne "NULL"} {
                     set above [$parent_input getNet]
