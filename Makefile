@@ -169,6 +169,8 @@ export CTS_PAD_REACH ?= 60
 export CTS_PAD_CELL ?= sg13g2_buf_2
 export CTS_PAD_TRIAL_CELLS ?= sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_1
 export CTS_PAD_STEP ?= 0.1
+# slowest clock edge (ns) that a smaller clock cell may leave at its registers
+export CTS_PAD_SLEW ?= 0.13
 export CTS_SPEED_ROUNDS ?= 30
 # at global route: the spread aimed at, and the table of port register arrivals on the routed base
 export CTS_REGISTER_SPREAD_ROUTED ?=
@@ -189,13 +191,13 @@ final: $(BUILD_DIR)/12_final.odb
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/8_place.odb FORCE
-	$(call stamp,$< $(CTS_PORT_BASE) flow/cts.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN) $(CTS_PORT_MARGIN) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_SPEED_ROUNDS)))
+	$(call stamp,$< $(CTS_PORT_BASE) flow/cts.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN) $(CTS_PORT_MARGIN) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_PAD_SLEW) $(CTS_SPEED_ROUNDS)))
 
 $(BUILD_DIR)/9_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts,flow/cts.tcl)
 
 $(STAMPS)/groute.sum: $(BUILD_DIR)/9_cts.odb FORCE
-	$(call stamp,$< $(CTS_PORT_BASE_ROUTED) flow/route.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ANTENNA_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_REGISTER_SPREAD_ROUTED) $(CTS_PORT_MARGIN) $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_SPEED_ROUNDS)))
+	$(call stamp,$< $(CTS_PORT_BASE_ROUTED) flow/route.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ANTENNA_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_REGISTER_SPREAD_ROUTED) $(CTS_PORT_MARGIN) $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_PAD_SLEW) $(CTS_SPEED_ROUNDS)))
 
 $(BUILD_DIR)/10_groute.odb: $(STAMPS)/groute.sum
 	$(call run_stage,groute,flow/route.tcl)

@@ -271,6 +271,15 @@ proc speed_up {pins target floor rounds} {
     return $changed
 }
 
+# the slowest clock edge at the given register clock pins, over the corners
+proc slowest_edge {iterms} {
+    set slowest 0
+    foreach iterm $iterms {
+        set slowest [expr {max($slowest, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    return $slowest
+}
+
 proc put_delay_buffer {inst {cell ""}} {
     if {$cell eq ""} {
         set cell $::env(CTS_PAD_CELL)
@@ -377,6 +386,10 @@ proc add_delays {spread} {
                         set late 1
                         break
                     }
+                }
+                # the smaller cell must keep the registers' clock edges within the slew bound
+                if {!$late && [slowest_edge $regs] > $::env(CTS_PAD_SLEW)} {
+                    set late 1
                 }
                 if {!$late} {
                     foreach iterm $regs { dict set taken $iterm 1 }
