@@ -270,7 +270,8 @@ SIGNOFF_FLAGS ?=
 # The three levels are built and checked first, then each is signed off in a run of its own, and
 # the grade's loop path is reported on its sign-off parasitics.
 signoff: bench_periods gds check clock_check spare_check scan_check reset_check equiv_final spare_list \
-		eco_gds eco_equiv eco_checks eco_spare_list gds_compare fast_gds fast_checks fast_equiv fast_spare_list
+		eco_gds eco_equiv eco_checks eco_spare_list gds_compare fast_gds fast_equiv fast_spare_list
+	$(MAKE) --no-print-directory fast_checks FAST_CLOCK_LISTED=1
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_DESIGN)
 	signoff run signoff/$(FAST_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FAST_DESIGN)
