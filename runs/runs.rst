@@ -297,3 +297,57 @@ router's markers.
      - not judged
      - not recorded
      - :doc:`fast3`
+   * - ``fast4``
+     - the grade's tree traced at the tree stage, and a first balancing on
+       placement estimates taken to routing: insertion 1.838 ns, but
+       register spread 0.312 ns and the read macros 0.04 ns early; not kept
+     - -0.206 (flow)
+     - -17.680 (flow)
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - :doc:`fast4`
+   * - ``fast5``
+     - ``make fast_gds`` of commit 1b2751d: the tree balanced at the tree
+       stage and at global route; the clock check fails on the register
+       spread alone (0.290 ns), the other checks and equivalence pass
+     - +0.180 (flow)
+     - 0
+     - +0.032 (flow)
+     - 2 tracks at global route
+     - 0 (router)
+     - 951,627
+     - :doc:`fast5`
+   * - ``signoff10``
+     - clean-checkout ``make signoff`` of e0eefd0, base level: SIGNOFF PASS
+       (29 passed); DEF identical to release 1.3's
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff10`
+   * - ``eco6``
+     - the same ``make signoff``, respin level: SIGNOFF PASS
+       (30 passed) with the frozen goals; DEF identical to
+       release 1.3's
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff10`
+   * - ``fast6``
+     - the same ``make signoff``, speed grade at 7.400 ns: SIGNOFF PASS
+       (30 passed) with the frozen pins, pin order and outline;
+       DEF identical to ``fast5``
+     - +0.174
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 951,627
+     - :doc:`signoff10`
