@@ -177,8 +177,9 @@ Speed grade
 -----------
 
 Findings F1 to F8 come from the review of the speed grade's plan, made
-before the grade's design work. Where the covering run has not yet been
-made on a finished layout of the grade, the row says so.
+before the grade's design work. Run ``fast5`` is the grade's layout, and
+run ``fast6`` its sign-off in release 1.4's clean-checkout ``make
+signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +200,11 @@ made on a finished layout of the grade, the row says so.
        the reader's clock path at the net that feeds its clock gate and
        scheduled at least 0.30 ns early. Register sinks keep a spread of at
        most 0.25 ns.
-     - ``fast1`` (-0.114 ns on the respin's layout); ``fast2`` (0.43 ns
-       early, register spread 0.257 ns, over the limit); open until the
-       grade's sign-off run
+     - ``fast1`` (-0.114 ns on the respin's layout); ``fast5`` (0.359 to
+       0.468 ns early, read path slack +0.180 ns or more in the flow,
+       whole skew 0.570 ns; the register spread is 0.290 ns, over the
+       0.25 ns rule, listed open); ``fast6`` (setup met in every mode and
+       corner)
    * - F2
      - A new tree can make the stream outputs fail: ``smp_ready`` keeps
        0.17 ns at 7.400 ns on the base's tree and loses 1.05 ns per ns of
@@ -209,8 +212,10 @@ made on a finished layout of the grade, the row says so.
      - serious
      - Stream port registers stay on leaves no later than the base's,
        measured by the clock check against the base's routed tree.
-     - ``fast1`` (+0.165 ns); ``fast2``: fails, up to 0.265 ns later than
-       the base's; open
+     - ``fast1`` (+0.165 ns); ``fast2`` failed (up to 0.265 ns later);
+       ``fast5``: none of the 66 sounding registers later than the base's,
+       by the tree's balancing; ``smp_ready``, which comes from
+       logic, by its port budget in ``fast6``
    * - F3
      - The plan's 7 ns of slack on the macro input paths cannot hold at
        7.400 ns, and the stall enable that qualifies MEN and REN crosses the
@@ -233,15 +238,15 @@ made on a finished layout of the grade, the row says so.
      - minor
      - Utilization at most 57 % in the base's outline, measured by the
        project's floorplan check.
-     - ``fast2``: 56.58 % on the grade's routed layout
+     - ``fast5``: 56.50 % on the grade's routed layout
    * - F6
      - The CORDIC fix was not shown to close, since each vectoring pair
        feeds one full-width sum into the next in every stage.
      - minor
      - Stages sized from the slack of every CORDIC stage at 7.400 ns: one
        iteration a stage.
-     - ``fast1`` (every stage listed); ``fast2`` (setup +0.210 ns in the
-       flow's extraction); open until the grade's sign-off run
+     - ``fast1`` (every stage listed); ``fast5`` (setup +0.180 ns in the
+       flow's extraction); ``fast6`` (setup +0.174 ns at sign-off)
    * - F7
      - Keeping the unwrapper-to-port latency in cycles does not keep the
        slip check's timing in ns, and the bench had not been run at
@@ -257,8 +262,8 @@ made on a finished layout of the grade, the row says so.
      - minor
      - The loop keeps at least 0.7 ns, and the grade synthesizes the
        hysteresis whole. ``make fast_path_report`` fails under 0.7 ns.
-     - ``fast1`` (0.642 ns, the check fails); open until the grade's
-       sign-off parasitics
+     - ``fast1`` (0.642 ns, the check fails); ``make fast_path_report`` on
+       ``fast6``'s parasitics: 1.557 ns, at least 0.7
 
 Listed weaknesses
 -----------------

@@ -6,7 +6,11 @@ level in IHP SG13G2, in two revisions with the same outline, pins, cells and
 clock tree. ``adelaide_ibp`` is the base. ``adelaide_ibp_eco`` is its
 metal-only respin, built from the base's final database by rewiring 39
 spare cells, and it can replace the base in the chip with a change of the
-metal and via masks alone. Both carry the module name ``adelaide_ibp``.
+metal and via masks alone. ``adelaide_ibp_fast`` is the respin's function
+at 135 MHz (``clk`` 7.400 ns), laid out anew in the base's outline with the
+base's pins and pin order, so that it can take the base's place in the
+chip with new masks throughout (What differs in the speed grade, below).
+All three carry the module name ``adelaide_ibp``.
 Figures name the run that made them and rest on the kit's standard-cell
 and SRAM Liberty, which the flow, the sign-off and the hand-off views all
 read.
@@ -54,9 +58,9 @@ Clocks and resets
 ``clk`` is 117.5 MHz and ``apb_pclk`` 50 MHz, asynchronous to each other,
 each driven by the equivalent of an sg13g2_buf_8. The crossing outcomes of
 ``doc/interface.rst`` and the reset minimum lengths below hold for a ``clk``
-period from 7.400 ns to 9.500 ns, but the layout is timed and signed off at
-8.51 ns only, so a faster grade (135 MHz, 7.400 ns) needs its own timing
-closure. The block's clock trees
+period from 7.400 ns to 9.500 ns, but the two revisions are timed and
+signed off at 8.51 ns only; the speed grade is timed and signed off at
+7.400 ns. The block's clock trees
 start at the pins. ``make clock_check`` measured in runs ``signoff5`` and ``signoff6``, at the slow corner, an
 insertion delay of 1.752 ns on ``clk`` (5,970 sinks, skew 0.291 ns) and
 0.507 ns on ``apb_pclk`` (308 sinks), and 0.831 ns and 0.234 ns at the fast
@@ -147,3 +151,52 @@ What differs between the revisions
    * - masks that change
      -
      - Metal2 to Metal5 and Via1 to Via4
+
+What differs in the speed grade
+-------------------------------
+
+``adelaide_ibp_fast`` has the respin's function at the ports and
+registers, ``ID`` included, and the base's die, core, pin shapes, pin order
+and macro zones, which its sign-off checks against the base's final DEF
+(``[frozen]`` in ``signoff/adelaide_ibp_fast.toml``). Its cells, places,
+clock tree and scan chains are its own. Its views are written by ``make
+fast_handoff`` under ``build/adelaide_ibp_fast/handoff/``, with the
+constraints of ``constraints/fast/`` beside those of the other levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``adelaide_ibp`` and ``adelaide_ibp_eco``
+     - ``adelaide_ibp_fast``
+   * - ``clk`` period at sign-off
+     - 8.51 ns (117.5 MHz)
+     - 7.400 ns (135.1 MHz); ``apb_pclk`` 20 ns, test modes 40 ns, as in
+       the others
+   * - latency from sample to sounding
+     - 92 ``clk`` cycles (respin)
+     - 101 ``clk`` cycles; the unwrapper to the sounding port stays 12
+       (``doc/specification.rst``, Speed grade)
+   * - ``clk`` insertion at slow, ``make clock_check``
+     - 1.752 ns (runs ``signoff6``, ``signoff9``)
+     - 1.824 ns, whole skew 0.570 ns, register spread 0.290 ns (run
+       ``fast5``)
+   * - clock-to-output of ``snd_valid`` in the slow Liberty view
+     - 2.785 ns (release 1.3's views)
+     - 2.282 ns (run ``fast5``); the sounding registers are clocked no
+       later than the base's
+   * - workload power and static IR drop at sign-off
+     - 50.9 mW, 2.264 mV (0.19%)
+     - 69.9 mW, 3.394 mV (0.28%) (run ``fast6``)
+   * - placed cells, spares
+     - 55,324 placed cells; 2,034 spares
+     - 58,741 placed cells; 2,038 spares, none used (run ``fast5``)
+   * - masks
+     -
+     - all new: the grade is a new layout, not a metal respin
+
+The chip's timing must load the grade's Liberty views with its own clock
+of 7.400 ns; the base's views do not hold for it. The grade was signed off
+at 7.400 ns only: at a longer period its setup paths have more time, but no
+timing or bench run of the grade's layout at another period was made.
+

@@ -777,6 +777,27 @@ of clock latency, and ``smp_ready`` keeps only 0.17 ns at 7.400 ns on the
 base's tree. The sample inputs have 7.400 - 3.8 = 3.60 ns to the first
 flop.
 
+The tree builder alone does not meet these rules in the grade: its tree is
+about 0.35 ns later than the base's, because it pads branches with buffers
+against its own estimate of the latest branch (runs ``fast2`` to
+``fast4``). The grade's flow therefore balances the tree after it is built,
+on placement estimates, and again at global route, on global routing
+estimates, which follow extraction within 0.08 ns at every register: it
+takes padding buffers out of the latest branches, makes buffers on them
+larger or hangs a clock cell one level higher past a buffer, brings the
+sounding registers no later than the base's, and puts delay buffers ahead
+of the earliest branches. It changes nothing between the read macros'
+early leaves and their capture registers, and never moves a cell across a
+clock gate. On the routed grade of run ``fast5`` the insertion is 1.824 ns,
+the whole skew 0.570 ns, the read macros' pins 0.359 to 0.468 ns early, and
+no sounding register is later than the base's; the register spread is
+0.290 ns, over the 0.25 ns rule (``make fast_checks``), which stays a
+listed miss.
+
+``smp_ready`` comes from logic behind registers, not straight from a
+register, so the port rule covers the 66 sounding registers, and
+``smp_ready`` is held by its port budget in the sign-off's timing.
+
 Utilization, counted as in Floorplan, is at most 57% in the base's
 outline, where the base routes at 53.8%. Of the core of
 3,441,793 um2, 57% less the 993,088 um2 of SRAMs leaves 968,734 um2 for
