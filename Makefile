@@ -172,6 +172,8 @@ export CTS_PAD_STEP ?= 0.1
 # slowest clock edge (ns) that a smaller clock cell may leave at its registers
 export CTS_PAD_SLEW ?= 0.13
 export CTS_SPEED_ROUNDS ?= 30
+# passes of taking delay buffers out of the latest branches and speeding them up, in turn
+export CTS_LATE_PASSES ?= 6
 # at global route: the spread aimed at, and the table of port register arrivals on the routed base
 export CTS_REGISTER_SPREAD_ROUTED ?=
 export CTS_PORT_BASE_ROUTED ?=
@@ -191,13 +193,13 @@ final: $(BUILD_DIR)/12_final.odb
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/8_place.odb FORCE
-	$(call stamp,$< $(CTS_PORT_BASE) flow/cts.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN) $(CTS_PORT_MARGIN) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_PAD_SLEW) $(CTS_SPEED_ROUNDS)))
+	$(call stamp,$< $(CTS_PORT_BASE) flow/cts.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN) $(CTS_PORT_MARGIN) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_PAD_SLEW) $(CTS_SPEED_ROUNDS) $(CTS_LATE_PASSES)))
 
 $(BUILD_DIR)/9_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts,flow/cts.tcl)
 
 $(STAMPS)/groute.sum: $(BUILD_DIR)/9_cts.odb FORCE
-	$(call stamp,$< $(CTS_PORT_BASE_ROUTED) flow/route.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ANTENNA_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_REGISTER_SPREAD_ROUTED) $(CTS_PORT_MARGIN) $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_PAD_SLEW) $(CTS_SPEED_ROUNDS)))
+	$(call stamp,$< $(CTS_PORT_BASE_ROUTED) flow/route.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ANTENNA_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_REGISTER_SPREAD_ROUTED) $(CTS_PORT_MARGIN) $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_PAD_SLEW) $(CTS_SPEED_ROUNDS) $(CTS_LATE_PASSES)))
 
 $(BUILD_DIR)/10_groute.odb: $(STAMPS)/groute.sum
 	$(call run_stage,groute,flow/route.tcl)
@@ -271,7 +273,7 @@ SIGNOFF_FLAGS ?=
 # the grade's loop path is reported on its sign-off parasitics.
 signoff: bench_periods gds check clock_check spare_check scan_check reset_check equiv_final spare_list \
 		eco_gds eco_equiv eco_checks eco_spare_list gds_compare fast_gds fast_equiv fast_spare_list
-	$(MAKE) --no-print-directory fast_checks FAST_CLOCK_LISTED=1
+	$(MAKE) --no-print-directory fast_checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_DESIGN)
 	signoff run signoff/$(FAST_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FAST_DESIGN)

@@ -34,13 +34,17 @@ fast_baseline:
 	GROUPS_NETLIST=$(FAST_BASELINE_NETLIST) GROUPS_SPEF_DIR=$(FAST_BASELINE_SPEF) GROUPS_SDC="$(FAST_SDC)" \
 		GROUPS_REPORT=$(FAST_DIR)/reports/respin_at_7400.rpt $(PNR) checks/path_groups.tcl
 
-FAST_MAX_SKEW ?= 0.1
+# The tree builder's skew bound (run fast7): at 0.2 ns it builds a tree whose registers lie within
+# 0.114 ns and whose stream port registers are in time at every corner before any balancing; at
+# 0.1 and 0.3 ns its trees came about 0.3 ns later, and the balancing left their registers 0.32
+# and 0.44 ns apart at global route.
+FAST_MAX_SKEW ?= 0.2
 FAST_SRAM_EARLY ?= 0.35
 FAST_SRAM_EARLY_SPAN ?= 0.15
-# The tree is balanced twice (run fast5): at the tree stage against the base's tree at that stage,
-# on placement estimates, and at global route against the routed base, on global routing
+# The tree is balanced twice (runs fast5, fast7): at the tree stage against the base's tree at that
+# stage, on placement estimates, and at global route against the routed base, on global routing
 # estimates. The register spread is aimed at 0.20 and 0.22 ns, inside the check's 0.25, and the
-# stream port registers at no later than the base's.
+# stream port registers at no later than the base's at every corner.
 FAST_PORT_BASE ?= $(FLOW_REPORTS)/clock_ports_cts.rpt
 FAST_PORT_MARGIN ?= 0.0
 FAST_REGISTER_SPREAD ?= 0.2
@@ -83,14 +87,11 @@ FAST_CLOCK = CLOCK_SRAM_EARLY=0.30 CLOCK_REGISTER_SPREAD=0.25 CLOCK_PORT_BASE=$(
 .PHONY: fast_checks fast_equiv fast_path_report fast_spare_list
 # Every check runs before the target fails, so that one run shows every miss. Each call names the
 # grade's sources and settings, since a call without them would rebuild the grade's folder from
-# the base's RTL. The grade's clock check fails on the register spread (0.290 ns against 0.25,
-# run fast5); make signoff sets FAST_CLOCK_LISTED, so that this miss, which the README lists, is
-# printed and every other check still stops it.
+# the base's RTL.
 fast_checks: $(FAST_DIR)/12_final.odb $(FAST_DIR)/sources.sum $(FLOW_REPORTS)/clock_ports.rpt
 	status=0; \
 	$(MAKE) --no-print-directory check $(FAST_FLOW) CHECK_DESIGN=$(FAST_DIR)/12_final.odb FLOOR_MAX_UTILIZATION=$(FAST_MAX_UTILIZATION) || status=1; \
-	$(MAKE) --no-print-directory clock_check $(FAST_FLOW) CLOCK_DESIGN=$(FAST_DIR)/12_final.odb $(FAST_CLOCK) || \
-		if [ -n "$(FAST_CLOCK_LISTED)" ]; then echo "grade clock check: failed, a listed miss (README, Speed grade)"; else status=1; fi; \
+	$(MAKE) --no-print-directory clock_check $(FAST_FLOW) CLOCK_DESIGN=$(FAST_DIR)/12_final.odb $(FAST_CLOCK) || status=1; \
 	$(MAKE) --no-print-directory spare_check $(FAST_FLOW) SPARE_DESIGN=$(FAST_DIR)/12_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan_check $(FAST_FLOW) SCAN_NETLIST=$(FAST_DIR)/12_final.v SCAN_DIR=$(FAST_DIR)/scan_check \
 		SCAN_STITCH_REPORT=$(FAST_DIR)/reports/scan.rpt || status=1; \

@@ -2,7 +2,14 @@
 # global route stage (global routing estimates, which lie within about 0.08 ns of extraction at
 # every register, where placement estimates lie within 0.2 ns).
 set ::balance_estimate -placement
+# Inside an incremental global route, the estimates of nets that an edit touched come from their
+# old routes until the router takes them up again, so on global routing estimates each estimate
+# first ends the incremental route and starts it afresh.
 proc balance_estimate {} {
+    if {$::balance_estimate eq "-global_routing"} {
+        global_route -end_incremental
+        global_route -start_incremental
+    }
     estimate_parasitics $::balance_estimate
 }
 
@@ -11,12 +18,15 @@ proc balance_estimate {} {
 # latest of all, the padding only makes the whole tree later. With a register spread set, the
 # latest registers lose such delay buffers until none is left above them, and then the earliest
 # branches get delay buffers ahead of them until the register sinks lie within the spread.
-proc slow_late_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+proc late_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        flow_fail "no clk arrival at [get_full_name $pin]"
+        flow_fail "no clk arrival at [get_full_name $pin] at $corner"
     }
     return $late
+}
+proc slow_late_arrival {pin} {
+    return [late_arrival $pin slow]
 }
 
 proc sta_pin {iterm} {
@@ -156,13 +166,15 @@ proc take_out_buffer {inst} {
     $load connect $in_net
 }
 
-proc remove_delay_buffers {} {
+proc remove_delay_buffers {spread} {
     set removed 0
     for {set round 0} {$round < 40} {incr round} {
         balance_estimate
         register_arrivals
         lassign [spread_report "round $round"] earliest latest
-        # clock cells above the registers within 20 ps of the latest, highest delay first
+        # clock cells above the registers within 20 ps of the latest, highest delay first, where
+        # none of their registers comes earlier than the spread below the latest
+        set floor [expr {$latest - $spread}]
         set candidates {}
         dict for {inst regs} $::cell_regs {
             if {![delay_buffer $inst] || [splits_early_leaves $inst $regs]} continue
@@ -170,6 +182,7 @@ proc remove_delay_buffers {} {
             set below_latest [tcl::mathfunc::max {*}$arrivals]
             if {$below_latest < $latest - 0.02} continue
             set delay [expr {[slow_late_arrival [sta_pin [$inst findITerm X]]] - [slow_late_arrival [sta_pin [$inst findITerm A]]]}]
+            if {[tcl::mathfunc::min {*}$arrivals] - $delay < $floor} continue
             lappend candidates [list $inst $delay $regs]
         }
         if {![llength $candidates]} break
@@ -192,17 +205,37 @@ proc remove_delay_buffers {} {
     return $removed
 }
 
+# The latest branches lose their delay buffers, then speed up, and again, since a branch that
+# speeds up leaves another one the latest, which may still hold delay buffers.
+proc balance_late {spread passes} {
+    set removed 0
+    set changed 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set taken [remove_delay_buffers $spread]
+        balance_estimate
+        register_arrivals
+        # no register that a change moves may come earlier than the spread below the latest
+        set floor [expr {[tcl::mathfunc::max {*}[dict values $::reg_arrival]] - $spread}]
+        set sped [speed_up [dict keys $::reg_arrival] 0 0 $::env(CTS_SPEED_ROUNDS) $floor]
+        incr removed $taken
+        incr changed $sped
+        if {!$taken && !$sped} break
+    }
+    return [list $removed $changed]
+}
+
 # A branch that stays late after its delay buffers are gone gets larger buffers on its way, or a
 # clock cell on it hangs one level higher, one change a round, each kept only where the latest of
-# the pins (those within 50 ps of it) comes earlier, and no earlier than the floor.
-proc speed_up {pins target floor rounds} {
+# the pins (those within 50 ps of it) comes earlier, and no earlier than the floor; with a floor
+# for the registers that the change moves, none of those may come earlier than it either.
+proc speed_up {pins target floor rounds {moved_floor ""} {corner slow}} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set tried [dict create]
     set changed 0
     for {set round 0} {$round < $rounds} {incr round} {
         balance_estimate
         register_arrivals
-        set late [lmap iterm $pins {dict get $::reg_arrival $iterm}]
+        set late [lmap iterm $pins {expr {$corner eq "slow" ? [dict get $::reg_arrival $iterm] : [late_arrival [sta_pin $iterm] $corner]}}]
         set latest [tcl::mathfunc::max {*}$late]
         if {$latest <= $target} break
         set worst [lindex $pins [lsearch -exact -real $late $latest]]
@@ -247,6 +280,12 @@ proc speed_up {pins target floor rounds} {
         }
         if {$move eq ""} break
         dict set tried [lrange $move 0 1] 1
+        # the registers that the change moves: those below the driver above the changed cell
+        set above_cell [expr {[lindex $move 0] eq "size" ? [[[clock_input [lindex $move 1]] getNet] getFirstOutput] : [[lindex $move 4] getFirstOutput]}]
+        set moved {}
+        if {$above_cell ne "NULL" && [dict exists $::cell_regs [$above_cell getInst]]} {
+            set moved [dict get $::cell_regs [$above_cell getInst]]
+        }
         if {[lindex $move 0] eq "size"} {
             set inst [lindex $move 1]
             set old [$inst getMaster]
@@ -257,9 +296,15 @@ proc speed_up {pins target floor rounds} {
             $input connect $above
         }
         balance_estimate
-        set near [lmap iterm $pins {expr {[dict get $::reg_arrival $iterm] >= $latest - 0.05 ? $iterm : [continue]}}]
-        set after [tcl::mathfunc::max {*}[lmap iterm $near {slow_late_arrival [sta_pin $iterm]}]]
-        if {$after < $latest - 0.001 && $after >= $floor} {
+        set near {}
+        foreach iterm $pins value $late {
+            if {$value >= $latest - 0.05} {
+                lappend near $iterm
+            }
+        }
+        set after [tcl::mathfunc::max {*}[lmap iterm $near {late_arrival [sta_pin $iterm] $corner}]]
+        set lowest [expr {$moved_floor ne "" && [llength $moved] ? [tcl::mathfunc::min {*}[lmap iterm $moved {slow_late_arrival [sta_pin $iterm]}]] : 1e9}]
+        if {$after < $latest - 0.001 && $after >= $floor && ($moved_floor eq "" || $lowest >= $moved_floor)} {
             incr changed
         } elseif {[lindex $move 0] eq "size"} {
             $inst swapMaster $old
@@ -300,7 +345,20 @@ proc put_delay_buffer {inst {cell ""}} {
     return $buffer
 }
 
-# the port registers below a clock cell that a guard holds to a target
+# whether any guarded port register comes later than its target at any corner
+proc guard_late {guarded} {
+    foreach pair $guarded {
+        lassign $pair iterm targets
+        dict for {corner target} $targets {
+            if {[late_arrival [sta_pin $iterm] $corner] > $target} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# the port registers below a clock cell that a guard holds to its targets by corner
 proc guarded_pins {regs} {
     set found {}
     foreach guard $::port_guard {
@@ -312,6 +370,46 @@ proc guarded_pins {regs} {
         }
     }
     return $found
+}
+
+# The ways of delaying a clock cell: a size smaller, a buffer ahead, a buffer ahead with the cell a
+# size larger.
+proc delay_options {inst} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    set options {}
+    if {$size > 0} {
+        lappend options [list [lindex $sizes [expr {$size - 1}]] ""]
+    }
+    foreach cell [list $::env(CTS_PAD_CELL) {*}$::env(CTS_PAD_TRIAL_CELLS)] {
+        lappend options [list "" $cell]
+        if {$size >= 0 && $size < [llength $sizes] - 1} {
+            lappend options [list [lindex $sizes [expr {$size + 1}]] $cell]
+        }
+    }
+    return $options
+}
+
+proc apply_delay {inst option} {
+    lassign $option master pad
+    set old [$inst getMaster]
+    if {$master ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    set buffer ""
+    if {$pad ne ""} {
+        set buffer [put_delay_buffer $inst $pad]
+    }
+    return [list $old $buffer]
+}
+
+proc undo_delay {inst undo} {
+    lassign $undo old buffer
+    if {$buffer ne ""} {
+        take_out_buffer $buffer
+        incr ::pad_count -1
+    }
+    $inst swapMaster $old
 }
 
 proc add_delays {spread} {
@@ -336,8 +434,8 @@ proc add_delays {spread} {
                 # tried only where the port registers below have room for the smallest delay
                 set room 1
                 foreach pair $guarded {
-                    lassign $pair iterm target
-                    if {[dict get $::reg_arrival $iterm] + 0.2 * $::env(CTS_PAD_STEP) > $target} {
+                    lassign $pair iterm targets
+                    if {[dict get $::reg_arrival $iterm] + 0.2 * $::env(CTS_PAD_STEP) > [dict get $targets slow]} {
                         set room 0
                         break
                     }
@@ -370,48 +468,29 @@ proc add_delays {spread} {
                 if {[dict exists $taken $iterm]} { set clash 1; break }
             }
             if {$clash || [incr tried] > 40} continue
-            # A smaller cell in the clock cell's place is the finest step, then buffers ahead of
-            # it, whose cells differ a little in delay; the first that keeps the port registers
-            # in time stays.
-            set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-            set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-            if {$size > 0} {
-                set old_master [$inst getMaster]
-                $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size - 1}]]]
+            # Each way of delaying the cell is tried: a smaller cell in its place, a buffer ahead
+            # of it, or a buffer ahead of it with the cell a size larger, whose delays lie between
+            # those of the buffers alone. The one that delays its registers most while the port
+            # registers stay in time at every corner, the registers' clock edges within the slew
+            # bound and the registers no later than the latest stays.
+            set best ""
+            set best_gain 0
+            set before [tcl::mathfunc::min {*}[lmap iterm $regs {dict get $::reg_arrival $iterm}]]
+            foreach option [delay_options $inst] {
+                set undo [apply_delay $inst $option]
                 balance_estimate
-                set late 0
-                foreach pair $guarded {
-                    lassign $pair iterm target
-                    if {[slow_late_arrival [sta_pin $iterm]] > $target} {
-                        set late 1
-                        break
-                    }
+                set after [lmap iterm $regs {slow_late_arrival [sta_pin $iterm]}]
+                set gain [expr {[tcl::mathfunc::min {*}$after] - $before}]
+                if {$gain > $best_gain && [tcl::mathfunc::max {*}$after] <= $latest - 0.005
+                    && ![guard_late $guarded] && [slowest_edge $regs] <= $::env(CTS_PAD_SLEW)} {
+                    set best $option
+                    set best_gain $gain
                 }
-                # the smaller cell must keep the registers' clock edges within the slew bound
-                if {!$late && [slowest_edge $regs] > $::env(CTS_PAD_SLEW)} {
-                    set late 1
-                }
-                if {!$late} {
-                    foreach iterm $regs { dict set taken $iterm 1 }
-                    incr count
-                    continue
-                }
-                $inst swapMaster $old_master
+                undo_delay $inst $undo
             }
-            foreach cell [list $::env(CTS_PAD_CELL) {*}$::env(CTS_PAD_TRIAL_CELLS)] {
-                set buffer [put_delay_buffer $inst $cell]
-                balance_estimate
-                set late 0
-                foreach pair $guarded {
-                    lassign $pair iterm target
-                    if {[slow_late_arrival [sta_pin $iterm]] > $target} {
-                        set late 1
-                        break
-                    }
-                }
-                if {!$late} break
-                take_out_buffer $buffer
-                incr ::pad_count -1
+            set late [expr {$best eq ""}]
+            if {!$late} {
+                apply_delay $inst $best
             }
             if {$late} continue
             foreach iterm $regs { dict set taken $iterm 1 }
@@ -459,15 +538,13 @@ proc balance_ports {port_base margin register_spread} {
     set file [open $port_base]
     foreach line [split [string trim [read $file]] \n] {
         lassign $line name corner latest
-        if {$corner eq "slow"} {
-            dict set targets $name [expr {$latest - $margin}]
-        }
+        dict set targets $name $corner [expr {$latest - $margin}]
     }
     close $file
     foreach stream {smp snd} {
         set clock_pins {}
-        set target 1e9
-        dict for {name latest} $targets {
+        set aims {}
+        dict for {name by_corner} $targets {
             if {![string match ${stream}_* $name]} continue
             set bterm [[block] findBTerm $name]
             if {$bterm eq "NULL"} {
@@ -476,10 +553,16 @@ proc balance_ports {port_base margin register_spread} {
             foreach inst [port_registers $bterm 0] {
                 lappend clock_pins [$inst findITerm CLK]
             }
-            set target [expr {min($target, $latest)}]
+            dict for {corner latest} $by_corner {
+                dict set aims $corner [expr {[dict exists $aims $corner] ? min([dict get $aims $corner], $latest) : $latest}]
+            }
         }
         set clock_pins [lsort -unique $clock_pins]
         if {![llength $clock_pins]} continue
+        if {![dict exists $aims slow]} {
+            flow_fail "$port_base gives no slow corner for stream $stream"
+        }
+        set target [dict get $aims slow]
         set taken 0
         for {set round 0} {$round < 12} {incr round} {
             balance_estimate
@@ -489,11 +572,22 @@ proc balance_ports {port_base margin register_spread} {
             if {$round == 0} {
                 set before $latest
             }
-            if {$latest <= $target} break
-            # the slowest delay buffer above the latest port register that leaves the port
-            # registers no earlier than the spread below the latest register
+            # the port register furthest over its stream's aim, at the corner where it is furthest
+            set excess 0
+            set worst ""
+            dict for {corner aim} $aims {
+                foreach iterm $clock_pins {
+                    set over [expr {[late_arrival [sta_pin $iterm] $corner] - $aim}]
+                    if {$over > $excess} {
+                        set excess $over
+                        set worst $iterm
+                    }
+                }
+            }
+            if {$worst eq ""} break
+            # the slowest delay buffer above that register that leaves the port registers no
+            # earlier than the spread below the latest register
             set floor [expr {$register_spread eq "" ? 0 : [tcl::mathfunc::max {*}[dict values $::reg_arrival]] - $register_spread}]
-            set worst [lindex $clock_pins [lsearch -exact -real $late $latest]]
             set chosen ""
             set chosen_delay 0
             dict for {inst regs} $::cell_regs {
@@ -513,12 +607,24 @@ proc balance_ports {port_base margin register_spread} {
         # no earlier than the spread below the latest register, so that padding can stay off them
         set floor [expr {$register_spread eq "" ? 0 : [tcl::mathfunc::max {*}[dict values $::reg_arrival]] - $register_spread}]
         set resized [speed_up $clock_pins $target $floor $::env(CTS_SPEED_ROUNDS)]
+        # then at each other corner where they are still late, against that corner's aim
+        dict for {corner aim} $aims {
+            if {$corner ne "slow"} {
+                incr resized [speed_up $clock_pins $aim 0 $::env(CTS_SPEED_ROUNDS) "" $corner]
+            }
+        }
         balance_estimate
         register_arrivals
         set latest [tcl::mathfunc::max {*}[lmap iterm $clock_pins {dict get $::reg_arrival $iterm}]]
-        lappend ::port_guard [list $clock_pins $target]
-        lappend report [format "stream %s: %d port registers, %d delay buffers taken out above them, %d made larger, latest %.3f ns at slow, was %.3f, aim %.3f" \
-            $stream [llength $clock_pins] $taken $resized $latest $before $target]
+        set others {}
+        dict for {corner aim} $aims {
+            if {$corner eq "slow"} continue
+            set at [tcl::mathfunc::max {*}[lmap iterm $clock_pins {late_arrival [sta_pin $iterm] $corner}]]
+            lappend others [format "%s %.3f (aim %.3f)" $corner $at $aim]
+        }
+        lappend ::port_guard [list $clock_pins $aims]
+        lappend report [format "stream %s: %d port registers, %d delay buffers taken out above them, %d made larger, latest %.3f ns at slow, was %.3f, aim %.3f; %s" \
+            $stream [llength $clock_pins] $taken $resized $latest $before $target [join $others ", "]]
     }
     return $report
 }

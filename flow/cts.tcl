@@ -52,21 +52,14 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net [[$clk_port getNet] getName] -loca
 
 source [file dirname [info script]]/clock_balance.tcl
 
-# register spread, first part: delay buffers out of the latest branches
+# register spread, first part: the latest branches lose their delay buffers and speed up, in turn
 set register_spread [expr {[info exists ::env(CTS_REGISTER_SPREAD)] ? $::env(CTS_REGISTER_SPREAD) : ""}]
 set balance_report {}
 set ::pad_count 0
 set ::port_guard {}
 if {$register_spread ne ""} {
-    set removed [remove_delay_buffers]
+    lassign [balance_late $register_spread $::env(CTS_LATE_PASSES)] removed resized
     lappend balance_report "register spread: $removed delay buffers taken out of the latest branches"
-}
-
-# register spread, second part: the latest registers get larger buffers on their way
-if {$register_spread ne ""} {
-    estimate_parasitics -placement
-    register_arrivals
-    set resized [speed_up [dict keys $::reg_arrival] 0 0 $::env(CTS_SPEED_ROUNDS)]
     lappend balance_report "register spread: $resized clock buffers made larger or hung higher on the latest branches"
 }
 

@@ -25,10 +25,9 @@ switch $::env(FLOW_STAGE) {
             set ::pad_count 0
             set ::capture_pins [capture_clock_pins]
             set spread $::env(CTS_REGISTER_SPREAD_ROUTED)
-            set lines [list "global route: [remove_delay_buffers] delay buffers taken out of the latest branches"]
-            balance_estimate
-            register_arrivals
-            lappend lines "global route: [speed_up [dict keys $::reg_arrival] 0 0 $::env(CTS_SPEED_ROUNDS)] clock buffers made larger or hung higher on the latest branches"
+            lassign [balance_late $spread $::env(CTS_LATE_PASSES)] removed resized
+            set lines [list "global route: $removed delay buffers taken out of the latest branches" \
+                "global route: $resized clock buffers made larger or hung higher on the latest branches"]
             if {$::env(CTS_PORT_BASE_ROUTED) ne ""} {
                 lappend lines {*}[balance_ports $::env(CTS_PORT_BASE_ROUTED) $::env(CTS_PORT_MARGIN) $spread]
             }
