@@ -777,22 +777,28 @@ of clock latency, and ``smp_ready`` keeps only 0.17 ns at 7.400 ns on the
 base's tree. The sample inputs have 7.400 - 3.8 = 3.60 ns to the first
 flop.
 
-The tree builder alone does not meet these rules in the grade: its tree is
-about 0.35 ns later than the base's, because it pads branches with buffers
-against its own estimate of the latest branch (runs ``fast2`` to
-``fast4``). The grade's flow therefore balances the tree after it is built,
-on placement estimates, and again at global route, on global routing
-estimates, which follow extraction within 0.08 ns at every register: it
-takes padding buffers out of the latest branches, makes buffers on them
-larger or hangs a clock cell one level higher past a buffer, brings the
-sounding registers no later than the base's, and puts delay buffers ahead
-of the earliest branches. It changes nothing between the read macros'
-early leaves and their capture registers, and never moves a cell across a
-clock gate. On the routed grade of run ``fast5`` the insertion is 1.824 ns,
-the whole skew 0.570 ns, the read macros' pins 0.359 to 0.468 ns early, and
-no sounding register is later than the base's; the register spread is
-0.290 ns, over the 0.25 ns rule (``make fast_checks``), which stays a
-listed miss.
+The tree builder alone does not meet these rules in the grade at a skew
+bound of 0.1 ns: its tree is about 0.35 ns later than the base's, because it
+pads branches with buffers against its own estimate of the latest branch
+(runs ``fast2`` to ``fast4``). At a bound of 0.2 ns, on the grade's
+placement, it builds a tree whose registers lie within 0.114 ns of each
+other with the sounding registers in time at every corner; at 0.1 and
+0.3 ns its trees came about 0.3 ns later (run ``fast7``). The grade's flow
+builds the tree at 0.2 ns and balances it after it is built, on placement
+estimates, and again at global route, on global routing estimates, which
+follow extraction within -0.036 to +0.014 ns at every register once each
+estimate ends the incremental global route first: it takes padding buffers
+out of the latest branches and speeds them up in turn (a larger buffer, or
+a clock cell hung one level higher past a buffer), brings the sounding
+registers no later than the base's at every corner, and delays the earliest
+branches (a buffer ahead, a smaller cell, or a buffer ahead with the cell a
+size larger), never past the sounding registers' aim. It changes nothing
+between the read macros' early leaves and their capture registers, and
+never moves a cell across a clock gate. On the routed grade of run
+``fast7`` the insertion is 1.689 ns, the whole skew 0.498 ns, the register
+spread 0.196 ns, the read macros' pins 0.410 to 0.432 ns early, and the
+sounding registers at least 0.034 ns ahead of the base's at every corner
+(``make fast_checks``).
 
 ``smp_ready`` comes from logic behind registers, not straight from a
 register, so the port rule covers the 66 sounding registers, and

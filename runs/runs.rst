@@ -351,3 +351,16 @@ router's markers.
      - 0
      - 951,627
      - :doc:`signoff10`
+   * - ``fast7``
+     - the grade's stages from the tree on, of commit f8551cc, in a scratch
+       folder: the tree at a skew bound of 0.2 ns, balanced on estimates
+       taken after the incremental route, port registers held at every
+       corner; clock check passes (register spread 0.196 ns), the other
+       checks and equivalence pass
+     - +0.188 (flow), +0.160 (sign-off, slack only)
+     - 0
+     - +0.072 (flow)
+     - 3 tracks at global route
+     - 0 (router)
+     - 942,679
+     - :doc:`fast7`
