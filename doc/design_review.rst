@@ -177,9 +177,9 @@ Speed grade
 -----------
 
 Findings F1 to F8 come from the review of the speed grade's plan, made
-before the grade's design work. Run ``fast5`` is the grade's layout, and
-run ``fast6`` its sign-off in release 1.4's clean-checkout ``make
-signoff``.
+before the grade's design work. Run ``fast7`` is the grade's layout, and
+run ``fast8`` its sign-off in release 1.4's clean-checkout ``make
+signoff`` (run ``fast5``, an earlier layout, missed the register spread).
 
 .. list-table::
    :header-rows: 1
@@ -200,11 +200,10 @@ signoff``.
        the reader's clock path at the net that feeds its clock gate and
        scheduled at least 0.30 ns early. Register sinks keep a spread of at
        most 0.25 ns.
-     - ``fast1`` (-0.114 ns on the respin's layout); ``fast5`` (0.359 to
-       0.468 ns early, read path slack +0.180 ns or more in the flow,
-       whole skew 0.570 ns; the register spread is 0.290 ns, over the
-       0.25 ns rule, listed open); ``fast6`` (setup met in every mode and
-       corner)
+     - ``fast1`` (-0.114 ns on the respin's layout); ``fast7`` (0.410 to
+       0.432 ns early, read path slack +0.188 ns or more in the flow,
+       register spread 0.196 ns, whole skew 0.498 ns); ``fast8`` (setup
+       met in every mode and corner)
    * - F2
      - A new tree can make the stream outputs fail: ``smp_ready`` keeps
        0.17 ns at 7.400 ns on the base's tree and loses 1.05 ns per ns of
@@ -213,9 +212,9 @@ signoff``.
      - Stream port registers stay on leaves no later than the base's,
        measured by the clock check against the base's routed tree.
      - ``fast1`` (+0.165 ns); ``fast2`` failed (up to 0.265 ns later);
-       ``fast5``: none of the 66 sounding registers later than the base's,
-       by the tree's balancing; ``smp_ready``, which comes from
-       logic, by its port budget in ``fast6``
+       ``fast7``: none of the 66 sounding registers later than the base's
+       at any corner, 0.034 ns inside at the closest; ``smp_ready``, which
+       comes from logic, by its port budget in ``fast8``
    * - F3
      - The plan's 7 ns of slack on the macro input paths cannot hold at
        7.400 ns, and the stall enable that qualifies MEN and REN crosses the
@@ -238,15 +237,15 @@ signoff``.
      - minor
      - Utilization at most 57 % in the base's outline, measured by the
        project's floorplan check.
-     - ``fast5``: 56.50 % on the grade's routed layout
+     - ``fast7``: 56.24 % on the grade's routed layout
    * - F6
      - The CORDIC fix was not shown to close, since each vectoring pair
        feeds one full-width sum into the next in every stage.
      - minor
      - Stages sized from the slack of every CORDIC stage at 7.400 ns: one
        iteration a stage.
-     - ``fast1`` (every stage listed); ``fast5`` (setup +0.180 ns in the
-       flow's extraction); ``fast6`` (setup +0.174 ns at sign-off)
+     - ``fast1`` (every stage listed); ``fast7`` (setup +0.188 ns in the
+       flow's extraction); ``fast8`` (setup met at sign-off)
    * - F7
      - Keeping the unwrapper-to-port latency in cycles does not keep the
        slip check's timing in ns, and the bench had not been run at
@@ -263,7 +262,7 @@ signoff``.
      - The loop keeps at least 0.7 ns, and the grade synthesizes the
        hysteresis whole. ``make fast_path_report`` fails under 0.7 ns.
      - ``fast1`` (0.642 ns, the check fails); ``make fast_path_report`` on
-       ``fast6``'s parasitics: 1.557 ns, at least 0.7
+       ``fast8``'s parasitics: 1.943 ns, at least 0.7
 
 Listed weaknesses
 -----------------

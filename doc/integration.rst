@@ -179,18 +179,18 @@ constraints of ``constraints/fast/`` beside those of the other levels.
        (``doc/specification.rst``, Speed grade)
    * - ``clk`` insertion at slow, ``make clock_check``
      - 1.752 ns (runs ``signoff6``, ``signoff9``)
-     - 1.824 ns, whole skew 0.570 ns, register spread 0.290 ns (run
-       ``fast5``)
+     - 1.689 ns, whole skew 0.498 ns, register spread 0.196 ns (run
+       ``fast8``)
    * - clock-to-output of ``snd_valid`` in the slow Liberty view
      - 2.785 ns (release 1.3's views)
      - 2.282 ns (run ``fast5``); the sounding registers are clocked no
        later than the base's
    * - workload power and static IR drop at sign-off
      - 50.9 mW, 2.264 mV (0.19%)
-     - 69.9 mW, 3.394 mV (0.28%) (run ``fast6``)
+     - 66.1 mW, 3.234 mV (0.27%) (run ``fast8``)
    * - placed cells, spares
      - 55,324 placed cells; 2,034 spares
-     - 58,741 placed cells; 2,038 spares, none used (run ``fast5``)
+     - 58,514 placed cells; 2,038 spares, none used (run ``fast8``)
    * - masks
      -
      - all new: the grade is a new layout, not a metal respin

@@ -364,3 +364,35 @@ router's markers.
      - 0 (router)
      - 942,679
      - :doc:`fast7`
+   * - ``signoff11``
+     - clean-checkout ``make signoff`` of f8551cc, base level: SIGNOFF PASS
+       (29 passed); DEF identical to release 1.3's
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff11`
+   * - ``eco7``
+     - the same ``make signoff``, respin level: SIGNOFF PASS (30 passed)
+       with the frozen goals; DEF identical to release 1.3's
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff11`
+   * - ``fast8``
+     - the same ``make signoff``, speed grade at 7.400 ns: SIGNOFF PASS
+       (30 passed) with the frozen pins, pin order and outline; the grade's
+       own checks, its clock check among them, pass; DEF identical to
+       ``fast7``
+     - +0.160
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 942,679
+     - :doc:`signoff11`

@@ -58,16 +58,16 @@ adelaide_ibp_fast,bench_segment_gap_cycles_seg512,1
 adelaide_ibp_fast,bench_table_access_wait_cycles,6
 adelaide_ibp_fast,bench_workload_end_ns,237388
 adelaide_ibp_fast,bench_workload_start_ns,179446
-adelaide_ibp_fast,cell_area_um2,951627
+adelaide_ibp_fast,cell_area_um2,942679
 adelaide_ibp_fast,core_area_um2,3.44179e+06
 adelaide_ibp_fast,die_area_um2,3.47369e+06
 adelaide_ibp_fast,excepted_endpoints,5652
 adelaide_ibp_fast,exceptions,14
-adelaide_ibp_fast,hold_slack_ns,0.034041
+adelaide_ibp_fast,hold_slack_ns,0.071556
 adelaide_ibp_fast,max_delays_ns,47.4
 adelaide_ibp_fast,period_ns,7.4
-adelaide_ibp_fast,power_mw,69.9295
-adelaide_ibp_fast,setup_slack_ns,0.174057
+adelaide_ibp_fast,power_mw,66.0703
+adelaide_ibp_fast,setup_slack_ns,0.160441
 adelaide_ibp_fast,synth_cells,46919
 adelaide_ibp_fast,timed_endpoints,47410
-adelaide_ibp_fast,wire_length_um,2.60343e+06
+adelaide_ibp_fast,wire_length_um,2.57426e+06
