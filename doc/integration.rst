@@ -183,7 +183,7 @@ constraints of ``constraints/fast/`` beside those of the other levels.
        ``fast8``)
    * - clock-to-output of ``snd_valid`` in the slow Liberty view
      - 2.785 ns (release 1.3's views)
-     - 2.282 ns (run ``fast5``); the sounding registers are clocked no
+     - 2.171 ns (``runs/release14.rst``); the sounding registers are clocked no
        later than the base's
    * - workload power and static IR drop at sign-off
      - 50.9 mW, 2.264 mV (0.19%)

@@ -396,3 +396,14 @@ router's markers.
      - 0
      - 942,679
      - :doc:`signoff11`
+   * - ``release14``
+     - ``signoff run --release`` of the three levels on the clean build of
+       f8551cc, each in its own folder: SIGNOFF PASS (30, 31 and 31
+       passed); hand-off views of the three levels written
+     - as ``signoff11``, ``eco7``, ``fast8``
+     - 0
+     - as ``signoff11``, ``eco7``, ``fast8``
+     - 0
+     - 0
+     - unchanged
+     - :doc:`release14`
