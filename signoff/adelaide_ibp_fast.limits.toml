@@ -84,3 +84,12 @@ max = 0                            # one sample pair per cycle inside a segment
 figure = "die_area_um2"
 min = 3473000
 max = 3474400
+
+# recovery: the grade without the stages that its layout does not need (release 1.4 drew 66.1 mW on 942,679 um2)
+[[goal]]
+figure = "power_mw"
+max = 62.0                         # at the workload and 7.400 ns
+
+[[goal]]
+figure = "cell_area_um2"
+max = 900000
