@@ -279,6 +279,13 @@ signoff: bench_periods gds check clock_check spare_check scan_check reset_check 
 	signoff run signoff/$(FAST_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FAST_DESIGN)
 	$(MAKE) --no-print-directory fast_path_report
 
+# power, cell area and registers of a level by group and unit, from its sign-off power run
+POWER_LEVEL ?= $(DESIGN)
+.PHONY: power_groups
+power_groups:
+	python3 checks/power_groups.py --power $(SIGNOFF_OUT)/$(POWER_LEVEL)/power/instances.tsv --netlist build/$(POWER_LEVEL)/12_final.v \
+		--lef $(SG13G2)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_KINDS:%=$(SG13G2)/sg13g2_sram/lef/%.lef) --label $(POWER_LEVEL)
+
 # views of the finished block for the SoC: abstract, netlist, constraints, and Liberty and SPEF at each corner
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
