@@ -1,23 +1,19 @@
-# the speed grade: the respin's RTL with the patch of fast/ applied, laid out anew at 7.400 ns
+# the speed grade: the respin's RTL as it stands, laid out anew at 7.400 ns
 FAST_DESIGN = adelaide_ibp_fast
 FAST_DIR = build/$(FAST_DESIGN)
-FAST_RTL = $(RTL_FILES:rtl/%=$(FAST_DIR)/rtl/%)
+FAST_RTL = $(ECO_RTL)
 
 .PHONY: fast_sources
 fast_sources: $(FAST_DIR)/sources.sum
 
-# The respin's patched copies are patched again in a scratch folder and moved in only where
-# their text changed, so a later stage is redone only when the grade's sources differ.
-$(FAST_DIR)/sources.sum: $(ECO_DIR)/sources.sum fast/rtl.patch fast/fast.mk
-	@rm -rf $(FAST_DIR)/patching && mkdir -p $(FAST_DIR)/patching $(FAST_DIR)/rtl
-	cp -r $(ECO_DIR)/rtl $(FAST_DIR)/patching/
-	if [ -s fast/rtl.patch ]; then cd $(FAST_DIR)/patching && patch -p1 --no-backup-if-mismatch -F0 < $(CURDIR)/fast/rtl.patch; fi
-	@for file in $(RTL_FILES); do \
-		cmp -s $(FAST_DIR)/patching/$$file $(FAST_DIR)/$$file || cp $(FAST_DIR)/patching/$$file $(FAST_DIR)/$$file; done
-	@rm -rf $(FAST_DIR)/patching
-	@sha256sum $(FAST_RTL) > $@
+# The grade has no sources of its own; this stamp of the respin's patched copies is rewritten
+# only where their text changed, so a later stage is redone only when the sources differ.
+$(FAST_DIR)/sources.sum: $(ECO_DIR)/sources.sum fast/fast.mk
+	@mkdir -p $(FAST_DIR)
+	@sha256sum $(FAST_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# continuous integration: sources and bench of the grade on its patched RTL
+# continuous integration: sources and bench of the grade on the respin's RTL
 .PHONY: fast_function
 fast_function: $(FAST_DIR)/sources.sum
 	signoff run signoff/$(FAST_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/fast_function
