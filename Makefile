@@ -159,24 +159,15 @@ export CTS_SETUP_MARGIN ?= 0.2
 export SRAM_HOLD_MARGIN ?= 0.1
 export CTS_SRAM_EARLY ?=
 export CTS_SRAM_EARLY_SPAN ?=
+# stream port registers held to a table of the base's arrivals (empty: no guard); a delay buffer
+# of the tree drives one clock cell within the reach (um)
 export CTS_PORT_BASE ?=
 export CTS_PORT_MARGIN ?=
-# register spread aimed at by taking delay buffers out of the latest branches and putting them
-# ahead of the earliest (empty: the tree stays as built); a delay buffer drives one clock cell
-# within the reach (um), and the step is the delay (ns) that one put in may add at most
-export CTS_REGISTER_SPREAD ?=
-export CTS_PAD_REACH ?= 60
-export CTS_PAD_CELL ?= sg13g2_buf_2
-export CTS_PAD_TRIAL_CELLS ?= sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_1
-export CTS_PAD_STEP ?= 0.1
-# slowest clock edge (ns) that a smaller clock cell may leave at its registers
-export CTS_PAD_SLEW ?= 0.13
+export CTS_DELAY_REACH ?= 60
 export CTS_SPEED_ROUNDS ?= 30
-# passes of taking delay buffers out of the latest branches and speeding them up, in turn
-export CTS_LATE_PASSES ?= 6
-# at global route: the spread aimed at, and the table of port register arrivals on the routed base
-export CTS_REGISTER_SPREAD_ROUTED ?=
 export CTS_PORT_BASE_ROUTED ?=
+# setup slack (ns) that power recovery leaves at global route (empty: no recovery)
+export ROUTE_RECOVER_MARGIN ?=
 export ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ROUTE_ANTENNA_MARGIN ?= 30
 export CLOCK_MAX_INSERTION ?= 3.0
@@ -193,13 +184,13 @@ final: $(BUILD_DIR)/12_final.odb
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/8_place.odb FORCE
-	$(call stamp,$< $(CTS_PORT_BASE) flow/cts.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN) $(CTS_PORT_MARGIN) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_PAD_SLEW) $(CTS_SPEED_ROUNDS) $(CTS_LATE_PASSES)))
+	$(call stamp,$< $(CTS_PORT_BASE) flow/cts.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SETUP_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_SRAM_EARLY) $(CTS_SRAM_EARLY_SPAN) $(CTS_PORT_MARGIN) $(CTS_PORT_BASE:%=ports $(CTS_DELAY_REACH) $(CTS_SPEED_ROUNDS)))
 
 $(BUILD_DIR)/9_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts,flow/cts.tcl)
 
 $(STAMPS)/groute.sum: $(BUILD_DIR)/9_cts.odb FORCE
-	$(call stamp,$< $(CTS_PORT_BASE_ROUTED) flow/route.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ANTENNA_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_REGISTER_SPREAD:%=spread % $(CTS_REGISTER_SPREAD_ROUTED) $(CTS_PORT_MARGIN) $(CTS_PAD_REACH) $(CTS_PAD_CELL) $(CTS_PAD_TRIAL_CELLS) $(CTS_PAD_STEP) $(CTS_PAD_SLEW) $(CTS_SPEED_ROUNDS) $(CTS_LATE_PASSES)))
+	$(call stamp,$< $(CTS_PORT_BASE_ROUTED) flow/route.tcl flow/clock_balance.tcl $(LATE_COMMON),$(PNR_VERSION) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ANTENNA_MARGIN) $(SRAM_HOLD_MARGIN) $(PLACE_LOOP_SLACK) $(CTS_PORT_BASE_ROUTED:%=ports $(CTS_PORT_MARGIN) $(CTS_DELAY_REACH) $(CTS_SPEED_ROUNDS)) $(ROUTE_RECOVER_MARGIN:%=recover %))
 
 $(BUILD_DIR)/10_groute.odb: $(STAMPS)/groute.sum
 	$(call run_stage,groute,flow/route.tcl)

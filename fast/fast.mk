@@ -30,28 +30,27 @@ fast_baseline:
 	GROUPS_NETLIST=$(FAST_BASELINE_NETLIST) GROUPS_SPEF_DIR=$(FAST_BASELINE_SPEF) GROUPS_SDC="$(FAST_SDC)" \
 		GROUPS_REPORT=$(FAST_DIR)/reports/respin_at_7400.rpt $(PNR) checks/path_groups.tcl
 
-# The tree builder's skew bound (run fast7): at 0.2 ns it builds a tree whose registers lie within
-# 0.114 ns and whose stream port registers are in time at every corner before any balancing; at
-# 0.1 and 0.3 ns its trees came about 0.3 ns later, and the balancing left their registers 0.32
-# and 0.44 ns apart at global route.
+# The tree builder's skew bound (run fast11): at 0.2 ns its routed tree keeps the registers within
+# 0.14 ns of each other; at 0.1 and 0.3 ns they spread over 0.43 and 0.39 ns.
 FAST_MAX_SKEW ?= 0.2
 FAST_SRAM_EARLY ?= 0.35
 FAST_SRAM_EARLY_SPAN ?= 0.15
-# The tree is balanced twice (runs fast5, fast7): at the tree stage against the base's tree at that
-# stage, on placement estimates, and at global route against the routed base, on global routing
-# estimates. The register spread is aimed at 0.20 and 0.22 ns, inside the check's 0.25, and the
-# stream port registers at no later than the base's at every corner.
+
+# The stream port registers are held to the base's at the tree stage, on placement estimates
+# against the base's tree, and at global route against the routed base.
 FAST_PORT_BASE ?= $(FLOW_REPORTS)/clock_ports_cts.rpt
 FAST_PORT_MARGIN ?= 0.0
-FAST_REGISTER_SPREAD ?= 0.2
-FAST_REGISTER_SPREAD_ROUTED ?= 0.22
+
+# Power recovery at global route leaves 0.15 ns of setup slack, about what the slack loses from
+# global route to sign-off (run fast12).
+FAST_RECOVER_MARGIN ?= 0.15
 
 # the grade's layout, by the base's flow with its own sources, constraints and settings, in the
 # base's die with the base's macros and pins
 FAST_FLOW = ECO_NESTED=1 BUILD_DIR=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" FLOW_SDC=constraints/fast/func.sdc \
 	FLOOR_FROM=$(BUILD_DIR)/2_floorplan.def CTS_MAX_SKEW=$(FAST_MAX_SKEW) CTS_SRAM_EARLY=$(FAST_SRAM_EARLY) CTS_SRAM_EARLY_SPAN=$(FAST_SRAM_EARLY_SPAN) \
-	CTS_PORT_BASE=$(FAST_PORT_BASE) CTS_PORT_MARGIN=$(FAST_PORT_MARGIN) CTS_REGISTER_SPREAD=$(FAST_REGISTER_SPREAD) \
-	CTS_REGISTER_SPREAD_ROUTED=$(FAST_REGISTER_SPREAD_ROUTED) CTS_PORT_BASE_ROUTED=$(FLOW_REPORTS)/clock_ports.rpt
+	CTS_PORT_BASE=$(FAST_PORT_BASE) CTS_PORT_MARGIN=$(FAST_PORT_MARGIN) \
+	CTS_PORT_BASE_ROUTED=$(FLOW_REPORTS)/clock_ports.rpt ROUTE_RECOVER_MARGIN=$(FAST_RECOVER_MARGIN)
 
 .PHONY: fast_synth fast_place fast_cts fast_groute fast_route fast_final fast_gds
 fast_synth: $(FAST_DIR)/sources.sum

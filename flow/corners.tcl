@@ -114,6 +114,51 @@ proc clear_repair_margins {} {
     unset_clock_uncertainty -hold [sram_clock_pins]
 }
 
+# cells on the paths from the stream inputs and to the stream outputs, registers included
+proc stream_port_cells {} {
+    set found [dict create]
+    set forward {}
+    set backward {}
+    foreach bterm [[block] getBTerms] {
+        if {![regexp {^(smp|snd)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend forward [$bterm getNet]
+        } else {
+            lappend backward [$bterm getNet]
+        }
+    }
+    while {[llength $forward]} {
+        set forward [lassign $forward net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $found $inst] || [[$inst getMaster] isBlock]} continue
+            dict set found $inst 1
+            if {[$inst findITerm CLK] ne "NULL"} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend forward [$output getNet]
+                }
+            }
+        }
+    }
+    while {[llength $backward]} {
+        set backward [lassign $backward net]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[dict exists $found $inst] || [[$inst getMaster] isBlock]} continue
+        dict set found $inst 1
+        if {[$inst findITerm CLK] ne "NULL"} continue
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend backward [$input getNet]
+            }
+        }
+    }
+    return [get_cells [lmap inst [dict keys $found] {string map {[ \\[ ] \\]} [$inst getName]}]]
+}
+
 proc write_cell_report {stage} {
     set placed 0
     set buffers 0

@@ -50,33 +50,12 @@ set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$c
 insert_buffer -buffer_cell sg13g2_buf_16 -net [[$clk_port getNet] getName] -location [list [microns $x] [microns $y]] \
     -buffer_name clk_trunk -net_name clk_trunk
 
+# stream port registers no later than the base's
 source [file dirname [info script]]/clock_balance.tcl
-
-# register spread, first part: the latest branches lose their delay buffers and speed up, in turn
-set register_spread [expr {[info exists ::env(CTS_REGISTER_SPREAD)] ? $::env(CTS_REGISTER_SPREAD) : ""}]
 set balance_report {}
-set ::pad_count 0
-set ::port_guard {}
-if {$register_spread ne ""} {
-    lassign [balance_late $register_spread $::env(CTS_LATE_PASSES)] removed resized
-    lappend balance_report "register spread: $removed delay buffers taken out of the latest branches"
-    lappend balance_report "register spread: $resized clock buffers made larger or hung higher on the latest branches"
-}
-
 set port_base [expr {[info exists ::env(CTS_PORT_BASE)] ? $::env(CTS_PORT_BASE) : ""}]
-set ::port_guard {}
 if {$port_base ne ""} {
-    lappend balance_report {*}[balance_ports $port_base $::env(CTS_PORT_MARGIN) $register_spread]
-}
-
-# register spread, third part: delay buffers ahead of the earliest branches
-if {$register_spread ne ""} {
-    set added [add_delays $register_spread]
-    estimate_parasitics -placement
-    register_arrivals
-    lassign [spread_report "end"] earliest latest
-    lappend balance_report [format "register spread: %d delay buffers put in, registers %.3f to %.3f ns at slow, spread %.3f (aim %.3f)" \
-        $added $earliest $latest [expr {$latest - $earliest}] $register_spread]
+    set balance_report [balance_ports $port_base $::env(CTS_PORT_MARGIN)]
 }
 
 proc mean_arrival {pins} {
@@ -174,7 +153,7 @@ foreach inst $early_srams {
     # come far earlier than asked. Buffers ahead of the leaf take back what would only add skew.
     set delays 0
     while {$offset > $sram_early + $::env(CTS_SRAM_EARLY_SPAN) && $delays < 6} {
-        set delay [odb::dbInst_create [block] [[ord::get_db] findMaster [expr {$delays == 0 && $register_spread ne "" ? "sg13g2_buf_8" : "sg13g2_buf_2"}]] "[$leaf getName]_delay$delays"]
+        set delay [odb::dbInst_create [block] [[ord::get_db] findMaster [expr {$delays == 0 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]] "[$leaf getName]_delay$delays"]
         set delay_net [odb::dbNet_create [block] "[$delay getName]_net"]
         $delay_net setSigType CLOCK
         set input [[$leaf findITerm A] getNet]
@@ -182,9 +161,9 @@ foreach inst $early_srams {
         [$delay findITerm A] connect $input
         [$delay findITerm X] connect $delay_net
         [$leaf findITerm A] connect $delay_net
-        # With the spread balanced, the buffer nearest the tapped net is a larger one beside that
-        # net's driver, so that the long way to the macro loads the chain and not the reader's clock.
-        if {$delays == 0 && $register_spread ne ""} {
+        # The buffer nearest the tapped net is a larger one beside that net's driver, so that the
+        # long way to the macro loads the chain and not the reader's clock.
+        if {$delays == 0} {
             lassign [[[$input getFirstOutput] getInst] getLocation] tap_x tap_y
             $delay setLocation $tap_x $tap_y
         } else {

@@ -16,34 +16,30 @@ switch $::env(FLOW_STAGE) {
 
         # repair on global routes
         global_route -start_incremental
-        # With a register spread set, the clock tree is balanced again on global routing
+        # The stream port registers are held to the routed base's again, on global routing
         # estimates, which lie close to extraction; the read macros' early leaves stay as built.
-        if {[info exists ::env(CTS_REGISTER_SPREAD)] && $::env(CTS_REGISTER_SPREAD) ne ""} {
+        if {$::env(CTS_PORT_BASE_ROUTED) ne ""} {
             source [file dirname [info script]]/clock_balance.tcl
             set ::balance_estimate -global_routing
-            set ::pad_prefix clk_gpad_
-            set ::pad_count 0
             set ::capture_pins [capture_clock_pins]
-            set spread $::env(CTS_REGISTER_SPREAD_ROUTED)
-            lassign [balance_late $spread $::env(CTS_LATE_PASSES)] removed resized
-            set lines [list "global route: $removed delay buffers taken out of the latest branches" \
-                "global route: $resized clock buffers made larger or hung higher on the latest branches"]
-            if {$::env(CTS_PORT_BASE_ROUTED) ne ""} {
-                lappend lines {*}[balance_ports $::env(CTS_PORT_BASE_ROUTED) $::env(CTS_PORT_MARGIN) $spread]
-            }
-            set added [add_delays $spread]
-            balance_estimate
-            register_arrivals
-            lassign [spread_report "global route end"] earliest latest
-            lappend lines [format "global route: %d delay buffers put in, registers %.3f to %.3f ns at slow, spread %.3f (aim %.3f)" \
-                $added $earliest $latest [expr {$latest - $earliest}] $spread]
             set channel [open $reports/groute_clock.rpt w]
-            puts $channel [join $lines \n]
+            puts $channel [join [balance_ports $::env(CTS_PORT_BASE_ROUTED) $::env(CTS_PORT_MARGIN)] \n]
             close $channel
         }
         set_repair_margins
         repair_design
         repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.0 -repair_tns 100
+
+        # Power recovery takes setup slack above the margin back as smaller cells. The stream port
+        # paths are held out of it, since the chip's budgets are read from their slack; the loop
+        # keeps its reserve through the repair margins.
+        if {$::env(ROUTE_RECOVER_MARGIN) ne ""} {
+            set held [stream_port_cells]
+            set_dont_touch $held
+            repair_timing -recover_power 100 -setup_margin $::env(ROUTE_RECOVER_MARGIN)
+            unset_dont_touch $held
+            repair_timing -hold -hold_margin 0.0
+        }
         clear_repair_margins
         detailed_placement
         global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
