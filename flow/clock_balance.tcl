@@ -1,6 +1,6 @@
 set ::balance_estimate -placement
 
-# Inside an incremental global route, a net that an edit touched keeps its old route until the
+# inside an incremental global route, a net that an edit touched keeps its old route until the
 # router takes it up again, so each estimate ends the incremental route and starts it afresh.
 proc balance_estimate {} {
     if {$::balance_estimate eq "-global_routing"} {
@@ -104,7 +104,7 @@ proc capture_clock_pins {} {
     return $pins
 }
 
-# The cells above the read macros' early leaves are left alone, so that no change moves the
+# the cells above the read macros' early leaves are left alone, so that no change moves the
 # capture registers against those leaves.
 proc splits_early_leaves {inst regs} {
     if {![dict size $::capture_pins] || [dict exists $::cell_macro $inst]} {
@@ -148,7 +148,7 @@ proc take_out_buffer {inst} {
     $load connect $in_net
 }
 
-# One change a round on the latest pin's branch, a buffer a size larger or a clock cell hung one
+# one change a round on the latest pin's branch, a buffer a size larger or a clock cell hung one
 # level higher, kept only where the pins within 50 ps of the latest come earlier.
 proc speed_up {pins target rounds {corner slow}} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -227,7 +227,7 @@ proc speed_up {pins target rounds {corner slow}} {
     return $changed
 }
 
-# Stream port registers keep their clock no later than the base's, because an output loses port
+# stream port registers keep their clock no later than the base's, because an output loses port
 # slack one for one with its register's clock.
 proc port_registers {term depth} {
     set found {}

@@ -161,7 +161,7 @@ foreach inst $early_srams {
         [$delay findITerm A] connect $input
         [$delay findITerm X] connect $delay_net
         [$leaf findITerm A] connect $delay_net
-        # The buffer nearest the tapped net is a larger one beside that net's driver, so that the
+        # the buffer nearest the tapped net is a larger one beside that net's driver, so that the
         # long way to the macro loads the chain and not the reader's clock.
         if {$delays == 0} {
             lassign [[[$input getFirstOutput] getInst] getLocation] tap_x tap_y

@@ -16,7 +16,7 @@ switch $::env(FLOW_STAGE) {
 
         # repair on global routes
         global_route -start_incremental
-        # The stream port registers are held to the routed base's again, on global routing
+        # the stream port registers are held to the routed base's again, on global routing
         # estimates, which lie close to extraction; the read macros' early leaves stay as built.
         if {$::env(CTS_PORT_BASE_ROUTED) ne ""} {
             source [file dirname [info script]]/clock_balance.tcl
@@ -30,7 +30,7 @@ switch $::env(FLOW_STAGE) {
         repair_design
         repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.0 -repair_tns 100
 
-        # Power recovery takes setup slack above the margin back as smaller cells. The stream port
+        # power recovery takes setup slack above the margin back as smaller cells. The stream port
         # paths are held out of it, since the chip's budgets are read from their slack; the loop
         # keeps its reserve through the repair margins.
         if {$::env(ROUTE_RECOVER_MARGIN) ne ""} {
