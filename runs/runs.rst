@@ -407,3 +407,55 @@ router's markers.
      - 0
      - unchanged
      - :doc:`release14`
+   * - ``power14``
+     - release 1.4's grade (``fast8``) against the base (``signoff11``) by
+       power group, unit, clock cell and cell size, from their sign-off
+       power tables; nothing run
+     - as ``fast8``, ``signoff11``
+     - 0
+     - as ``fast8``, ``signoff11``
+     - 0
+     - 0
+     - 942,679 and 858,794
+     - :doc:`power14`
+   * - ``fast9``
+     - speed grade on the respin's RTL with release 1.4's flow, to GDS;
+       grade's checks pass; sign-off of slack, electrical, power and clocks
+       passes at 57.18 mW
+     - +0.201 (sign-off +0.206)
+     - 0
+     - +0.067 (sign-off +0.062)
+     - not kept
+     - not kept
+     - 876,999
+     - :doc:`fast9`
+   * - ``fast10``
+     - as ``fast9``, the tree left as built with the port guard alone;
+       register spread 0.137 ns; 57.14 mW
+     - +0.178 (sign-off +0.157)
+     - 0
+     - +0.065 (sign-off +0.068)
+     - not kept
+     - not kept
+     - 875,575
+     - :doc:`fast9`
+   * - ``fast11``
+     - the tree of ``fast10`` at skew bounds of 0.1 and 0.3 ns, in scratch
+       folders; register spread 0.434 and 0.389 ns, both over 0.25
+     - +0.217, +0.152
+     - 0
+     - +0.077, +0.082
+     - 2 and 48 tracks
+     - 0
+     - 881,354 and 878,066
+     - :doc:`fast9`
+   * - ``fast12``
+     - as ``fast10`` with power recovery at global route (0.15 ns kept,
+       stream port paths held out); grade's checks pass; 57.13 mW
+     - +0.174 (sign-off +0.153)
+     - 0
+     - +0.076 (sign-off +0.067)
+     - 1 track
+     - 0
+     - 874,463
+     - :doc:`fast9`
