@@ -264,6 +264,65 @@ signoff`` (run ``fast5``, an earlier layout, missed the register spread).
      - ``fast1`` (0.642 ns, the check fails); ``make fast_path_report`` on
        ``fast8``'s parasitics: 1.943 ns, at least 0.7
 
+Recovery of the grade
+---------------------
+
+Findings G1 to G4 come from the review of the plan that takes the grade
+back to the respin's RTL and recovers its power and area, made before that
+work. Run ``fast12`` is the recovered grade's layout, and run ``fast13`` its
+sign-off in release 1.5's clean-checkout ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Taking out every clock buffer that only pads would take the delay
+       off the capture registers' branch that makes the read macros early,
+       so the offset would fall to about 0.19 ns and the read slack to
+       about +0.05 ns. A looser skew bound cannot help, since the offset
+       and the register spread together must stay within 0.6 ns.
+     - minor
+     - The early schedule is no padding and stays at 0.30 ns or more, and
+       the register spread at 0.25 ns or less.
+     - ``fast12``: read macros 0.434 to 0.498 ns early, read path slack
+       +0.242 ns or more in the flow, register spread 0.126 ns, whole skew
+       0.517 ns; ``fast13`` (setup met in every mode and corner)
+   * - G2
+     - Downsizing every cell until its path just meets timing would use up
+       the margins kept on purpose: the loop would end near the design's
+       +0.2 ns, too little for a metal change like the respin's (0.69 ns),
+       and ``smp_ready`` would keep about 0.17 ns.
+     - minor
+     - Power recovery keeps 0.15 ns of setup slack, holds the stream port
+       paths out with dont_touch, and keeps the loop's repair aim of
+       1.5 ns.
+     - ``fast12``: loop +1.581 ns in the flow, ``smp_ready`` +0.783 ns at
+       sign-off (+0.758 ns without recovery), sounding registers ahead of
+       the base's at every corner; ``make fast_path_report`` on
+       ``fast13``'s parasitics
+   * - G3
+     - A stage after the unwrapper, in the ray index or the bilinear unit,
+       would lengthen the unwrapper-to-port latency that the locked respin
+       bench measures in its slip crossing.
+     - minor
+     - Stages may be added only ahead of the unwrapper. None was needed.
+     - ``fast9``: every rule met on the respin's RTL; ``make
+       fast_function``: the respin's 16 bench items at 7.400 ns, the slip
+       crossing among them, pass on the grade's RTL
+   * - G4
+     - The area goal did not say what it counts; counted with the macros,
+       as utilization is, every layout fails 900,000 um2.
+     - minor
+     - The goal is on the sign-off's ``cell_area_um2``, standard cells
+       without the macros.
+     - ``power14`` (942,679 um2 in release 1.4); ``fast13``'s goals
+
 Listed weaknesses
 -----------------
 

@@ -175,7 +175,8 @@ constraints of ``constraints/fast/`` beside those of the other levels.
        the others
    * - latency from sample to sounding
      - 92 ``clk`` cycles (respin)
-     - 101 ``clk`` cycles; the unwrapper to the sounding port stays 12
+     - 92 ``clk`` cycles, 12 from the unwrapper to the sounding port, as in
+       the respin; release 1.4's grade, at 101 cycles, is superseded
        (``doc/specification.rst``, Speed grade)
    * - ``clk`` insertion at slow, ``make clock_check``
      - 1.752 ns (runs ``signoff6``, ``signoff9``)

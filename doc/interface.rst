@@ -20,16 +20,17 @@ spread through the read logic and changing it in metal would take more
 spare gates than both changes together. Software tells the revisions apart
 by the revision of the chip.
 
-The speed grade ``adelaide_ibp_fast`` has the respin's function at every
-port and register, with ``clk`` at 7.400 ns (135 MHz) in place of 8.51 ns,
-and ``ID`` reads 0x1B90_0100 in it too. It has its own layout in the same outline, with the same
-ports, pins and pin order, so it takes the base's place on the chip. Its
-pipeline ahead of the unwrapper is 9 ``clk`` cycles deeper, so a sounding
-leaves 101 cycles after its sample, against 92 in the other revisions
-(a sample inside a long segment, with the input at one sample per cycle and
-``snd_ready`` high). The latency from the unwrapper to the sounding port,
-and with it every figure of the cycle-slip crossing, is unchanged. The
-stream gaps and header holds given below apply to it unchanged.
+The speed grade ``adelaide_ibp_fast`` is the respin's RTL with ``clk`` at
+7.400 ns (135 MHz) in place of 8.51 ns, so every port and register behaves
+as in the respin, and ``ID`` reads 0x1B90_0100 in it too. It has its own
+layout in the same outline, with the same ports, pins and pin order, so it
+takes the base's place on the chip. A sounding leaves 92 ``clk`` cycles
+after its sample, as in the other revisions (a sample inside a long
+segment, with the input at one sample per cycle and ``snd_ready`` high),
+and 12 cycles after the unwrapper. Release 1.4's grade, whose pipeline
+ahead of the unwrapper was 9 cycles deeper (101 cycles from sample to
+sounding), is superseded by release 1.5's. The stream gaps and header holds
+given below apply to the grade unchanged.
 
 Conventions
 -----------

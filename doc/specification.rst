@@ -604,14 +604,12 @@ the new path from the ``hold`` flop 1.995 ns, and the loop from
 Speed grade
 -----------
 
-The speed grade ``adelaide_ibp_fast`` carries out the respin's function
-with ``clk`` at 7.400 ns, laid out anew in the base's outline with the
-base's pins and pin order, so that it takes the base's place on the chip.
-Its RTL is the respin's RTL with the patch ``fast/rtl.patch``, which
-``make fast_sources`` applies in ``build/adelaide_ibp_fast/rtl``. The patch
-changes only pipeline stages ahead of the unwrapper, so every result at the
-ports and registers, ``ID`` included, is the respin's, and only the latency
-from sample to sounding differs.
+The speed grade ``adelaide_ibp_fast`` is the respin's RTL, unchanged, with
+``clk`` at 7.400 ns, laid out anew in the base's outline with the base's
+pins and pin order, so that it takes the base's place on the chip. Every
+result at the ports and registers, ``ID`` and latency included, is the
+respin's. The grade has no sources of its own: ``design_fast.json`` names
+the respin's patched copies in ``build/adelaide_ibp_eco/rtl``.
 
 Clocks
 ~~~~~~
@@ -639,48 +637,6 @@ only 37 relative phases, 200 ps apart. The testbench therefore starts
 resets). Uncertainty, derate, port budgets and the reset minimum lengths in
 cycles are those of the base.
 
-Added stages
-~~~~~~~~~~~~
-
-The respin's layout, timed at 7.400 ns before any change, fails by up to
-0.339 ns in the CORDIC (register banks 1 to 7, each written by a stage of
-two iterations) and by up to 0.231 ns in the coherence unit, at the sum of
-the scaled power and the compare into ``ch_pass``
-(``make fast_baseline``). Each vectoring iteration feeds one full-width sum
-into the next, so the CORDIC takes one iteration per stage. In the
-coherence unit no stage has more than one full-width sum or compare after a
-product.
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - respin
-     - speed grade
-     - cycles added
-   * - ``ibp_cordic``
-     - input stage and 8 stages of two iterations, 9 registers deep
-     - input stage and 16 stages of one iteration, 17 registers deep. The
-       last stage forms no ``y``, and the sideband pipes (valid, first,
-       last, full, nonzero and both scaled sums) follow the same depth.
-     - 8
-   * - ``ibp_coherence``
-     - partial products of 8 bits, the power and ``lhs``, partial
-       products of the scaled power, then ``rhs`` and the compare in one
-       stage, 4 registers deep
-     - partial products of 4 bits in each of its products, the power and
-       ``lhs``, partial products of the scaled power, ``rhs``, then the
-       compare, 5 registers deep
-     - 1
-
-The scale from the threshold takes four configuration stages instead of
-three, with its product by the CORDIC gain split into two partial products.
-These stages run on the ungated clock from the static configuration and add
-no latency. The CORDIC keeps its clock gate on ``advance`` and its ports,
-and both units give the respin's results bit for bit. The two units hold
-1,056 flops more than in the respin (792 in the CORDIC and 264 in the
-coherence unit, counted from the RTL).
-
 Latency
 ~~~~~~~
 
@@ -695,60 +651,49 @@ its segment are counted, which loads its issue register at ``E + 53``.
    :header-rows: 1
 
    * - part
-     - respin (cycles)
-     - speed grade (cycles)
+     - cycles
    * - acceptance at the port to the reader's issue register
-     - 53
      - 53
    * - issue register to the unwrapper (``ch_valid`` taken)
      - 25
-     - 34
    * - through the unwrapper, to the edge ``T`` at which the sample leaves it
-     - 2
      - 2
    * - ``T`` to the edge that ends the first cycle in which the sounding is
        offered
      - 12
-     - 12
    * - sample to sounding
      - 92
-     - 101
 
 Samples that the reader issues after their segment has closed wait less
 for the look-ahead, so their latency is up to two cycles shorter. The
-latency from the unwrapper to the sounding port stays the respin's 12
-cycles, which the respin's slip-crossing runs measure. The testbench's
-reference frames show the 9 added cycles: in run ``fast_function``
-(``signoff run`` of ``adelaide_ibp_fast``, 7.400 ns) the sounding of case
-``slip_two`` comes at cycle 219 of its frame and that of ``slip_pair`` at
-cycle 133, against 210 and 124 for the respin's RTL on the same bench at
-7.400 ns (``make bench_periods``).
+testbench's reference frames give the same figures as for the respin: in
+the grade's bench run at 7.400 ns the sounding of case ``slip_two`` comes
+at cycle 210 of its frame and that of ``slip_pair`` at cycle 124 (``make
+fast_function``).
 
-Descriptor queues
-~~~~~~~~~~~~~~~~~
+Release 1.4's grade ran the CORDIC at one iteration a stage and the
+coherence test over two stages, 9 cycles more from sample to sounding
+(101). Those stages had been sized from the respin's layout timed at
+7.400 ns (up to -0.339 ns in the CORDIC and -0.231 ns in the coherence
+test, ``make fast_baseline``), which was synthesized and placed for
+8.51 ns. Synthesized and laid out for 7.400 ns, the respin's RTL meets
+every rule of the grade (``runs/fast9.rst``), so release 1.5 takes them
+out. A stage may be added again only ahead of the unwrapper, and only where
+a routed layout at 7.400 ns with the clock rules met shows a path that the
+flow cannot close. The unwrapper-to-port latency stays 12 cycles.
 
-The queues keep four entries each, as in the respin. The reader pops a
-descriptor when it issues the segment's last sample, which the added stages
-do not move. The unwrapper pops when the segment's first sample reaches it,
-9 cycles later than in the respin. A segment's first sample reaches the
-unwrapper at most 53 + 34 = 87 cycles after it is accepted (78 in the
-respin), and
-sooner in a segment shorter than 51 samples, which the reader issues once
-the segment has closed. With segments of 32 samples or more, descriptors
-are pushed at least 33 cycles apart, and three such intervals (99 cycles)
-exceed 87 cycles, so at most three descriptors are queued and the input
-never waits on a queue. The added stages only delay the first sample, so
-the start value and rate of a descriptor, ready at most 25 cycles after
-the first of four pushes, still come ahead of it.
+Power and area
+~~~~~~~~~~~~~~
 
-With shorter segments, a header can wait on a full queue. A full
-reader queue empties when the reader issues the last sample of its oldest
-segment, at most the look-ahead after that segment closes, as in the
-respin. A full unwrapper queue empties when the first sample of its oldest
-segment reaches the unwrapper. That segment has closed, so the reader
-issues the sample at once if it has not yet done so, and the sample arrives
-34 cycles after its issue. Both waits stay inside the 64 cycles of the
-interface.
+The grade's power at the sign-off's workload is at most 62.0 mW, and its
+standard cells, counted without the macros as the sign-off counts
+``cell_area_um2``, take at most 900,000 um2. The base draws 50.95 mW at
+8.51 ns, which is 58.6 mW scaled to 7.400 ns by the clock. Registers and
+their clock draw 86 % of it, about 5.6 uW a register at 7.400 ns and about
+2.5 uW more in the tree, so power follows the register count. Release 1.4's
+grade had 1,037 registers more than the respin's RTL and drew 66.07 mW on
+942,679 um2 (``runs/power14.rst``). The grade of release 1.5 draws
+57.13 mW on 874,463 um2 (run ``fast12``).
 
 Design budgets
 ~~~~~~~~~~~~~~
@@ -769,40 +714,33 @@ least 0.30 ns early. Under the derate the early schedule counts at 0.95 of
 its value (0.285 ns), which leaves about +0.17 ns. The register sinks of
 ``clk`` keep a spread of at most 0.25 ns, so that the whole tree, the early
 macro leaves included, stays within the 0.6 ns skew limit, with insertion
-delay at most 3.0 ns.
+delay at most 3.0 ns. The early schedule is a timing budget, not padding,
+so power recovery leaves those leaves as they are.
 
 The stream port registers are placed on clock leaves no later than the
 base's. An output register loses 1.05 ns of port slack for each nanosecond
-of clock latency, and ``smp_ready`` keeps only 0.17 ns at 7.400 ns on the
-base's tree. The sample inputs have 7.400 - 3.8 = 3.60 ns to the first
+of clock latency. The sample inputs have 7.400 - 3.8 = 3.60 ns to the first
 flop.
 
-The tree builder alone does not meet these rules in the grade at a skew
-bound of 0.1 ns: its tree is about 0.35 ns later than the base's, because it
-pads branches with buffers against its own estimate of the latest branch
-(runs ``fast2`` to ``fast4``). At a bound of 0.2 ns, on the grade's
-placement, it builds a tree whose registers lie within 0.114 ns of each
-other with the sounding registers in time at every corner; at 0.1 and
-0.3 ns its trees came about 0.3 ns later (run ``fast7``). The grade's flow
-builds the tree at 0.2 ns and balances it after it is built, on placement
-estimates, and again at global route, on global routing estimates, which
-follow extraction within -0.036 to +0.014 ns at every register once each
-estimate ends the incremental global route first: it takes padding buffers
-out of the latest branches and speeds them up in turn (a larger buffer, or
-a clock cell hung one level higher past a buffer), brings the sounding
-registers no later than the base's at every corner, and delays the earliest
-branches (a buffer ahead, a smaller cell, or a buffer ahead with the cell a
-size larger), never past the sounding registers' aim. It changes nothing
-between the read macros' early leaves and their capture registers, and
-never moves a cell across a clock gate. On the routed grade of run
-``fast7`` the insertion is 1.689 ns, the whole skew 0.498 ns, the register
-spread 0.196 ns, the read macros' pins 0.410 to 0.432 ns early, and the
-sounding registers at least 0.034 ns ahead of the base's at every corner
-(``make fast_checks``).
+The grade's flow builds the tree at a skew bound of 0.2 ns. On the grade's
+placement that tree keeps the register sinks within 0.126 ns of each other
+and the sounding registers ahead of the base's at every corner, where trees
+built at 0.1 and 0.3 ns spread their registers over 0.434 and 0.389 ns
+(run ``fast11``). The sounding registers are held to the base's at the tree
+stage, on placement estimates, and again at global route, on global routing
+estimates, by taking delay buffers out above them and by larger buffers on
+their branches. Nothing between the read macros' early leaves and their
+capture registers is changed.
 
-``smp_ready`` comes from logic behind registers, not straight from a
-register, so the port rule covers the 66 sounding registers, and
-``smp_ready`` is held by its port budget in the sign-off's timing.
+``smp_ready`` leaves its register through logic, so the port rule covers
+the 66 sounding registers, and ``smp_ready`` is held by its port budget in
+the sign-off's timing.
+
+Power recovery at global route makes cells smaller until the setup slack
+falls to 0.15 ns, about what the slack loses from global route to
+sign-off. The paths from the sample inputs to their first registers and
+from the last registers to the stream outputs are held out of it, since
+the chip's budgets are read from their slack.
 
 Utilization, counted as in Floorplan, is at most 57% in the base's
 outline, where the base routes at 53.8%. Of the core of
@@ -812,6 +750,8 @@ standard cells, about 12% more than the 858,794 um2 of the base.
 The unwrapper loop keeps at least 0.7 ns of setup slack on the routed
 speed grade, the time that the respin's hysteresis took when wired from
 spare cells (2.440 - 1.752 = 0.69 ns), so that a like change can again be
-made in metal. The speed grade synthesizes the hysteresis with the rest of
-the unwrapper. On the respin's layout timed at 7.400 ns the path from
-``ch_pass`` into ``reference`` has +0.642 ns (``make fast_baseline``).
+made in metal. The flow's repair aims the loop at 1.5 ns of slack, and
+power recovery keeps that aim. The speed grade synthesizes the hysteresis
+with the rest of the unwrapper. On the respin's layout timed at 7.400 ns
+the path from ``ch_pass`` into ``reference`` has +0.642 ns (``make
+fast_baseline``).
