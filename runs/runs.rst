@@ -459,3 +459,35 @@ router's markers.
      - 0
      - 874,463
      - :doc:`fast9`
+   * - ``signoff12``
+     - one clean-checkout ``make signoff`` of 030ff25, base: SIGNOFF PASS
+       (29 passed); DEF identical to release 1.3's
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff12`
+   * - ``eco8``
+     - the same ``make signoff``, respin: SIGNOFF PASS (30 passed); DEF
+       identical to release 1.3's
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff12`
+   * - ``fast13``
+     - the same ``make signoff``, speed grade on the respin's RTL at
+       7.400 ns: SIGNOFF PASS (30 passed), both goals met (57.13 mW,
+       874,463 um2); the grade's own checks pass; DEF identical to
+       ``fast12``
+     - +0.153
+     - 0
+     - +0.067
+     - 1 track
+     - 0
+     - 874,463
+     - :doc:`signoff12`

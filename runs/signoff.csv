@@ -47,7 +47,7 @@ adelaide_ibp_eco,setup_slack_ns,0.772163
 adelaide_ibp_eco,synth_cells,44941
 adelaide_ibp_eco,timed_endpoints,41029
 adelaide_ibp_eco,wire_length_um,2.45568e+06
-adelaide_ibp_fast,bench_cycles,32079
+adelaide_ibp_fast,bench_cycles,32058
 adelaide_ibp_fast,bench_header_hold_cycles,3
 adelaide_ibp_fast,bench_sample_stall_cycles,0
 adelaide_ibp_fast,bench_sample_stall_cycles_mix,0
@@ -56,18 +56,18 @@ adelaide_ibp_fast,bench_segment_gap_cycles,1
 adelaide_ibp_fast,bench_segment_gap_cycles_mix,1
 adelaide_ibp_fast,bench_segment_gap_cycles_seg512,1
 adelaide_ibp_fast,bench_table_access_wait_cycles,6
-adelaide_ibp_fast,bench_workload_end_ns,237388
+adelaide_ibp_fast,bench_workload_end_ns,237233
 adelaide_ibp_fast,bench_workload_start_ns,179446
-adelaide_ibp_fast,cell_area_um2,942679
+adelaide_ibp_fast,cell_area_um2,874463
 adelaide_ibp_fast,core_area_um2,3.44179e+06
 adelaide_ibp_fast,die_area_um2,3.47369e+06
-adelaide_ibp_fast,excepted_endpoints,5652
+adelaide_ibp_fast,excepted_endpoints,5544
 adelaide_ibp_fast,exceptions,14
-adelaide_ibp_fast,hold_slack_ns,0.071556
+adelaide_ibp_fast,hold_slack_ns,0.066667
 adelaide_ibp_fast,max_delays_ns,47.4
 adelaide_ibp_fast,period_ns,7.4
-adelaide_ibp_fast,power_mw,66.0703
-adelaide_ibp_fast,setup_slack_ns,0.160441
-adelaide_ibp_fast,synth_cells,46919
-adelaide_ibp_fast,timed_endpoints,47410
-adelaide_ibp_fast,wire_length_um,2.57426e+06
+adelaide_ibp_fast,power_mw,57.1247
+adelaide_ibp_fast,setup_slack_ns,0.152533
+adelaide_ibp_fast,synth_cells,46928
+adelaide_ibp_fast,timed_endpoints,41107
+adelaide_ibp_fast,wire_length_um,2.49777e+06
