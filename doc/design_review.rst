@@ -305,7 +305,7 @@ sign-off in release 1.5's clean-checkout ``make signoff``.
      - ``fast12``: loop +1.581 ns in the flow, ``smp_ready`` +0.783 ns at
        sign-off (+0.758 ns without recovery), sounding registers ahead of
        the base's at every corner; ``make fast_path_report`` on
-       ``fast13``'s parasitics
+       ``fast13``'s parasitics: loop 1.625 ns, at least 0.7
    * - G3
      - A stage after the unwrapper, in the ray index or the bilinear unit,
        would lengthen the unwrapper-to-port latency that the locked respin

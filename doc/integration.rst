@@ -180,18 +180,18 @@ constraints of ``constraints/fast/`` beside those of the other levels.
        (``doc/specification.rst``, Speed grade)
    * - ``clk`` insertion at slow, ``make clock_check``
      - 1.752 ns (runs ``signoff6``, ``signoff9``)
-     - 1.689 ns, whole skew 0.498 ns, register spread 0.196 ns (run
-       ``fast8``)
+     - 1.633 ns, whole skew 0.517 ns, register spread 0.126 ns (run
+       ``fast13``)
    * - clock-to-output of ``snd_valid`` in the slow Liberty view
      - 2.785 ns (release 1.3's views)
-     - 2.171 ns (``runs/release14.rst``); the sounding registers are clocked no
+     - 2.185 ns (``runs/release15.rst``); the sounding registers are clocked no
        later than the base's
    * - workload power and static IR drop at sign-off
      - 50.9 mW, 2.264 mV (0.19%)
-     - 66.1 mW, 3.234 mV (0.27%) (run ``fast8``)
+     - 57.1 mW, 3.224 mV (0.27%) (run ``fast13``)
    * - placed cells, spares
      - 55,324 placed cells; 2,034 spares
-     - 58,514 placed cells; 2,038 spares, none used (run ``fast8``)
+     - 57,907 placed cells; 2,038 spares, none used (run ``fast13``)
    * - masks
      -
      - all new: the grade is a new layout, not a metal respin

@@ -1,6 +1,123 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is the design of commit 030ff25. It takes the speed grade
+``adelaide_ibp_fast`` back to the respin's RTL and latency and recovers its
+power and area; the base and the respin are unchanged, their final DEF byte
+for byte release 1.3's. Release 1.4's grade, at 101 cycles from sample to
+sounding, is superseded.
+
+Release 1.5 is signed off by runs ``signoff12`` (``adelaide_ibp``, 29
+checks passed), ``eco8`` (``adelaide_ibp_eco``, 30) and ``fast13``
+(``adelaide_ibp_fast``, 30, the goals ``power_mw`` and ``cell_area_um2``
+among them) of one clean-checkout ``make signoff``, recorded in
+``runs/signoff.csv``, with no row in ``signoff/pending``, and by
+``signoff run --release`` of each level on the same build, each in its own
+folder: SIGNOFF PASS for ``adelaide_ibp`` (30 passed), ``adelaide_ibp_eco``
+(31) and ``adelaide_ibp_fast`` (31), after which ``make handoff``, ``make
+eco_handoff`` and ``make fast_handoff`` wrote the hand-off views
+(``runs/release15.rst``). The records are ``runs/power14.rst``,
+``runs/fast9.rst`` and ``runs/signoff12.rst``.
+
+Closed in release 1.5:
+
+* The lock: the grade's limits gain ``power_mw`` at most 62.0 and
+  ``cell_area_um2`` at most 900,000; both stood in ``signoff/pending``
+  until run ``fast12`` met them.
+* Where release 1.4's power and area were (run ``power14``): the grade's
+  7.5 mW over the base scaled to 7.400 ns lay in its 1,046 added registers
+  (5.9 mW) and their clock tree (2.1 mW).
+* RTL: the grade is the respin's RTL, with no patch of its own; no path
+  needed a stage (run ``fast9``). 92 cycles from sample to sounding, 12
+  from the unwrapper to the port (``doc/specification.rst``, Speed grade).
+  ``make fast_function`` and ``make bench_periods`` pass every run of
+  ``design_fast.json`` at 7.400 ns, in both simulators (12 of 12, alike).
+* Flow: the tree as the tree builder lays it at 0.2 ns, judged again
+  against trees at 0.1 and 0.3 ns (run ``fast11``); the register-spread
+  balancing is taken out, since the built tree keeps the registers within
+  0.137 ns where the balancing had left 0.193 ns (runs ``fast9`` and
+  ``fast10``); the stream port guard stays at the tree stage and at global
+  route; power recovery at global route keeps 0.15 ns of setup slack and
+  holds the stream port paths out (run ``fast12``).
+* Sign-off: run ``fast13``, SIGNOFF PASS at 7.400 ns, 57.13 mW and
+  874,463 um2; the grade's own checks pass; the loop keeps 1.625 ns.
+
+Open in release 1.5:
+
+* The skew bound of 0.2 ns was read from three trees on one placement;
+  the tree builder's latency does not follow the bound in order, so a new
+  placement must be judged again.
+* ``smp_ready`` leaves its register through logic, so the port rule covers
+  the 66 sounding registers, and ``smp_ready`` is held by its port budget
+  (+0.783 ns at slow in ``fast13``).
+* The sounding registers' margin against the base's (0.041 ns at the worst
+  corner) comes from the tree as built, since the port margin is 0.
+* Mutants 96 and 98 survive at every level; the bench is locked, so no
+  better test was added.
+
+The grade of release 1.4 against that of release 1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (``fast8``, ``signoff11``)
+     - release 1.5 (``fast13``, ``signoff12``)
+   * - power at the workload, 7.400 ns
+     - 66.07 mW
+     - 57.12 mW
+   * - clock network
+     - 18.18 mW
+     - 15.23 mW
+   * - registers, spares included
+     - 40.80 mW
+     - 34.65 mW
+   * - combinational
+     - 2.40 mW
+     - 2.55 mW
+   * - macros
+     - 4.69 mW
+     - 4.69 mW
+   * - standard-cell area (``cell_area_um2``)
+     - 942,679 um2
+     - 874,463 um2
+   * - registers (spares left out)
+     - 6,914
+     - 5,877
+   * - latency, sample to sounding
+     - 101 cycles
+     - 92 cycles
+   * - setup slack, ``func`` at slow
+     - +0.160 ns
+     - +0.153 ns
+   * - hold slack at fast
+     - +0.072 ns
+     - +0.067 ns
+   * - utilization
+     - 56.24 %
+     - 54.26 %
+   * - ``clk`` insertion at slow
+     - 1.689 ns
+     - 1.633 ns
+   * - whole skew at slow, SRAM pins included
+     - 0.498 ns
+     - 0.517 ns
+   * - register spread at slow
+     - 0.196 ns
+     - 0.126 ns
+   * - read macros early at slow
+     - 0.410 to 0.432 ns
+     - 0.434 to 0.498 ns
+   * - unwrapper loop, ``ch_pass`` to ``reference``
+     - 1.943 ns
+     - 1.625 ns
+   * - static IR drop
+     - 3.234 mV (0.27 %)
+     - 3.224 mV (0.27 %)
+
 Release 1.4
 -----------
 

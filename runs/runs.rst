@@ -491,3 +491,14 @@ router's markers.
      - 0
      - 874,463
      - :doc:`signoff12`
+   * - ``release15``
+     - ``signoff run --release`` of the three levels on the clean build of
+       030ff25, each in its own folder: SIGNOFF PASS (31, 30 and 31
+       passed); hand-off views of the three levels written
+     - as ``signoff12``, ``eco8``, ``fast13``
+     - 0
+     - as ``signoff12``, ``eco8``, ``fast13``
+     - 0
+     - 0
+     - unchanged
+     - :doc:`release15`
