@@ -180,6 +180,8 @@ Findings F1 to F8 come from the review of the speed grade's plan, made
 before the grade's design work. Run ``fast7`` is the grade's layout, and
 run ``fast8`` its sign-off in release 1.4's clean-checkout ``make
 signoff`` (run ``fast5``, an earlier layout, missed the register spread).
+The same checks cover release 1.5's grade in run ``fast13``
+(``runs/signoff12.rst``).
 
 .. list-table::
    :header-rows: 1
