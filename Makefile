@@ -36,13 +36,26 @@ export FLOOR_SPARES ?= 0.065
 export FLOOR_HALO ?= 20
 export FLOOR_CHANNEL ?= 100
 export FLOOR_STRIP ?= 30
+# a measured ratio of placed to estimated area, a channel beside the middle zone other than the
+# face-to-face one, and another level's floorplan whose pin order along each edge is kept
+export FLOOR_PLACED_RATIO ?=
+export FLOOR_SIDE_CHANNEL ?=
+export FLOOR_PIN_ORDER ?=
+export FLOOR_NORTH_WEST_STRIP ?=
+export FLOOR_DELAY_CHANNEL ?=
+export FLOOR_STRIP_SOUTH_NORTH ?=
 export PLACE_DENSITY ?= 0.62
+# soft blockages over the face-to-face channels during global placement (empty: none)
+export PLACE_CHANNEL_BLOCKAGES ?=
 export PLACE_LOOP_SLACK ?= 1.5
 export SPARE_PITCH ?= 160
 export SPARE_SIDE_PITCH ?= 120
 export SPARE_APB_RADIUS ?= 200
 export SPARE_REACH ?= 150
 export SPARE_SHARE ?= 3
+# the reach (um) within which a wide macro's short side counts as facing the core's edge, for a
+# spare group between them (empty: none)
+export SPARE_EDGE_SITES ?=
 
 STAMPS = $(BUILD_DIR)/stamps
 LOGS = $(BUILD_DIR)/logs
@@ -83,7 +96,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sum
 		echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 
 $(STAMPS)/floorplan.sum: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$< $(FLOOR_FROM) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_GROWTH) $(FLOOR_SPARES) $(FLOOR_HALO) $(FLOOR_CHANNEL) $(FLOOR_STRIP))
+	$(call stamp,$< $(FLOOR_FROM) $(FLOOR_PIN_ORDER) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_GROWTH) $(FLOOR_SPARES) $(FLOOR_HALO) $(FLOOR_CHANNEL) $(FLOOR_STRIP) $(FLOOR_PLACED_RATIO) $(FLOOR_SIDE_CHANNEL) $(FLOOR_NORTH_WEST_STRIP) $(FLOOR_DELAY_CHANNEL) $(FLOOR_STRIP_SOUTH_NORTH))
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_stage,floorplan,flow/floorplan.tcl)
@@ -101,13 +114,13 @@ $(BUILD_DIR)/4_power.odb: $(STAMPS)/power.sum
 	$(call run_stage,power,flow/pdn.tcl)
 
 $(STAMPS)/global.sum: $(BUILD_DIR)/4_power.odb FORCE
-	$(call stamp,$< flow/place.tcl $(FLOW_COMMON),$(PNR_VERSION) $(PLACE_DENSITY))
+	$(call stamp,$< flow/place.tcl $(FLOW_COMMON),$(PNR_VERSION) $(PLACE_DENSITY) $(PLACE_CHANNEL_BLOCKAGES))
 
 $(BUILD_DIR)/5_global.odb: $(STAMPS)/global.sum
 	$(call run_stage,global,flow/place.tcl)
 
 $(STAMPS)/spares.sum: $(BUILD_DIR)/5_global.odb FORCE
-	$(call stamp,$< flow/spares.tcl $(FLOW_COMMON),$(PNR_VERSION) $(SPARE_PITCH) $(SPARE_SIDE_PITCH) $(SPARE_APB_RADIUS))
+	$(call stamp,$< flow/spares.tcl $(FLOW_COMMON),$(PNR_VERSION) $(SPARE_PITCH) $(SPARE_SIDE_PITCH) $(SPARE_APB_RADIUS) $(SPARE_EDGE_SITES))
 
 $(BUILD_DIR)/5_spares.odb: $(STAMPS)/spares.sum
 	$(call run_stage,spares,flow/spares.tcl)
@@ -323,6 +336,7 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 ifndef ECO_NESTED
 include eco/eco.mk
 include fast/fast.mk
+include compact/compact.mk
 endif
 
 # worst paths of the routed block in each mode, timed on the sign-off's extracted parasitics

@@ -46,17 +46,35 @@ proc setting {name low high} {
         fail "setting $name is $value, outside $low to $high"
     }
 }
-setting FLOOR_UTILIZATION 0.51 0.55
+# A level with its own outline gives its bounds: CHECK_FLOOR_UTILIZATION (the setting's range),
+# CHECK_UTILIZATION (the layout's range, %), CHECK_ASPECT_TOLERANCE (a fraction of 1.6) and
+# CHECK_EDGE_GAP (um from an edge macro to the core's edge, in place of rows along that edge).
+proc bound {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+setting FLOOR_UTILIZATION {*}[bound CHECK_FLOOR_UTILIZATION {0.51 0.55}]
 setting FLOOR_ASPECT 1.6 1.6
 setting FLOOR_HALO 20 1000
 setting FLOOR_CHANNEL 80 1000
-setting FLOOR_STRIP 25 1000
+set edge_gap [bound CHECK_EDGE_GAP ""]
+if {$edge_gap eq ""} {
+    setting FLOOR_STRIP 25 1000
+}
 
 # outline and utilization
 set core [$block getCoreArea]
 lassign [box_um $core] core_x0 core_y0 core_x1 core_y1
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-if {abs($aspect - 1.6) > 0.02} {
+set aspect_tolerance [bound CHECK_ASPECT_TOLERANCE ""]
+note "core aspect [format %.4f $aspect]"
+if {$aspect_tolerance ne ""} {
+    if {abs($aspect - 1.6) > 1.6 * $aspect_tolerance} {
+        fail "core aspect ratio [format %.4f $aspect], more than [format %.1f [expr {100 * $aspect_tolerance}]] % from 1.6"
+    }
+} elseif {abs($aspect - 1.6) > 0.02} {
     fail "core aspect ratio [format %.3f $aspect], not 1.6"
 }
 set cell_area 0.0
@@ -75,7 +93,13 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
 note "utilization [format %.2f $utilization] %"
-if {[info exists ::env(FLOOR_MAX_UTILIZATION)] && $::env(FLOOR_MAX_UTILIZATION) ne ""} {
+set utilization_range [bound CHECK_UTILIZATION ""]
+if {$utilization_range ne ""} {
+    lassign $utilization_range low high
+    if {$utilization < $low || $utilization > $high} {
+        fail "utilization [format %.2f $utilization] %, outside $low to $high"
+    }
+} elseif {[info exists ::env(FLOOR_MAX_UTILIZATION)] && $::env(FLOOR_MAX_UTILIZATION) ne ""} {
     # a level in another level's outline: a ceiling, since the outline is not sized to it
     if {$utilization > $::env(FLOOR_MAX_UTILIZATION)} {
         fail "utilization [format %.2f $utilization] %, over $::env(FLOOR_MAX_UTILIZATION)"
@@ -157,6 +181,18 @@ foreach macro $macros {
             }
         }
         if {$blocked} continue
+        if {$edge_gap ne ""} {
+            switch $side {
+                south { set gap [expr {$y0 - $core_y0}] }
+                north { set gap [expr {$core_y1 - $y1}] }
+                west { set gap [expr {$x0 - $core_x0}] }
+                east { set gap [expr {$core_x1 - $x1}] }
+            }
+            if {$gap < $edge_gap - 0.01} {
+                fail "$name: [format %.1f $gap] um from the $side edge, less than $edge_gap"
+            }
+            continue
+        }
         switch $side {
             south { set rows [rows_across $x0 $core_y0 $x1 [expr {$y0 - $halo}]] }
             north { set rows [rows_across $x0 [expr {$y1 + $halo}] $x1 $core_y1] }
@@ -296,6 +332,60 @@ foreach bterm [$block getBTerms] {
         foreach box [$pin getBoxes] {
             if {[[$box getTechLayer] getRoutingLevel] > 5} {
                 fail "port $name has a pin above Metal5"
+            }
+        }
+    }
+}
+
+# pin order along each edge against another level's floorplan (CHECK_PIN_ORDER, a DEF)
+set order_def [bound CHECK_PIN_ORDER ""]
+if {$order_def ne ""} {
+    if {[catch {open $order_def} file]} {
+        fail "cannot read $order_def"
+    } else {
+        set text [read $file]
+        close $file
+        if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> ox0 oy0 ox1 oy1]
+            || ![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> pin_count pin_text]} {
+            fail "$order_def gives no die area or no pins"
+        } else {
+            set pins [regexp -all -inline {\n *- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE \w+\s+\+ PORT\s+\+ LAYER \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $pin_text]
+            if {[llength $pins] / 8 != $pin_count} {
+                fail "$order_def: [expr {[llength $pins] / 8}] pins read of $pin_count"
+            }
+            set reference {}
+            foreach {- name x0 y0 x1 y1 x y} $pins {
+                set cx [expr {$x + ($x0 + $x1) / 2.0}]
+                set cy [expr {$y + ($y0 + $y1) / 2.0}]
+                set distances [list west [expr {$cx - $ox0}] east [expr {$ox1 - $cx}] south [expr {$cy - $oy0}] north [expr {$oy1 - $cy}]]
+                set best ""
+                foreach {side distance} $distances {
+                    if {$best eq "" || $distance < $least} {
+                        set best $side
+                        set least $distance
+                    }
+                }
+                dict lappend reference $best [list $name [expr {$best in {west east} ? $cy : $cx}]]
+            }
+            set here {}
+            foreach bterm [$block getBTerms] {
+                if {[$bterm getSigType] in {POWER GROUND}} continue
+                set place [pin_place $bterm]
+                if {$place eq ""} continue
+                lassign $place x y
+                set side [side_of $x $y]
+                dict lappend here $side [list [$bterm getName] [expr {$side in {west east} ? $y : $x}]]
+            }
+            foreach side {west east south north} {
+                set want [lmap item [lsort -real -index 1 [expr {[dict exists $reference $side] ? [dict get $reference $side] : {}}]] {lindex $item 0}]
+                set have [lmap item [lsort -real -index 1 [expr {[dict exists $here $side] ? [dict get $here $side] : {}}]] {lindex $item 0}]
+                if {$want ne $have} {
+                    set first 0
+                    while {[lindex $want $first] eq [lindex $have $first]} { incr first }
+                    fail "pin order on the $side edge differs from $order_def at place $first: [lindex $have $first] for [lindex $want $first]"
+                } else {
+                    note "pin order on the $side edge as in $order_def ([llength $have] pins)"
+                }
             }
         }
     }

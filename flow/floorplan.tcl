@@ -40,6 +40,11 @@ foreach inst [[block] getInsts] {
     }
 }
 set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth + $spares)}]
+# A level may correct the allowances by a measured ratio of placed to estimated area.
+set placed_ratio [expr {[info exists ::env(FLOOR_PLACED_RATIO)] ? $::env(FLOOR_PLACED_RATIO) : ""}]
+if {$placed_ratio ne ""} {
+    set placed_area [expr {$placed_area * $placed_ratio}]
+}
 
 # Another level's floorplan, when given, sets the die, the core, the macros and the pins, so
 # that this block drops into the same place on the chip.
@@ -158,14 +163,33 @@ lassign [macro_size [dict get $banks 0]] bank_width bank_height
 
 # zones
 set left [expr {$margin_x + $edge_gap}]
+# The delay lines' channel may be wider than the others, since the middle zone above them holds
+# no macro.
+set delay_channel $channel
+if {[info exists ::env(FLOOR_DELAY_CHANNEL)] && $::env(FLOOR_DELAY_CHANNEL) ne ""} {
+    set delay_channel $::env(FLOOR_DELAY_CHANNEL)
+}
+# The north-west pair may stand farther from the west edge than the south-west one, for a wider
+# strip where its channel meets the edge; beside it the middle zone holds no macro.
+set left_north $left
+if {[info exists ::env(FLOOR_NORTH_WEST_STRIP)] && $::env(FLOOR_NORTH_WEST_STRIP) ne ""} {
+    set left_north [expr {$margin_x + $::env(FLOOR_NORTH_WEST_STRIP) + $halo}]
+}
 set right [expr {$margin_x + $core_width - $edge_gap}]
 set bottom [expr {$margin_y + $edge_gap}]
 set top [expr {$margin_y + $core_height - $edge_gap}]
+# a strip of its own along the south and north edges, where the macros' long sides face them
+if {[info exists ::env(FLOOR_STRIP_SOUTH_NORTH)] && $::env(FLOOR_STRIP_SOUTH_NORTH) ne ""} {
+    set bottom [expr {$margin_y + $::env(FLOOR_STRIP_SOUTH_NORTH) + $halo}]
+    set top [expr {$margin_y + $core_height - $::env(FLOOR_STRIP_SOUTH_NORTH) - $halo}]
+}
 set west_end [expr {$left + $seg_width}]
 set east_start [expr {$right - $bank_width}]
 set middle_start [expr {($west_end + $east_start - $delay_width) / 2}]
 set side_gap [expr {$middle_start - $west_end}]
-if {$side_gap < 2 * $halo + $channel} {
+# the channel beside the middle zone, by default the face-to-face channel
+set side_channel [expr {[info exists ::env(FLOOR_SIDE_CHANNEL)] && $::env(FLOOR_SIDE_CHANNEL) ne "" ? $::env(FLOOR_SIDE_CHANNEL) : $channel}]
+if {$side_gap < 2 * $halo + $side_channel} {
     flow_fail "the core is too narrow for the zones: [format %.1f $side_gap] um between them"
 }
 set input_band [expr {$top - $bottom - 4 * $seg_height - 2 * $channel}]
@@ -199,8 +223,8 @@ if {$outline_def ne ""} {
     }
 } else {
     place_pair $upper_even $upper_odd $left $bottom $channel
-    place_pair $lower_even $lower_odd $left [expr {$top - 2 * $seg_height - $channel}] $channel
-    place_pair [lindex $delay_lines 0] [lindex $delay_lines 1] $middle_start $bottom $channel
+    place_pair $lower_even $lower_odd $left_north [expr {$top - 2 * $seg_height - $channel}] $channel
+    place_pair [lindex $delay_lines 0] [lindex $delay_lines 1] $middle_start $bottom $delay_channel
     place_pair [dict get $banks 0] [dict get $banks 1] $east_start $bottom $channel
     place_pair [dict get $banks 2] [dict get $banks 3] $east_start [expr {$top - 2 * $bank_height - $channel}] $channel
 }
@@ -223,6 +247,81 @@ proc port_names {pattern} {
         flow_fail "no port matches $pattern"
     }
     return $names
+}
+
+# Pins in another level's order: along each edge, the positions that place_pins chose are
+# given to the pins in the order in which that level's floorplan has them on the same edge.
+proc pin_edge {x0 y0 x1 y1 die} {
+    lassign $die dx0 dy0 dx1 dy1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    set distances [list west [expr {$x - $dx0}] east [expr {$dx1 - $x}] south [expr {$y - $dy0}] north [expr {$dy1 - $y}]]
+    set best ""
+    foreach {side distance} $distances {
+        if {$best eq "" || $distance < $least} {
+            set best $side
+            set least $distance
+        }
+    }
+    return [list $best [expr {$best in {west east} ? $y : $x}]]
+}
+
+proc order_pins {order_def} {
+    set file [open $order_def]
+    set text [read $file]
+    close $file
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> dx0 dy0 dx1 dy1]} {
+        flow_fail "$order_def gives no die area"
+    }
+    if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> pin_count pin_text]} {
+        flow_fail "$order_def has no pins"
+    }
+    set pins [regexp -all -inline {\n *- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE \w+\s+\+ PORT\s+\+ LAYER \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $pin_text]
+    if {[llength $pins] / 8 != $pin_count} {
+        flow_fail "$order_def: [expr {[llength $pins] / 8}] pins read of $pin_count"
+    }
+    set old {}
+    foreach {- name x0 y0 x1 y1 x y} $pins {
+        lassign [pin_edge [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] [list $dx0 $dy0 $dx1 $dy1]] side along
+        dict lappend old $side [list $name $along]
+    }
+    set die_box [[block] getDieArea]
+    set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+    set new {}
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set pin_list [$bterm getBPins]
+        if {[llength $pin_list] != 1} {
+            flow_fail "port [$bterm getName] has [llength $pin_list] pins, not one"
+        }
+        set pin [lindex $pin_list 0]
+        set box [$pin getBBox]
+        lassign [pin_edge [$box xMin] [$box yMin] [$box xMax] [$box yMax] $die] side along
+        dict lappend new $side [list $bterm $along [lindex [$pin getBoxes] 0]]
+    }
+    foreach side [dict keys $new] {
+        set here [lsort -real -index 1 [dict get $new $side]]
+        set names [lmap item [lsort -real -index 1 [expr {[dict exists $old $side] ? [dict get $old $side] : {}}]] {lindex $item 0}]
+        set here_names [lsort [lmap item $here {[lindex $item 0] getName}]]
+        if {[lsort $names] ne $here_names} {
+            flow_fail "the $side edge holds other pins than in $order_def"
+        }
+        # each pin's box, layer and place, taken before any is moved
+        set places {}
+        foreach item $here {
+            set box [lindex $item 2]
+            lappend places [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach name $names place $places {
+            set bterm [[block] findBTerm $name]
+            set pin [lindex [$bterm getBPins] 0]
+            odb::dbBPin_destroy $pin
+            set pin [odb::dbBPin_create $bterm]
+            lassign $place layer x0 y0 x1 y1
+            odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+            $pin setPlacementStatus PLACED
+        }
+    }
 }
 
 set input_band_bottom [expr {$bottom + 2 * $seg_height + $channel + $halo}]
@@ -258,6 +357,9 @@ if {$outline_def ne ""} {
     set_io_pin_constraint -pin_names [port_names apb_*] -region top:$middle_start-$middle_end
     set_io_pin_constraint -pin_names [concat [port_names scan_*] [port_names test_mode]] -region bottom:$middle_start-$middle_end
     place_pins -hor_layers Metal3 -ver_layers Metal4
+    if {[info exists ::env(FLOOR_PIN_ORDER)] && $::env(FLOOR_PIN_ORDER) ne ""} {
+        order_pins $::env(FLOOR_PIN_ORDER)
+    }
 }
 
 set report [open $reports/floorplan.rpt w]
@@ -270,6 +372,10 @@ puts $report "core                [format %10.1f $core_width] x [format %.1f $co
 puts $report "core area           [format %10.0f [expr {$core_width * $core_height}]] um2"
 if {$outline_def ne ""} {
     puts $report "outline, macros, pins from $outline_def"
+}
+if {$placed_ratio ne ""} {
+    puts $report "placed area ratio   [format %10.3f $placed_ratio]"
+    puts $report "placed estimate     [format %10.0f $placed_area] um2"
 }
 puts $report "expected utilization [format %9.1f [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]] %"
 puts $report "zone gaps           [format %10.1f $side_gap] um beside the middle zone, [format %.1f $input_band] um input band"

@@ -114,6 +114,33 @@ proc channel_flops {} {
     return $held
 }
 
+# A level may keep other logic out of the face-to-face channels during global placement, with a
+# soft blockage over each, so that only the flops held beside the pins stand there; logic placed
+# in a channel reaches the rest of its unit only round the macros.
+proc channel_blockages {} {
+    set halo [dbu $::env(FLOOR_HALO)]
+    set blockages {}
+    foreach south [macro_insts] {
+        if {[$south getOrient] ne "MX"} continue
+        set box [$south getBBox]
+        set partner ""
+        foreach north [macro_insts] {
+            set other [$north getBBox]
+            if {[$north getOrient] eq "R0" && [$other xMin] == [$box xMin] && [$other yMin] > [$box yMax]
+                && ($partner eq "" || [$other yMin] < [[$partner getBBox] yMin])} {
+                set partner $north
+            }
+        }
+        if {$partner eq ""} continue
+        set blockage [odb::dbBlockage_create [block] [$box xMin] [expr {[$box yMax] + $halo}] \
+            [$box xMax] [expr {[[$partner getBBox] yMin] - $halo}]]
+        $blockage setSoft
+        lappend blockages $blockage
+    }
+    utl::report "channel blockages: [llength $blockages] during global placement"
+    return $blockages
+}
+
 proc cell_counts {} {
     set placed 0
     set buffers 0
@@ -172,7 +199,14 @@ switch $::env(FLOW_STAGE) {
     global {
         load_stage 4_power
         set held [channel_flops]
+        set blockages {}
+        if {[info exists ::env(PLACE_CHANNEL_BLOCKAGES)] && $::env(PLACE_CHANNEL_BLOCKAGES) ne ""} {
+            set blockages [channel_blockages]
+        }
         global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+        foreach blockage $blockages {
+            odb::dbBlockage_destroy $blockage
+        }
         foreach inst $held {
             $inst setPlacementStatus PLACED
         }

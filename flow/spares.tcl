@@ -252,6 +252,22 @@ foreach macro [macro_insts] {
         }
     }
 }
+# A level may add a group beside each short side of a wide macro that faces the core's edge, in
+# the strip of rows between them, where the groups along the long sides do not reach.
+if {[info exists ::env(SPARE_EDGE_SITES)] && $::env(SPARE_EDGE_SITES) ne ""} {
+    set edge_reach [dbu $::env(SPARE_EDGE_SITES)]
+    foreach macro [macro_insts] {
+        set box [$macro getBBox]
+        if {[$box dx] < [$box dy]} continue
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box xMin] - [$core xMin] < $edge_reach} {
+            lappend sites [list side [expr {([$core xMin] + [$box xMin] - $halo) / 2}] $middle 1]
+        }
+        if {[$core xMax] - [$box xMax] < $edge_reach} {
+            lappend sites [list side [expr {([$core xMax] + [$box xMax] + $halo) / 2}] $middle 1]
+        }
+    }
+}
 set side_count [expr {[llength $sites] - 2}]
 set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
 set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
