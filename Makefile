@@ -45,6 +45,9 @@ export FLOOR_NORTH_WEST_STRIP ?=
 export FLOOR_DELAY_CHANNEL ?=
 export FLOOR_STRIP_SOUTH_NORTH ?=
 export PLACE_DENSITY ?= 0.62
+# TopMetal1 straps at the offset that crosses the most row length with both nets ("rows"), or
+# at the released levels' 13.6 um (empty)
+export PDN_STRAP_OFFSET ?=
 # soft blockages over the face-to-face channels during global placement (empty: none)
 export PLACE_CHANNEL_BLOCKAGES ?=
 export PLACE_LOOP_SLACK ?= 1.5
@@ -108,7 +111,7 @@ $(BUILD_DIR)/3_scan.odb: $(STAMPS)/scan.sum
 	$(call run_stage,scan,flow/scan.tcl)
 
 $(STAMPS)/power.sum: $(BUILD_DIR)/3_scan.odb FORCE
-	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),$(PNR_VERSION) $(PDN_STRAP_OFFSET))
 
 $(BUILD_DIR)/4_power.odb: $(STAMPS)/power.sum
 	$(call run_stage,power,flow/pdn.tcl)
@@ -254,7 +257,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
 
 .PHONY: test model_test function early signoff
-test: model_test function eco_function fast_function bench_periods check equiv early
+test: model_test function eco_function fast_function bench_periods check equiv early compact_place_check compact_early
 
 model_test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -273,15 +276,19 @@ equiv_final: $(BUILD_DIR)/12_final.v
 # the whole block from the sources to GDS, the sign-off command and the project's own checks;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# The three levels are built and checked first, then each is signed off in a run of its own, and
-# the grade's loop path is reported on its sign-off parasitics.
+# The four levels are built and checked first, then each is signed off in a run of its own, and
+# the grade's and the derivative's loop paths are reported on their sign-off parasitics.
 signoff: bench_periods gds check clock_check spare_check scan_check reset_check equiv_final spare_list \
-		eco_gds eco_equiv eco_checks eco_spare_list gds_compare fast_gds fast_equiv fast_spare_list
+		eco_gds eco_equiv eco_checks eco_spare_list gds_compare fast_gds fast_equiv fast_spare_list \
+		compact_gds compact_equiv compact_spare_list compact_power_sources_check
 	$(MAKE) --no-print-directory fast_checks
+	$(MAKE) --no-print-directory compact_checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_DESIGN)
 	signoff run signoff/$(FAST_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FAST_DESIGN)
+	signoff run signoff/$(COMPACT_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(COMPACT_DESIGN)
 	$(MAKE) --no-print-directory fast_path_report
+	$(MAKE) --no-print-directory compact_path_report
 
 # power, cell area and registers of a level by group and unit, from its sign-off power run
 POWER_LEVEL ?= $(DESIGN)

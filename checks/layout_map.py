@@ -2,7 +2,11 @@
 instance name starts with, macros in grey, and, when a congestion report of the global router is
 given, each overflowing gcell in red over the cells.
 
-usage: layout_map.py DEF LEF [LEF ...] --out PNG [--congestion RPT] [--um-per-pixel N]
+usage: layout_map.py DEF LEF [LEF ...] --out PNG [--congestion RPT] [--groute-log LOG] [--um-per-pixel N]
+
+The router writes its congestion report when it begins the extra iterations that remove what is
+left, so the red gcells show that state; --groute-log reads the total of the router's final
+congestion report from the stage's log, and the script stops if the log has none.
 
 It prints the cells of each unit and the overflow by region of 100 um, so that the picture and
 the numbers come from one reading.
@@ -109,6 +113,7 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--congestion")
+    parser.add_argument("--groute-log")
     parser.add_argument("--um-per-pixel", type=float, default=2.0)
     args = parser.parse_args()
 
@@ -155,6 +160,14 @@ def main():
         print(f"overflowing gcells {len(items)}, overflow {sum(i[0] for i in items)} tracks")
         for (x, y), overflow in sorted(regions.items(), key=lambda kv: -kv[1])[:12]:
             print(f"overflow at x {x:5d} to {x + 100:5d}, y {y:5d} to {y + 100:5d} um: {overflow} tracks")
+
+    if args.groute_log:
+        text = open(args.groute_log).read()
+        finals = re.findall(r"Final congestion report:.*?\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)", text, re.S)
+        if not finals:
+            sys.exit(f"layout_map: {args.groute_log} holds no final congestion report")
+        for resource, demand, usage, horizontal, vertical, total in finals:
+            print(f"router's final congestion report: usage {usage} %, overflow {horizontal} horizontal, {vertical} vertical, {total} in all")
 
     write_png(args.out, width, height, pixels)
     print(f"wrote {args.out} ({width} x {height})")

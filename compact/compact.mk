@@ -43,6 +43,11 @@ COMPACT_DELAY_CHANNEL ?= 102
 COMPACT_STRIP_SOUTH_NORTH ?= 16
 # spare groups beside the short sides of wide macros that face the core's edge
 COMPACT_SPARE_EDGE_SITES ?= 60
+# TopMetal1 straps at the offset that crosses the most row length with a strap of each net: at
+# the base's 13.6 um neither net's strap crossed the 59 um of rows beside the delay lines on the
+# east, whose VDD rails were fed through a short piece of strap, and the static drop on VDD was
+# 1.48 % there against 0.09 % on VSS (run compact6)
+COMPACT_STRAP_OFFSET ?= rows
 # The base derates Metal2 and Metal3 by 0.65 and 0.5 to shorten detailed routing; in this outline
 # the rows are 67 % full and the derating left 90 tracks of overflow (run compact1).
 COMPACT_LAYER_ADJUSTMENTS ?= Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
@@ -56,7 +61,7 @@ COMPACT_DENSITY ?= 0.76
 
 COMPACT_FLOW = ECO_NESTED=1 BUILD_DIR=$(COMPACT_DIR) RTL_FILES="$(COMPACT_RTL)" \
 	FLOOR_UTILIZATION=$(COMPACT_UTILIZATION) FLOOR_PLACED_RATIO=$(COMPACT_PLACED_RATIO) \
-	FLOOR_CHANNEL=$(COMPACT_CHANNEL) FLOOR_STRIP=$(COMPACT_STRIP) FLOOR_SIDE_CHANNEL=$(COMPACT_SIDE_CHANNEL) FLOOR_NORTH_WEST_STRIP=$(COMPACT_NORTH_WEST_STRIP) FLOOR_DELAY_CHANNEL=$(COMPACT_DELAY_CHANNEL) FLOOR_STRIP_SOUTH_NORTH=$(COMPACT_STRIP_SOUTH_NORTH) SPARE_EDGE_SITES=$(COMPACT_SPARE_EDGE_SITES) \
+	FLOOR_CHANNEL=$(COMPACT_CHANNEL) FLOOR_STRIP=$(COMPACT_STRIP) FLOOR_SIDE_CHANNEL=$(COMPACT_SIDE_CHANNEL) FLOOR_NORTH_WEST_STRIP=$(COMPACT_NORTH_WEST_STRIP) FLOOR_DELAY_CHANNEL=$(COMPACT_DELAY_CHANNEL) FLOOR_STRIP_SOUTH_NORTH=$(COMPACT_STRIP_SOUTH_NORTH) SPARE_EDGE_SITES=$(COMPACT_SPARE_EDGE_SITES) PDN_STRAP_OFFSET=$(COMPACT_STRAP_OFFSET) \
 	FLOOR_PIN_ORDER=$(COMPACT_PIN_ORDER) PLACE_DENSITY=$(COMPACT_DENSITY) PLACE_CHANNEL_BLOCKAGES=$(COMPACT_CHANNEL_BLOCKAGES) \
 	ROUTE_LAYER_ADJUSTMENTS="$(COMPACT_LAYER_ADJUSTMENTS)"
 
@@ -94,8 +99,9 @@ compact_checks: $(COMPACT_DIR)/12_final.odb $(COMPACT_DIR)/sources.sum
 $(COMPACT_DIR)/12_final.odb $(COMPACT_DIR)/12_final.v: compact_final ;
 
 # equivalence of the derivative's routed netlist with the respin's RTL
+COMPACT_EQUIV_THREADS ?= 8
 compact_equiv: $(COMPACT_DIR)/12_final.v
-	$(MAKE) --no-print-directory equiv $(COMPACT_FLOW) EQUIV_THREADS=8 EQUIV_WALL_S=1500 \
+	$(MAKE) --no-print-directory equiv $(COMPACT_FLOW) EQUIV_THREADS=$(COMPACT_EQUIV_THREADS) EQUIV_WALL_S=1500 \
 		EQUIV_NETLIST=$(COMPACT_DIR)/12_final.v EQUIV_DIR=$(COMPACT_DIR)/equiv_final
 
 # worst paths on the derivative's sign-off parasitics, the 2P 512x32 read paths among them; the
@@ -113,13 +119,32 @@ compact_spare_list: $(COMPACT_DIR)/12_final.odb
 compact_early: $(COMPACT_DIR)/8_place.def
 	signoff run signoff/$(COMPACT_DESIGN).toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/compact_early
 
-# the derivative's views for the SoC
+# the derivative's views for the SoC: abstract, netlist, Liberty and SPEF at each corner, each
+# corner in a session of its own, the constraints, the GDS and the spare list
 .PHONY: compact_handoff
-compact_handoff: $(COMPACT_DIR)/12_final.odb
+compact_handoff: $(COMPACT_DIR)/12_final.odb compact_gds
 	$(MAKE) --no-print-directory handoff ECO_NESTED=1 BUILD_DIR=$(COMPACT_DIR)
 	$(MAKE) --no-print-directory compact_spare_list
+	cp $(COMPACT_DIR)/final/$(DESIGN).gds $(COMPACT_DIR)/reports/spare_list.rpt $(COMPACT_DIR)/handoff/
+	@ls $(COMPACT_DIR)/handoff
 
 # the chip's TopMetal2 landing points on the derivative's TopMetal1 straps, for the IR drop
-.PHONY: compact_power_sources
+.PHONY: compact_power_sources compact_power_sources_check
 compact_power_sources: $(COMPACT_DIR)/12_final.odb
 	python3 flow/power_sources.py $(COMPACT_DIR)/12_final.def signoff/power_sources_compact.toml
+
+# the committed landing points against those of the layout as built
+compact_power_sources_check: $(COMPACT_DIR)/12_final.odb
+	python3 flow/power_sources.py $(COMPACT_DIR)/12_final.def $(COMPACT_DIR)/power_sources.toml
+	cmp signoff/power_sources_compact.toml $(COMPACT_DIR)/power_sources.toml || \
+		{ echo "signoff/power_sources_compact.toml differs from the layout's straps: make compact_power_sources"; exit 1; }
+
+# pictures of the derivative's placement with the router's congestion report, for the run records
+.PHONY: compact_map
+compact_map: $(COMPACT_DIR)/10_groute.odb
+	python3 checks/layout_map.py $(COMPACT_DIR)/8_place.def $(SG13G2)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		$(SRAM_KINDS:%=$(SG13G2)/sg13g2_sram/lef/%.lef) --out $(COMPACT_DIR)/congestion.png \
+		$(if $(wildcard $(COMPACT_DIR)/reports/congestion.rpt),--congestion $(COMPACT_DIR)/reports/congestion.rpt) \
+		--groute-log $(COMPACT_DIR)/logs/groute.log
+
+$(COMPACT_DIR)/10_groute.odb: compact_groute ;
