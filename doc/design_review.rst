@@ -325,6 +325,76 @@ sign-off in release 1.5's clean-checkout ``make signoff``.
        without the macros.
      - ``power14`` (942,679 um2 in release 1.4); ``fast13``'s goals
 
+Compact derivative
+------------------
+
+Findings H1 to H5 come from the review of the plan for the compact
+derivative ``adelaide_ibp_compact``, made before its layout. Runs
+``compact1`` to ``compact5`` are its layouts (``runs/compact1.rst``), and
+run ``compact6`` its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The outline was derived from placed areas, but the floorplan script
+       works from the synthesized area with allowances that came out 3.2%
+       under the placed area in the base (831,062 against 858,794 um2). At
+       70% the script would give a die of about 2,633,700 um2, 0.5% above
+       the goal's floor, and 71.1% placed utilization.
+     - serious
+     - The estimate is multiplied by the base's measured ratio of placed to
+       estimated area (1.033, ``FLOOR_PLACED_RATIO``), and the floorplan
+       check holds the routed utilization at 69 to 71%.
+     - ``compact5``: estimate 852,044 um2, placed 851,193 um2, core
+       2,642,782 um2, die 2,670,726 um2, routed utilization 69.79%;
+       ``compact6`` (die-area goal)
+   * - H2
+     - The IR drop was said to stay near 0.19%; the same current lands on
+       fewer TopMetal2 points, so about 0.25% is expected.
+     - minor
+     - Given as an estimate, measured by the derivative's sign-off, and the
+       chip's share stated in the integration notes.
+     - ``compact6`` (``ir``): 1.48% on VDD, where no strap of either net
+       crossed the rows beside the delay lines; ``compact8`` after the
+       straps' offset was set to cross them: 0.13% on VDD (1.58 mV) and
+       0.18% on VSS (2.21 mV) at 49.8 mW, under the estimate
+   * - H3
+     - "The base's limits" did not match the plan's own cell ceiling and
+       die band.
+     - minor
+     - The locked limits list the two changes (cells 110,000, die
+       2,620,000 to 2,727,000 um2).
+     - ``signoff validate`` and ``signoff lock`` of the locked file;
+       ``compact6`` (size and goals)
+   * - H4
+     - A root at the south-west corner cannot hold for ``apb_pclk``, whose
+       pin is on the north edge.
+     - minor
+     - Said of ``clk`` only; ``apb_pclk`` enters from the north as in the
+       base.
+     - ``make compact_checks`` on ``compact5``: ``clk`` 1.736 ns insertion,
+       0.328 ns skew at slow with the SRAM pins; ``apb_pclk`` 0.423 and
+       0.014 ns; floorplan check: ``clk`` and ``rst_n`` within 250 um of the
+       south-west corner
+   * - H5
+     - Spare reach over a 2P 512x32 needs groups along its long sides, whose
+       halo must stay at most 40.1 um (centre 109.9 um from each long side).
+     - minor
+     - The halo is 20 um round every macro, with groups along the long sides
+       at most 120 um apart, beside the short sides that face the core's
+       edge, and in strips of rows along the south and north edges.
+     - ``compact2`` (no rows under the edge macros: 282.2 um, the check
+       fails), ``compact3`` (156.7 and 151.8 um, the check fails);
+       ``compact5``: 1,739 spares, 3.17%, every point of a 5 um grid within
+       140.7 um
+
 Listed weaknesses
 -----------------
 

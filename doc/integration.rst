@@ -10,7 +10,10 @@ metal and via masks alone. ``adelaide_ibp_fast`` is the respin's function
 at 135 MHz (``clk`` 7.400 ns), laid out anew in the base's outline with the
 base's pins and pin order, so that it can take the base's place in the
 chip with new masks throughout (What differs in the speed grade, below).
-All three carry the module name ``adelaide_ibp``.
+``adelaide_ibp_compact`` is the respin's function at the base's clock in
+an outline 23% smaller, with its own die, pin positions and macro places
+(What differs in the compact derivative, below). All four carry the module
+name ``adelaide_ibp``.
 Figures name the run that made them and rest on the kit's standard-cell
 and SRAM Liberty, which the flow, the sign-off and the hand-off views all
 read.
@@ -200,4 +203,65 @@ The chip's timing must load the grade's Liberty views with its own clock
 of 7.400 ns; the base's views do not hold for it. The grade was signed off
 at 7.400 ns only: at a longer period its setup paths have more time, but no
 timing or bench run of the grade's layout at another period was made.
+
+What differs in the compact derivative
+--------------------------------------
+
+``adelaide_ibp_compact`` has the respin's function at the ports and
+registers, ``ID`` included, at the base's clocks and port budgets, laid out
+anew in a smaller outline (``doc/specification.rst``, Compact
+derivative). Its views are written by ``make compact_handoff`` under
+``build/adelaide_ibp_compact/handoff/``: abstract LEF, netlist, Liberty and
+SPEF at the three corners (each corner in a session of its own), the
+constraints of ``constraints/``, the GDS and the spare list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``adelaide_ibp`` and ``adelaide_ibp_eco``
+     - ``adelaide_ibp_compact``
+   * - die
+     - 2356.3 by 1474.2 um, 3,473,687 um2
+     - 2065.9 by 1292.8 um, 2,670,726 um2, with the core 4.8 um inside it
+       on the sides and one row (3.78 um) at the top and bottom
+   * - pins
+     - west: samples, ``clk`` and ``rst_n``; east: soundings; north: APB;
+       south: test ports; Metal3 west and east, Metal4 north and south
+     - the same sides, layers and order along each edge, at positions of
+       its own on the shorter edges; ``clk`` and ``rst_n`` within 250 um of
+       the south-west corner
+   * - supply pins
+     - TopMetal1 straps 2.2 um wide, VDD and VSS 6.2 um apart, each net
+       every 75.6 um from 13.6 um east of the core's edge
+     - the same straps from 23.76 um east of the core's edge, so that
+       both nets cross the rows beside the delay lines
+   * - the chip's TopMetal2 landing (straps every 200 um per supply, VDD at
+       50 um and VSS at 150 um above the die's bottom edge)
+     - 217 points per net
+     - 199 VDD and 169 VSS points (``signoff/power_sources_compact.toml``)
+   * - static IR drop at sign-off, the block's share of the chip's 3%
+     - 2.264 mV, 0.19% at 50.9 mW (run ``signoff6``)
+     - 2.21 mV on VSS and 1.58 mV on VDD, 0.18% and 0.13% at 49.8 mW (run
+       ``compact8``): the block takes 0.18 points of the chip's 3% budget
+       on each rail, against the base's 0.19, since the straps now cross
+       every row beside the macros; a wider TopMetal2 pitch must be
+       checked again with ``flow/power_sources.py``
+   * - latency from sample to sounding
+     - 92 ``clk`` cycles (respin)
+     - 92 ``clk`` cycles, as in the respin
+   * - clock-to-output of ``snd_valid`` in the slow Liberty view
+     - 2.785 ns (release 1.3's views)
+     - 2.338 ns late, 2.255 ns early (``make compact_handoff`` on run
+       ``compact7``)
+   * - masks
+     -
+     - all new: a new layout in a new outline
+
+At the chip, the derivative needs a place of its own: its die, pin
+positions and supply straps differ from the base's, so the chip's floorplan,
+its TopMetal2 straps over the block and the routes to the block's pins are
+laid out for it, and the chip's timing loads its own Liberty views. Its
+function, registers, constraints, crossings and reset rules are the
+respin's, so the chip's software and verification of the respin apply.
 

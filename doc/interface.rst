@@ -32,6 +32,15 @@ ahead of the unwrapper was 9 cycles deeper (101 cycles from sample to
 sounding), is superseded by release 1.5's. The stream gaps and header holds
 given below apply to the grade unchanged.
 
+The compact derivative ``adelaide_ibp_compact`` (release 1.6) is the
+respin's RTL at the respin's clocks, ``clk`` at 8.51 ns, laid out anew in
+a smaller outline with the base's pin sides and pin order along each edge.
+Every port and register behaves as in the respin, ``ID`` reads
+0x1B90_0100, and a sounding leaves 92 ``clk`` cycles after its sample and
+12 after the unwrapper. Its pin positions differ from the base's, so it
+takes a place of its own on the chip. Everything that this document gives
+for the respin applies to it unchanged.
+
 Conventions
 -----------
 

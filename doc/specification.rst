@@ -755,3 +755,195 @@ power recovery keeps that aim. The speed grade synthesizes the hysteresis
 with the rest of the unwrapper. On the respin's layout timed at 7.400 ns
 the path from ``ch_pass`` into ``reference`` has +0.642 ns (``make
 fast_baseline``).
+
+Compact derivative
+------------------
+
+The compact derivative ``adelaide_ibp_compact`` is the respin's RTL,
+unchanged, at the base's clocks, budgets and rules, laid out anew in an
+outline about 23% smaller for a SoC that gives the block less area. Every
+result at the ports and registers, ``ID`` and the latency of 92 ``clk``
+cycles included, is the respin's: the level signs off with the respin's
+design file ``design_eco.json`` (the same sources, clocks and bench runs).
+Its limits are the base's with a cell ceiling of 110,000 and a die of
+2,620,000 to 2,727,000 um2. The released levels keep their layouts byte for
+byte. ``compact/compact.mk`` holds every setting below with its reason, and
+the run records ``runs/compact1.rst`` give the runs that fixed them.
+
+Outline
+~~~~~~~
+
+The core is 1.6 times as wide as tall at 70% utilization of the placed
+layout, counted as in Floorplan. The floorplan script computes the outline
+before placement from the synthesized area with allowances of 4% for
+repair and 6.5% for spares. In the base those allowances came out 3.3%
+under the placed area (831,062 against 858,794 um2), so at 70% they alone
+would give 71.1% placed utilization. The derivative's estimate is
+therefore multiplied by the base's measured ratio, 1.033.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (run ``compact7``)
+   * - synthesized standard cells, with scan flops
+     - 661,142 + 85,306 um2
+   * - estimate with allowances, times 1.033
+     - 852,044 um2
+   * - SRAMs
+     - 993,088 um2
+   * - core at 70%
+     - 2056.3 by 1285.2 um, 2,642,782 um2, aspect 1.6000
+   * - die (4.8 um beside the core, one 3.78 um row above and below)
+     - 2065.9 by 1292.8 um, 2,670,726 um2, 23.1% under the base's
+   * - placed standard cells on the routed layout
+     - 851,091 um2, 0.1% under the estimate
+   * - routed utilization
+     - 69.78% (own check: 69 to 71%)
+
+Macros, channels and halos
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ten SRAMs keep the base's zones, pairings and orientations: in each
+face-to-face pair the southern macro is mirrored (MX) with its pins facing
+north and the northern one stands in R0 with its pins facing south, and
+the flops wired to the pins stand in the channel between them. The halo is
+20 um round every macro, which along the long sides of a 2P 512x32 is
+under the 40 um that the spares' reach allows (see Spares).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derived from
+   * - face-to-face channels
+     - 84 um set, at least 80 um once the macros stand on the row grid
+       (81.6 to 85.3 um as built)
+     - a 2P 512x32 has 376 signal pins, a 2P 256x32 372 and a 1P 256x32
+       186, all on the pin edge, of which 80 to 86, 84 and 75 are wired to
+       logic and the rest tied; an 84 um channel holds 200 Metal3 and 200
+       Metal5 tracks along it, 140 and 170 after the router's derating,
+       against the 166 to 172 wired signals of a 2P pair, which leave the
+       channel through its two mouths
+   * - delay lines' channel
+     - 102 um
+     - at 82 um its 42 um of rows were full, and the tree builder set the
+       window's clock gate among its registers there; its tree crossed the
+       north delay line twice and came 0.6 ns after the rest (skew
+       1.05 ns, run ``compact2``); the middle zone above the pair holds no
+       macro
+   * - strip along the south and north edges
+     - 16 um of rows, 37.8 um from edge to macro with the halo
+     - at 7 um no row was left outside the halo under the macros' long
+       sides, and points there lay 282 um from a spare (``compact2``)
+   * - strip along the west and east edges
+     - 7 um, 27.0 um from edge to macro with the halo
+     - the macros' short sides face these edges
+   * - north-west pair
+     - 45 um from the west edge
+     - at 25 um the router's first layout overflowed by 420 tracks, nearly
+       all upright in the strip beside that pair, where its channel's read
+       and write buses turn down to the input band (``compact1``); the
+       middle zone beside it holds no macro, so the delay lines keep their
+       side gaps
+   * - gaps beside the delay lines
+     - 98.7 um each (58.7 um of rows), at least 50 um of rows by the
+       script
+     - the core's width less the west column, the delay-line pair and the
+       banks with their strips
+   * - input band between the west pairs
+     - 166.1 um (126 um of rows)
+     - the core's height less the two pairs, their channels and the strips
+
+The narrowest crossing of the middle zone is each 98.7 um gap beside the
+delay lines: 205 Metal2 and 205 Metal4 tracks upright, 123 and 174 after
+the router's derating, against the delay lines' 168 wired signals
+between their channel and the logic above, and the west column's traffic
+east. Metal2 and Metal3 are derated by 0.4 and 0.3 here, against the
+base's 0.65 and 0.5, which the base chose to shorten detailed routing. On
+the first placement the base's figures left 420 tracks of overflow, 0.5
+and 0.4 left 90 and 0.4 and 0.3 left 48 (run ``compact1``), and detailed
+routing here takes seconds.
+
+Pins
+~~~~
+
+Pins keep the base's sides and, along each edge, the base's order: the
+floorplan script places them in the base's regions of the new edges, then
+gives the positions along each edge to the pins in the order that the
+base's floorplan has them there. ``clk`` and ``rst_n`` stand on the west
+edge within 250 um of the south-west corner. The floorplan check compares
+the order along each edge with the base's floorplan.
+
+Placement
+~~~~~~~~~
+
+The standard cells fill about 64% of the rows outside the halos, against
+about 40% in the base. During global placement soft blockages keep all
+but the flops held beside the pins out of the face-to-face channels: logic
+that the placer had put there reached the rest of its unit only round the
+macros (a net of 946 um from the delay lines' channel to the multiplier
+above them, setup -0.030 ns at slow, run ``compact3``). Without the
+channels the rows outside the halos hold about 1.20 mm2 for 0.86 mm2 of
+cells, a mean of 0.71, so the placer's target density is 0.76, above that
+mean and above the 0.67 that the cells fill of the rows once they are cut
+at the halo edges.
+
+Clock tree
+~~~~~~~~~~
+
+As in the base: the ``clk`` trunk from a buffer beside the pin at the
+south-west corner to the tree's root with a double-width, double-spacing
+rule, leaf clusters of at most 8 sinks, a skew bound of 0.3 ns for the tree
+builder, SRAM clock pins balanced with the registers, ``apb_pclk`` from the
+north. Insertion delay is at most 3.0 ns and skew within 0.6 ns at every
+sink of each clock, SRAM clock pins included.
+
+Grid and IR drop
+~~~~~~~~~~~~~~~~
+
+The base's grid scheme: Metal1 followpins, Metal5 straps over the SRAMs
+across their Metal4 supply pins, TopMetal1 verticals 2.2 um wide as the
+supply pins, VDD and VSS 6.2 um apart and each net every 75.6 um,
+TopMetal2 left to the chip. Metal1 rails reach TopMetal1 only where a strap
+crosses their row, so a row cut short between two macros needs a strap of
+each net over it. At the base's offset of 13.6 um no regular strap of
+either net crossed the 59 um of rows east of the delay lines; their VDD
+rails were fed through a short piece of strap, and the sign-off of that
+layout measured 1.48% of static drop on VDD there against 0.09% on VSS
+(run ``compact6``). The floorplan's power step therefore takes the offset
+at which straps of both nets cross the most row length: 23.76 um, where
+both gaps beside the delay lines are crossed by both nets and 340,452 of
+the 345,961 um of rows lie in segments that both nets cross (the rest are
+the narrow strips along the west and east edges). With the chip's
+TopMetal2 straps every 200 um per supply, they land on the derivative's
+TopMetal1 straps at 199 VDD and 169 VSS points
+(``signoff/power_sources_compact.toml``, written by ``make
+compact_power_sources`` from the routed layout and compared with it by
+``make compact_power_sources_check``), against 217 per supply in the base.
+The same current on fewer points was estimated at about 0.25% of 1.2 V of
+static drop, against the base's 0.19%; the sign-off measures it
+(run ``compact8``: 1.58 mV on VDD and 2.21 mV on VSS, 0.13% and 0.18%, at
+49.8 mW).
+
+Spares
+~~~~~~
+
+Spares are at least 3% of the derivative's own instances, in both clock
+domains, on existing clock leaves, reset leaves and scan chains, and every
+core point lies within 150 um of one. The centre of a 2P 512x32 lies
+109.9 um from its long sides, so with the 20 um halo and groups along those
+sides at most 120 um apart (the base's side pitch), the centre is reached.
+Groups also stand beside the short sides of wide macros that face the
+core's edge, in the strip of rows there: without them the middle of the
+west edge beside the south-west pair lay 156.7 um from a spare, and
+151.8 um with groups every 100 um along the long sides (run
+``compact3``).
+
+Loop reserve
+~~~~~~~~~~~~
+
+The unwrapper loop keeps at least 1.5 ns of setup slack on the routed
+derivative, the base's reserve for a change inside the loop, and the
+flow's repair aims the loop at that slack as in the base.

@@ -502,3 +502,77 @@ router's markers.
      - 0
      - unchanged
      - :doc:`release15`
+   * - ``compact1``
+     - the compact derivative to global route in its own outline (die
+       2,670,726 um2), the base's layer derating; overflow in the strip
+       west of the north-west pair
+     - +0.394 (global route)
+     - 0
+     - +0.233 (global route)
+     - 420 tracks
+     - not routed
+     - not routed
+     - :doc:`compact1`
+   * - ``compact2``
+     - north-west pair 45 um from the west edge, Metal2 0.4 and Metal3 0.3;
+       skew 1.050 ns, spare reach 282.2 um and the floorplan check's chain
+       trace fail
+     - +0.388
+     - 0
+     - -0.001
+     - 1 track
+     - 0
+     - 853,922
+     - :doc:`compact1`
+   * - ``compact3``
+     - delay lines' channel 102 um, strips of 16 um south and north, spares
+       beside the macros' short sides at the edges; skew 0.306 ns, reach
+       142.0 um; logic in the channels
+     - -0.030
+     - -0.030
+     - -0.007
+     - 0
+     - 0
+     - not kept
+     - :doc:`compact1`
+   * - ``compact4``
+     - soft blockages over the channels in global placement, density 0.76;
+       two west channels 78.8 and 78.9 um, under 80
+     - +0.796
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - not kept
+     - :doc:`compact1`
+   * - ``compact5``
+     - channels of 84 um; every own check passes; final netlist
+       EQUIVALENT
+     - +0.756
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 851,193
+     - :doc:`compact1`
+   * - ``compact6``
+     - ``signoff run`` of ``compact5`` without ``--record``: 29 passed,
+       ``record`` failed (no row yet); static drop 1.48% on VDD beside the
+       delay lines
+     - +0.735
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 851,193
+     - :doc:`compact1`
+   * - ``compact7``
+     - TopMetal1 straps from 23.76 um, crossing the rows beside the delay
+       lines with both nets; every own check passes
+     - +0.778
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 851,091
+     - :doc:`compact1`
