@@ -330,8 +330,9 @@ Compact derivative
 
 Findings H1 to H5 come from the review of the plan for the compact
 derivative ``adelaide_ibp_compact``, made before its layout. Runs
-``compact1`` to ``compact5`` are its layouts (``runs/compact1.rst``), and
-run ``compact6`` its sign-off.
+``compact1`` to ``compact8`` are its layouts and the sign-offs of two of
+them (``runs/compact1.rst``), and run ``compact9`` its sign-off in release
+1.6's clean-checkout ``make signoff`` (``runs/signoff13.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +355,7 @@ run ``compact6`` its sign-off.
        check holds the routed utilization at 69 to 71%.
      - ``compact5``: estimate 852,044 um2, placed 851,193 um2, core
        2,642,782 um2, die 2,670,726 um2, routed utilization 69.79%;
-       ``compact6`` (die-area goal)
+       ``compact7``: 851,091 um2, 69.78%; ``compact9`` (die-area goal)
    * - H2
      - The IR drop was said to stay near 0.19%; the same current lands on
        fewer TopMetal2 points, so about 0.25% is expected.
@@ -364,7 +365,8 @@ run ``compact6`` its sign-off.
      - ``compact6`` (``ir``): 1.48% on VDD, where no strap of either net
        crossed the rows beside the delay lines; ``compact8`` after the
        straps' offset was set to cross them: 0.13% on VDD (1.58 mV) and
-       0.18% on VSS (2.21 mV) at 49.8 mW, under the estimate
+       0.18% on VSS (2.21 mV) at 49.8 mW, under the estimate; the same in
+       ``compact9``
    * - H3
      - "The base's limits" did not match the plan's own cell ceiling and
        die band.
@@ -372,17 +374,17 @@ run ``compact6`` its sign-off.
      - The locked limits list the two changes (cells 110,000, die
        2,620,000 to 2,727,000 um2).
      - ``signoff validate`` and ``signoff lock`` of the locked file;
-       ``compact6`` (size and goals)
+       ``compact9`` (size and goals)
    * - H4
      - A root at the south-west corner cannot hold for ``apb_pclk``, whose
        pin is on the north edge.
      - minor
      - Said of ``clk`` only; ``apb_pclk`` enters from the north as in the
        base.
-     - ``make compact_checks`` on ``compact5``: ``clk`` 1.736 ns insertion,
-       0.328 ns skew at slow with the SRAM pins; ``apb_pclk`` 0.423 and
-       0.014 ns; floorplan check: ``clk`` and ``rst_n`` within 250 um of the
-       south-west corner
+     - ``make compact_checks`` on ``compact7`` in ``signoff13``: ``clk``
+       1.793 ns insertion, 0.362 ns skew at slow with the SRAM pins;
+       ``apb_pclk`` 0.433 and 0.014 ns; floorplan check: ``clk`` and
+       ``rst_n`` within 250 um of the south-west corner
    * - H5
      - Spare reach over a 2P 512x32 needs groups along its long sides, whose
        halo must stay at most 40.1 um (centre 109.9 um from each long side).
@@ -392,8 +394,8 @@ run ``compact6`` its sign-off.
        edge, and in strips of rows along the south and north edges.
      - ``compact2`` (no rows under the edge macros: 282.2 um, the check
        fails), ``compact3`` (156.7 and 151.8 um, the check fails);
-       ``compact5``: 1,739 spares, 3.17%, every point of a 5 um grid within
-       140.7 um
+       ``compact7`` in ``signoff13``: 1,739 spares, 3.17%, every point of a
+       5 um grid within 141.3 um
 
 Listed weaknesses
 -----------------
@@ -542,3 +544,15 @@ ports covers it, or what is left untested.
        across the two simulators, and all 48 runs at 7.400 and 8.510 ns
        print alike (run ``periods1``). Open: the sign-off's gate-level runs
        use Verilator alone.
+   * - W12
+     - The floorplan check's scan-chain trace lost a chain on one layout of
+       the compact derivative.
+     - On run ``compact2`` the trace of ``checks/floorplan_check.tcl``,
+       which follows each chain through buffers and inverter pairs at most
+       8 deep, stopped chain 2 after 841 flops ("does not end at the gate
+       of scan_out[2]", 757 of 6,203 flops in no chain), while
+       ``checks/scan_chains.py`` traced all 6,203 flops in 8 chains and the
+       shift simulation passed on the same netlist. The layout was not
+       kept and the cause was not found; on every later layout both traces
+       pass. The shift simulation, not the floorplan check's trace, is the
+       test of the chains.

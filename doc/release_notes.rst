@@ -1,6 +1,131 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 adds a fourth level, the compact derivative
+``adelaide_ibp_compact``: the respin's RTL unchanged, at the base's clocks
+and budgets, laid out anew in a 1.6:1 core at 70% utilization of the
+placed layout, a die of 2,670,726 um2, 23.1% under the base's. The three
+released levels are unchanged, their final DEF byte for byte release
+1.5's.
+
+Release 1.6 is signed off by runs ``signoff13`` (``adelaide_ibp``, 29
+checks passed), ``eco9`` (``adelaide_ibp_eco``, 30), ``fast14``
+(``adelaide_ibp_fast``, 30) and ``compact9`` (``adelaide_ibp_compact``, 29)
+of one clean-checkout ``make signoff`` of commit e3992cb, recorded in
+``runs/signoff.csv``, with no row in ``signoff/pending``
+(``runs/signoff13.rst``), and by ``signoff run --release`` of each level on
+the same build, each in its own folder (``runs/release16.rst``). The
+derivative's layouts and their causes are in ``runs/compact1.rst``.
+
+Closed in release 1.6:
+
+* The lock: ``signoff/adelaide_ibp_compact.limits.toml``, the base's limits
+  with a cell ceiling of 110,000 and a die of 2,620,000 to 2,727,000 um2.
+* Outline (H1): the floorplan's estimate is multiplied by the base's
+  measured ratio of placed to estimated area, 1.033; the estimate
+  (852,044 um2) came within 0.1% of the placed cells (851,091 um2), and
+  the routed utilization is 69.78% (run ``compact7``).
+* Floorplan, from the congestion map, the worst paths and the clock
+  arrivals (``runs/compact1.rst``): the north-west pair 45 um from the west
+  edge and Metal2 and Metal3 derated by 0.4 and 0.3 (overflow 420 tracks to
+  1, ``compact1``); the delay lines' channel 102 um (the window's gate and
+  tree in a full channel, skew 1.05 ns, ``compact2``); strips of 16 um of
+  rows along the south and north edges and spare groups beside the macros'
+  short sides at the edges (spare reach 282 um, ``compact2`` and
+  ``compact3``); soft blockages over the channels in global placement and a
+  density of 0.76 (logic in a channel, -0.030 ns, ``compact3``); channels
+  of 84 um on the row grid (``compact4``); TopMetal1 straps at the offset
+  that crosses every gap beside the macros with both nets (1.48% of drop
+  on VDD, ``compact6``). Each came from a cause seen in a run; no setting
+  was swept.
+* The derivative's own checks, each run by make: floorplan check (pin
+  sides and order against the base's floorplan, keep-outs, orientation,
+  channels, chains, layers, core aspect within 1% of 1.6, utilization 69 to
+  71%), clock check, spare reach, scan shift, four-state reset, equivalence
+  of the final netlist to the respin's RTL, the loop and the 2P 512x32 read
+  path in ``make compact_path_report``.
+* Sign-off and hand-off of the derivative, with its IR drop measured (H2)
+  and gate-level runs of both its netlists; ``make compact_handoff``.
+* ``make signoff`` builds and signs off the four levels; ``make test`` adds
+  the derivative's flow through placement with its floorplan check and its
+  early sign-off.
+
+Open in release 1.6:
+
+* The floorplan check's scan-chain trace lost a chain on one layout that
+  was not kept (W12 in ``doc/design_review.rst``); the cause was not found.
+* The pictures' congestion is the router's report as written before its
+  extra iterations, not its final state; the final totals are given
+  beside them.
+* The layout variants of ``compact1`` and ``compact3`` ran in scratch
+  folders on 4 threads, and were not kept.
+* The points left open in release 1.5 stand, mutants 96 and 98 among them,
+  which survive on the derivative too.
+
+The derivative against the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``adelaide_ibp``
+     - ``adelaide_ibp_compact``
+   * - die; core
+     - 2356.3 x 1474.2 um, 3,473,687 um2; 2346.7 x 1466.6 um
+     - 2065.9 x 1292.8 um, 2,670,726 um2; 2056.3 x 1285.2 um
+   * - utilization (cells and macros over the core)
+     - 53.8%
+     - 69.78%
+   * - row fill (standard cells over the rows); placer's target density
+     - 40.8%; 0.62
+     - 65.1%; 0.76, channels blocked in global placement
+   * - global-route overflow after repair
+     - 0
+     - 0
+   * - detailed-route wire, Metal2 / Metal3 / Metal4 / Metal5
+     - 658,817 / 836,617 / 559,730 / 408,421 um
+     - 621,726 / 844,214 / 532,834 / 485,491 um
+   * - vias, Via1 / Via2 / Via3 / Via4
+     - 187,816 / 164,043 / 26,372 / 9,689
+     - 186,907 / 163,137 / 28,068 / 11,510
+   * - setup at slow; hold at fast (sign-off)
+     - +0.772 ns; +0.078 ns
+     - +0.715 ns; +0.062 ns
+   * - worst setup path
+     - in the CORDIC
+     - in the coherence unit (``u_coherence.scale`` to ``scaled_low_3``)
+   * - 2P 512x32 read path slack
+     - +0.996 ns
+     - +0.998 ns
+   * - ``clk`` insertion and skew at slow; ``apb_pclk``
+     - 1.752 / 0.291 ns; 0.507 / 0.016 ns
+     - 1.793 / 0.362 ns; 0.433 / 0.014 ns
+   * - static IR drop, worst rail
+     - 2.26 mV, 0.19% (VSS)
+     - 2.21 mV, 0.18% (VSS)
+   * - power at the workload: clock / registers / logic / macros, total
+     - 13.98 / 30.20 / 2.34 / 4.43 mW, 50.95 mW
+     - 13.09 / 29.90 / 2.41 / 4.43 mW, 49.83 mW
+   * - standard-cell area; placed cells
+     - 858,794 um2; 55,324
+     - 851,091 um2; 54,941
+   * - spares; worst distance to a spare
+     - 2,034, 3.68%; 143.4 um
+     - 1,739, 3.17%; 141.3 um
+   * - unwrapper loop slack
+     - 2.440 ns
+     - 2.353 ns
+   * - runs
+     - ``signoff13``; read path and loop ``make path_report`` on
+       ``signoff6``; wires, vias and row fill from the routed layout
+     - ``compact9`` (``compact7``'s layout); paths ``make
+       compact_path_report`` on ``compact8``; wires, vias and row fill
+       from the routed layout
+
+
 Release 1.5
 -----------
 

@@ -576,3 +576,55 @@ router's markers.
      - 0
      - 851,091
      - :doc:`compact1`
+   * - ``compact8``
+     - ``signoff run`` of ``compact7`` without ``--record``: 29 passed,
+       ``record`` failed (no row yet); static drop 0.18% on VSS, 0.13% on
+       VDD; loop +2.353 ns, 2P 512x32 read +0.998 ns
+     - +0.715
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 851,091
+     - :doc:`compact1`
+   * - ``signoff13``
+     - one clean-checkout ``make signoff`` of e3992cb at four levels, base:
+       SIGNOFF PASS (29 passed); DEF identical to release 1.3's
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff13`
+   * - ``eco9``
+     - the same ``make signoff``, respin: SIGNOFF PASS (30 passed); DEF
+       identical to release 1.3's
+     - +0.772
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 858,794
+     - :doc:`signoff13`
+   * - ``fast14``
+     - the same ``make signoff``, speed grade: SIGNOFF PASS (30 passed),
+       both goals met; DEF identical to ``fast12``
+     - +0.153
+     - 0
+     - +0.067
+     - 1 track
+     - 0
+     - 874,463
+     - :doc:`signoff13`
+   * - ``compact9``
+     - the same ``make signoff``, compact derivative: SIGNOFF PASS (29
+       passed), die 2,670,739 um2 in the goal, 49.83 mW, static drop
+       0.18%; its own checks pass; DEF identical to ``compact7``
+     - +0.715
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 851,091
+     - :doc:`signoff13`

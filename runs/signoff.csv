@@ -23,6 +23,30 @@ adelaide_ibp,setup_slack_ns,0.772163
 adelaide_ibp,synth_cells,45100
 adelaide_ibp,timed_endpoints,41002
 adelaide_ibp,wire_length_um,2.44861e+06
+adelaide_ibp_compact,bench_cycles,29959
+adelaide_ibp_compact,bench_header_hold_cycles,3
+adelaide_ibp_compact,bench_sample_stall_cycles,0
+adelaide_ibp_compact,bench_sample_stall_cycles_mix,0
+adelaide_ibp_compact,bench_sample_stall_cycles_seg512,0
+adelaide_ibp_compact,bench_segment_gap_cycles,1
+adelaide_ibp_compact,bench_segment_gap_cycles_mix,1
+adelaide_ibp_compact,bench_segment_gap_cycles_seg512,1
+adelaide_ibp_compact,bench_table_access_wait_cycles,6
+adelaide_ibp_compact,bench_workload_end_ns,254955
+adelaide_ibp_compact,bench_workload_start_ns,189011
+adelaide_ibp_compact,cell_area_um2,851091
+adelaide_ibp_compact,core_area_um2,2.64278e+06
+adelaide_ibp_compact,die_area_um2,2.67074e+06
+adelaide_ibp_compact,excepted_endpoints,5320
+adelaide_ibp_compact,exceptions,14
+adelaide_ibp_compact,hold_slack_ns,0.061991
+adelaide_ibp_compact,max_delays_ns,48.51
+adelaide_ibp_compact,period_ns,8.51
+adelaide_ibp_compact,power_mw,49.8316
+adelaide_ibp_compact,setup_slack_ns,0.715135
+adelaide_ibp_compact,synth_cells,44941
+adelaide_ibp_compact,timed_endpoints,40771
+adelaide_ibp_compact,wire_length_um,2.46965e+06
 adelaide_ibp_eco,bench_cycles,29959
 adelaide_ibp_eco,bench_header_hold_cycles,3
 adelaide_ibp_eco,bench_sample_stall_cycles,0
