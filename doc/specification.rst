@@ -879,8 +879,8 @@ the order along each edge with the base's floorplan.
 Placement
 ~~~~~~~~~
 
-The standard cells fill about 64% of the rows outside the halos, against
-about 40% in the base. During global placement soft blockages keep all
+The standard cells fill 65.1% of the rows outside the halos (run
+``compact7``), against 40.8% in the base. During global placement soft blockages keep all
 but the flops held beside the pins out of the face-to-face channels: logic
 that the placer had put there reached the rest of its unit only round the
 macros (a net of 946 um from the delay lines' channel to the multiplier

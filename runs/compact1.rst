@@ -170,7 +170,8 @@ channels, so that only the flops held beside the pins stand there; the
 blockages are removed after global placement, and repair and legalizing
 may still use the rows. Without the channels the rows outside the halos
 hold about 1.20 mm2 for 0.86 mm2 of cells, so the target density rose
-from 0.72 to 0.76. Run ``compact4``: 0 overflow, setup +0.796 ns and hold
+from 0.72 to 0.76. No picture of ``compact4`` and ``compact5`` was kept; ``compact7``'s
+below has the same placement settings. Run ``compact4``: 0 overflow, setup +0.796 ns and hold
 +0.068 ns in the final report, clock skew 0.270 ns, spares passing; the
 floorplan check failed on the two west channels, 78.8 and 78.9 um against
 80, since the strips of 16 um moved the pairs on the row grid. Run

@@ -628,3 +628,14 @@ router's markers.
      - 0
      - 851,091
      - :doc:`signoff13`
+   * - ``release16``
+     - ``signoff run --release`` of the four levels on the clean build of
+       e3992cb, each in its own folder: SIGNOFF PASS (30, 31, 31 and 30
+       passed); hand-off views of the four levels written
+     - as ``signoff13``, ``eco9``, ``fast14``, ``compact9``
+     - 0
+     - as ``signoff13``, ``eco9``, ``fast14``, ``compact9``
+     - 0
+     - 0
+     - unchanged
+     - :doc:`release16`
