@@ -161,6 +161,20 @@ module ibp_cdc (
     .q(status_core_reset)
   );
 
+  // The core's run state once more, through a synchronizer that the apb reset does not
+  // clear. RUNNING reads 0 after an apb reset while the core can still finish its open
+  // segment, and a table access must not reach the banks or clock the lookup stages while
+  // the lookup pipeline holds a beat. The core leaves running only once every accepted
+  // sample has left as a sounding, and this view lags it by two apb_pclk edges.
+  wire core_running_kept;
+
+  ibp_sync u_sync_running_kept (
+    .clk(apb_pclk),
+    .rst_n(1'b1),
+    .d(running),
+    .q(core_running_kept)
+  );
+
   // error events cross as a four-phase request and acknowledge each. a toggle
   // would flip back when the core reset clears it and set a false error.
   reg [1:0] error_pending;
@@ -291,7 +305,11 @@ module ibp_cdc (
     end else begin
       access_done <= 1'b0;
       access_error <= 1'b0;
-      if (access_start) begin
+      if (access_start & core_running_kept) begin
+        // the core still runs: the access ends with PSLVERR and no request
+        access_done <= 1'b1;
+        access_error <= 1'b1;
+      end else if (access_start) begin
         access_pending <= 1'b1;
         access_request <= ~done_sync;
       end else if (access_pending & status_core_reset) begin

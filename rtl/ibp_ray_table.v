@@ -80,7 +80,9 @@ module ibp_ray_table (
   end
 
   // the stages also move for table accesses and during reset, both of which
-  // happen only while the pipeline holds no valid beat.
+  // happen only while the pipeline holds no valid beat: a table request is
+  // raised only once the apb side sees the core stopped, through a view of
+  // the core's run state that the apb reset does not clear.
   wire stage_enable = advance | table_busy | table_stop;
   wire pipe_clk;
 
