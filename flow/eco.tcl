@@ -151,25 +151,26 @@ if {[status_write frame_err] ne $write_low} {
 }
 tap STATUS_WRITE_N $write_low
 
-# the STATUS select is what HEADER_ERR is read with, and a term of the write net as well
-set header_q [flop_output {u_apb.header_err$_DFF_PP0_}]
-set read_terms {}
-foreach iterm [input_loads $header_q] {
-    set inst [$iterm getInst]
-    if {[master_of $inst] eq "sg13g2_and2_1"} {
-        lappend read_terms $inst
-    }
-}
-if {[llength $read_terms] != 1} {
-    flow_fail "HEADER_ERR is read through [llength $read_terms] AND gates, not one"
-}
-set read_term [lindex $read_terms 0]
-set select [pin_net $read_term [expr {[pin_net $read_term A] eq $header_q ? "B" : "A"}]]
+# the STATUS select is a term of the STATUS write, and HEADER_ERR is read through a gate
+# that takes it as well
 set write_gate [driver_inst $write_low]
 expect_master $write_gate sg13g2_nand2_1 "STATUS write"
-if {$select ne [pin_net $write_gate A] && $select ne [pin_net $write_gate B]} {
-    flow_fail "the STATUS select [$select getName] is not a term of the STATUS write"
+set write_terms [list [pin_net $write_gate A] [pin_net $write_gate B]]
+set header_q [flop_output {u_apb.header_err$_DFF_PP0_}]
+set selects {}
+foreach iterm [input_loads $header_q] {
+    set inst [$iterm getInst]
+    foreach other [$inst getITerms] {
+        if {![$other isInputSignal] || [$other getNet] eq "NULL" || [$other getNet] eq $header_q} continue
+        if {[lsearch -exact $write_terms [$other getNet]] >= 0 && [lsearch -exact $selects [$other getNet]] < 0} {
+            lappend selects [$other getNet]
+        }
+    }
 }
+if {[llength $selects] != 1} {
+    flow_fail "HEADER_ERR is read with [llength $selects] terms of the STATUS write, not one"
+}
+set select [lindex $selects 0]
 tap STATUS_SELECT $select
 
 # start of a transfer, low: psel, live and not transfer_active
@@ -200,14 +201,12 @@ if {[llength $data_buffers] != 1 || ![string match sg13g2_buf_* [master_of [[lin
 }
 tap WRITE_DATA10 [pin_net [[lindex $data_buffers 0] getInst] X]
 
-# read data bit 10 is o21ai(~load, ~value, ~(~load & q)) ahead of its flop
+# read data bit 10: the flop's next state, whatever gates make it. The flag's term is ORed in
+# ahead of the flop's D pin, since it is 1 only in a transfer's setup phase, where the flop
+# loads the read value and bit 10 of a STATUS read is 0 in the base.
 set read_flop [find_inst {u_apb.apb_prdata\[10\]$_DFFE_PP_}]
-set read_gate [driver_inst [pin_net $read_flop D]]
-expect_master $read_gate sg13g2_o21ai_1 "next state of PRDATA bit 10"
-set value_inverter [driver_inst [pin_net $read_gate A2]]
-expect_master $value_inverter sg13g2_inv_* "read value of bit 10"
-tap READ_VALUE10 [pin_net $value_inverter A]
-set read_value_pin [$read_gate findITerm A2]
+set read_next_pin [$read_flop findITerm D]
+tap READ_NEXT10 [pin_net $read_flop D]
 
 # The respin as gates. Capitals are nets of the base, lower case the new nets. A flop's output
 # is its own Q net, which keeps its scan-chain load. Inputs not named stay on their spare tie.
@@ -255,7 +254,8 @@ set patch {
 
     flag_select_n  nand2       {u_apb.apb_prdata\[10\]$_DFFE_PP_} {A STATUS_SELECT B slip_flag}
     flag_read      nor2        {u_apb.apb_prdata\[10\]$_DFFE_PP_} {A START_N B flag_select_n}
-    read_value_n   nor2        {u_apb.apb_prdata\[10\]$_DFFE_PP_} {A READ_VALUE10 B flag_read}
+    read_next_n    nor2        {u_apb.apb_prdata\[10\]$_DFFE_PP_} {A READ_NEXT10 B flag_read}
+    read_next      inv         {u_apb.apb_prdata\[10\]$_DFFE_PP_} {A read_next_n}
 }
 set masters {inv sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1}
 set outputs {sg13g2_inv_1 Y sg13g2_nand2_1 Y sg13g2_nor2_1 Y sg13g2_mux2_1 X sg13g2_a21oi_1 Y}
@@ -403,14 +403,13 @@ touch [$loop_pass_d getNet]
 $loop_pass_d disconnect
 $loop_pass_d connect [dict get $nets PASS]
 
-# the read value of bit 10 takes the flag's term
-touch [$read_value_pin getNet]
-$read_value_pin disconnect
-$read_value_pin connect [dict get $nets read_value_n]
+# the read data flop of bit 10 takes its next state with the flag's term
+$read_next_pin disconnect
+$read_next_pin connect [dict get $nets read_next]
 
 puts $report "moved to pass_held: [join [lmap iterm $pass_loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}] { }]"
 puts $report "moved to PASS: [[$loop_pass_d getInst] getName]/D"
-puts $report "moved to read_value_n: [[$read_value_pin getInst] getName]/A2"
+puts $report "moved to read_next: [$read_flop getName]/D"
 close $report
 
 # touched nets lose their wires and are routed again

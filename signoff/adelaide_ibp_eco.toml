@@ -50,7 +50,7 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.reg_run", "u_cdc.access_request", "u_cdc.core_idle", "u_cdc.error_request", "u_cdc.error_seen", "spare_g145_clk_flop_1", "spare_regfile_apb_flop_3", "u_cdc.running", "u_cdc.segments_gray", "u_ray_table.table_done"]
+from = ["u_apb.reg_run", "u_cdc.access_request", "u_cdc.core_idle", "u_cdc.error_request", "u_cdc.error_seen", "spare_g153_clk_flop_0", "spare_regfile_apb_flop_2", "u_cdc.running", "u_cdc.segments_gray", "u_ray_table.table_done"]
 reason = "run and table handshakes, idle level, error and cycle-slip handshakes and the Gray segment count, each bit through ibp_sync; the respin's slip request and seen flops are the spares that flow/eco.tcl names in its report"
 
 [[crossing]]
