@@ -363,6 +363,34 @@ foreach iterm [input_loads [dict get $nets PASS]] {
     }
 }
 
+# Scan data pins behind the moved loads' buffers and inverters go back to the raw pass, or
+# to its inverse, so that no chain runs through the hold gate.
+proc scan_pins_below {iterm inverted} {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list [list $iterm $inverted]]
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate)} [master_of $inst]]} {
+        set out [$inst findITerm X]
+    } elseif {[regexp {^sg13g2_inv_} [master_of $inst]]} {
+        set out [$inst findITerm Y]
+        set inverted [expr {!$inverted}]
+    } else {
+        return {}
+    }
+    set found {}
+    if {[$out getNet] ne "NULL"} {
+        foreach load [input_loads [$out getNet]] {
+            lappend found {*}[scan_pins_below $load $inverted]
+        }
+    }
+    return $found
+}
+set pass_scan_pins {}
+foreach iterm $pass_loads {
+    lappend pass_scan_pins {*}[scan_pins_below $iterm 0]
+}
+
 foreach inst [dict values $chosen] {
     $inst setDoNotTouch 0
 }
@@ -402,6 +430,12 @@ foreach iterm $pass_loads {
 touch [$loop_pass_d getNet]
 $loop_pass_d disconnect
 $loop_pass_d connect [dict get $nets PASS]
+foreach pair $pass_scan_pins {
+    lassign $pair iterm inverted
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [dict get $nets [expr {$inverted ? "pass_inverse" : "PASS"}]]
+}
 
 # the read data flop of bit 10 takes its next state with the flag's term
 $read_next_pin disconnect
@@ -409,6 +443,7 @@ $read_next_pin connect [dict get $nets read_next]
 
 puts $report "moved to pass_held: [join [lmap iterm $pass_loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}] { }]"
 puts $report "moved to PASS: [[$loop_pass_d getInst] getName]/D"
+puts $report "scan pins kept on the raw pass: [join [lmap pair $pass_scan_pins {expr {"[[[lindex $pair 0] getInst] getName]/SCD[expr {[lindex $pair 1] ? { inverted} : {}}]"}}] {, }]"
 puts $report "moved to read_next: [$read_flop getName]/D"
 close $report
 
