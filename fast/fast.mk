@@ -30,9 +30,10 @@ fast_baseline:
 	GROUPS_NETLIST=$(FAST_BASELINE_NETLIST) GROUPS_SPEF_DIR=$(FAST_BASELINE_SPEF) GROUPS_SDC="$(FAST_SDC)" \
 		GROUPS_REPORT=$(FAST_DIR)/reports/respin_at_7400.rpt $(PNR) checks/path_groups.tcl
 
-# The tree builder's skew bound (run fast11): at 0.2 ns its routed tree keeps the registers within
-# 0.14 ns of each other; at 0.1 and 0.3 ns they spread over 0.43 and 0.39 ns.
-FAST_MAX_SKEW ?= 0.2
+# The tree builder's skew bound, judged again on each new placement because the registers'
+# spread does not follow it in order. On the placement of run fast15 the routed trees spread
+# the registers over 0.530, 0.168, 0.465, 0.250 and 0.122 ns at 0.1, 0.15, 0.2, 0.25 and 0.3 ns.
+FAST_MAX_SKEW ?= 0.3
 FAST_SRAM_EARLY ?= 0.35
 FAST_SRAM_EARLY_SPAN ?= 0.15
 
