@@ -447,7 +447,9 @@ Register map
 
 Registers are 32 bits wide at word addresses. Every transfer completes,
 with ``PSLVERR`` where the table says so, and a refused write has no
-effect. Unmapped addresses, and addresses whose bits 1:0 are not zero, complete
+effect. Every transfer but a ``TABLE_DATA`` access that is not refused
+completes without wait states (``PREADY`` high in its access phase), apart
+from the take-up after an APB reset. Unmapped addresses, and addresses whose bits 1:0 are not zero, complete
 with ``PSLVERR`` and read zero.
 
 .. list-table::
@@ -496,7 +498,7 @@ with ``PSLVERR`` and read zero.
      - ``CARRIER``
      - RW
      - 0
-     - bits 15:0, carrier cycles per sample, 2^-12
+     - bits 15:0, unsigned, carrier cycles per sample, 2^-12
    * - 0x02C
      - ``TIME_ORIGIN``
      - RW
@@ -537,12 +539,14 @@ its own shadow registers, then sets RUNNING and accepts headers. When RUN
 falls, by a write or by the APB reset, the core still accepts a header up to
 the fourth ``clk`` edge after the fall and beats through the ``smp_last`` of
 every segment opened by then, then holds ``smp_ready`` low before the next
-header. It clears RUNNING once every
-sounding has left.
+header. A header taken inside an open segment after that edge closes it as
+Framing gives and opens a segment that also runs through its ``smp_last``.
+It clears RUNNING once every sounding has left.
 
 ``STATUS.IDLE`` is 1 once no segment has been open, no sample has been held
 inside the block and no sounding has waited at the output for four ``clk``
-cycles. It is 0 while the core is in reset.
+cycles. A sample beat outside a segment, which is dropped, does not count as
+held. It is 0 while the core is in reset.
 
 * A write of 1 to ``RUN`` while RUN is 0 and RUNNING reads 1 (a stop not
   yet finished) is refused with ``PSLVERR``. Just after an APB reset RUNNING
@@ -971,10 +975,12 @@ The crossing of an error is named by its edges:
        ports. This holds for a stray sample, a sample beyond the 512th, a
        ``smp_last`` that closes a segment of the wrong length, a header that
        comes into an open segment, and a clamped header. A beat that waits
-       inside the block before it is processed (a sample while the sample ring
-       is full, or a clamped header that came into an open segment while a
-       descriptor queue is full) moves ``T`` later by the cycles it waits. The
-       ``FRAME_ERR`` of a header that comes into an open segment never waits.
+       inside the block before it is processed moves ``T`` later by the
+       cycles it waits: a sample while the sample ring is full, every beat
+       behind such a sample, and, for ``HEADER_ERR``, a clamped header that
+       came into an open segment while a descriptor queue is full. The
+       ``FRAME_ERR`` of a header that comes into an open segment never waits
+       for a descriptor queue.
        The core keeps errors
        of one kind at least eight ``clk`` cycles apart, so an error whose beat
        is taken less than eight cycles after the beat of the error before it
@@ -1029,7 +1035,8 @@ nothing to it. Its request rises at ``G`` and sets the bit at the third
 ``apb_pclk`` edge after ``G``, 6 to 8 ``apb_pclk`` cycles after ``F``. A write
 of one between the two sets therefore finds the bit set again, and two errors
 give exactly two sets. An error whose ``T`` comes at ``G`` or later crosses
-on its own.
+on its own, except one whose ``T`` would be ``G`` while an error is held,
+which joins the held one in the request that rises at ``G``.
 
 A beat that causes both kinds, such as a clamped header that comes into an
 open segment, has one ``T`` for both, and both bits are set at the same ``F``.
@@ -1586,7 +1593,9 @@ Test mode
 With ``test_mode`` at 1 both resets bypass their synchronizers and the scan
 chains reach ``scan_out``. With ``test_mode`` at 1 and ``scan_en`` at 0 the
 block works as in normal operation, except that ``rst_n`` and
-``apb_presetn`` act on the flops at once. The chains are stitched at
+``apb_presetn`` act on the flops at once. With ``test_mode`` at 1, a
+transfer set up at the first ``apb_pclk`` edge after ``apb_presetn`` rises
+completes after one wait state. The chains are stitched at
 layout, so in the RTL every chain is empty and ``scan_out[i]`` follows
 ``scan_in[i]`` while ``test_mode`` is 1. With ``scan_en`` at 1 the flops shift. Chains 0 to 6
 hold the ``clk`` flops and chain 7 the ``apb_pclk`` flops. In normal
