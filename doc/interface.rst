@@ -449,7 +449,8 @@ Registers are 32 bits wide at word addresses. Every transfer completes,
 with ``PSLVERR`` where the table says so, and a refused write has no
 effect. Every transfer but a ``TABLE_DATA`` access that is not refused
 completes without wait states (``PREADY`` high in its access phase), apart
-from the take-up after an APB reset. Unmapped addresses, and addresses whose bits 1:0 are not zero, complete
+from the take-up after an APB reset and the late refusal that Ray table
+access gives. Unmapped addresses, and addresses whose bits 1:0 are not zero, complete
 with ``PSLVERR`` and read zero.
 
 .. list-table::
@@ -1199,7 +1200,14 @@ returns it. ``PREADY`` stays low until the core has done the access, at most
 12 ``apb_pclk`` cycles. ``TABLE_ADDR`` then increments by one (modulo 1024).
 The access is refused with ``PSLVERR``, with no effect and no increment,
 while RUN, RUNNING or ``CORE_RESET`` reads 1. ``CORE_RESET`` reads 1 for a
-few cycles after the core has left reset. A core reset that starts while an
+few cycles after the core has left reset. The APB side also sees the core's
+run state through a second synchronizer, which the APB reset does not clear,
+and refuses the access one ``apb_pclk`` edge late, after one wait state,
+where that view shows the core running while RUNNING reads 0. This happens
+at the take-up after an APB reset that the core meets in a run (see Table
+access after a reset), and can happen where RUNNING falls within a flop's
+setup and clock-to-output time of an ``apb_pclk`` edge. An access therefore
+never reaches the ray table while the core holds a sample. A core reset that starts while an
 access waits ends it with ``PSLVERR`` when the core clears (at the third
 ``clk`` edge after ``rst_n`` falls) before the first ``apb_pclk`` edge after
 the core raises its done flag. That edge is the third after the transfer's
@@ -1480,7 +1488,12 @@ again.
        phase at ``T + 3``, and the access runs as one set up there, so
        ``PREADY`` rises at ``T + 9``, or at ``T + 8`` where its done flag
        reaches the APB side at ``T + 5``, without ``PSLVERR``. The access
-       is made at entry 0, so ``TABLE_ADDR`` reads 1 afterwards.
+       is made at entry 0, so ``TABLE_ADDR`` reads 1 afterwards. Where the
+       core still runs at ``T + 1``, because the reset met a run whose
+       open segment has not yet left in full, the access is refused at
+       ``T + 3`` instead: ``PREADY`` rises at ``T + 4`` with ``PSLVERR``,
+       ``PRDATA`` reads 0, the entry is not stored and ``TABLE_ADDR`` stays
+       0.
    * - both, ``rst_n`` released last
      - Where ``T`` comes at ``R + 4`` or later, refused at ``T`` as after
        ``rst_n`` alone, with ``TABLE_ADDR`` left at 0. Where it comes at
@@ -1532,7 +1545,9 @@ clocks must run while either reset is low.
    * - ``apb_presetn`` alone
      - 5 ``apb_pclk`` cycles
      - Every APB register returns to its reset value, so RUN falls and the
-       core finishes the open segment and stops as above. The sticky bits
+       core finishes the open segment and stops as above. A ``TABLE_DATA``
+       access is refused until the core has stopped, although RUNNING reads
+       0 at first (see Table access after a reset). The sticky bits
        clear. A transfer in progress is abandoned. ``RUNNING``, ``IDLE``,
        ``CORE_RESET`` and ``SEGMENTS`` read 0 up to the fourth ``apb_pclk``
        edge after ``apb_presetn`` rises and follow the core from the fifth.

@@ -350,6 +350,16 @@ Crossings
 * Table access is a four-phase handshake. The address, data and direction
   are held by the APB side from request to acknowledge, and the read data
   by the core side from acknowledge to the request's withdrawal.
+* The table sequencer takes the banks' enables and addresses from the
+  lookup and clocks the four lookup stages for the whole access, so a
+  request may only be raised while the lookup pipeline holds no beat. The
+  APB side raises one only while RUN, RUNNING and ``CORE_RESET`` read 0 and
+  a second synchronizer of the core's run state, which the APB reset does
+  not clear, shows the core stopped. The core leaves its run state only
+  once every accepted sample has left as a sounding. After an APB reset
+  alone RUNNING reads 0 while the core finishes its open segment, and an
+  access that the second view finds running ends with ``PSLVERR`` one
+  ``apb_pclk`` cycle later, without a request.
 
 Floorplan
 ---------
@@ -570,24 +580,24 @@ RTL with the patch ``eco/rtl.patch``:
      - the sticky ``slip_flag`` at ``STATUS`` bit 10, set on the rising
        edge of the synchronized request and cleared by a write of one.
 
-``flow/eco.tcl`` maps that change onto 39 spare cells of the base: five
+``flow/eco.tcl`` maps that change onto 40 spare cells of the base: five
 ``clk`` flops (one of them on the unwrapper's gated clock), four ``apb_pclk``
-flops and 30 gates, each the nearest free spare of its kind to the logic it
+flops and 31 gates, each the nearest free spare of its kind to the logic it
 joins. It finds every net that it taps by query (the coherence pass, first
 and valid flops, the jump and valid flops at the unwrapper's output, the
 enable of the unwrapper's clock gate, the STATUS write and select terms
-around the sticky bits, the transfer start, write data bit 10 and the read
-value of ``PRDATA`` bit 10), and it stops when a structure is not as
-expected or a spare is missing or in use. Only wires change: 72 nets are
+around the sticky bits, the transfer start, write data bit 10 and the next
+state of ``PRDATA`` bit 10, into which the flag's read term is ORed), and it stops when a structure is not as
+expected or a spare is missing or in use. Only wires change: 74 nets are
 routed again, and no cell is added, moved, removed or resized. The scan
 chains and the clock tree stay as they are, and the rewired spare flops
 stay in their chains. ``make eco_spare_list`` lists each spare with the
 function it now serves.
 
-The two new crossings run from ``spare_g145_clk_flop_1`` (the request) to
-``spare_regfile_apb_flop_2`` and ``_0``, and from
-``spare_regfile_apb_flop_3`` (``slip_seen``) to ``spare_g139_clk_flop_1``
-and ``_0``, each a two-flop synchronizer with nothing in front of its first
+The two new crossings run from ``spare_g153_clk_flop_0`` (the request) to
+``spare_g146_apb_flop_1`` and ``_0``, and from
+``spare_regfile_apb_flop_2`` (``slip_seen``) to ``spare_g152_clk_flop_1``
+and ``spare_g163_clk_flop_0``, each a two-flop synchronizer with nothing in front of its first
 stage. The constraints need no new line, because every path between the two
 clocks is already bounded to one core period.
 
@@ -722,11 +732,13 @@ base's. An output register loses 1.05 ns of port slack for each nanosecond
 of clock latency. The sample inputs have 7.400 - 3.8 = 3.60 ns to the first
 flop.
 
-The grade's flow builds the tree at a skew bound of 0.2 ns. On the grade's
-placement that tree keeps the register sinks within 0.126 ns of each other
-and the sounding registers ahead of the base's at every corner, where trees
-built at 0.1 and 0.3 ns spread their registers over 0.434 and 0.389 ns
-(run ``fast11``). The sounding registers are held to the base's at the tree
+The grade's flow builds the tree at a skew bound of 0.3 ns. The spread of
+the register sinks does not follow the bound in order, so the bound is
+judged again on each new placement. On the placement of run ``fast15``,
+trees built at 0.1, 0.15, 0.2, 0.25 and 0.3 ns spread the registers over
+0.530, 0.168, 0.465, 0.250 and 0.122 ns at the slow corner. The tree at
+0.3 ns leaves the most room under 0.25 ns and keeps the sounding registers
+ahead of the base's at every corner. The sounding registers are held to the base's at the tree
 stage, on placement estimates, and again at global route, on global routing
 estimates, by taking delay buffers out above them and by larger buffers on
 their branches. Nothing between the read macros' early leaves and their

@@ -69,6 +69,20 @@ class Config:
                 self.phase_origin & 0xFFFFFFFF, self.phase_scale]
 
 
+# table access
+
+def table_access(run, running, core_reset, core_running):
+    """Outcome of a TABLE_DATA transfer at its setup or take-up edge, from RUN, from RUNNING
+    and CORE_RESET as the APB side reads them, and from the core's run state as the second
+    view that an APB reset does not clear shows it. The access reaches the ray table only
+    where all four are 0, so never while the core holds a sample."""
+    if run or running or core_reset:
+        return "refused"
+    if core_running:
+        return "refused after one wait state"
+    return "made"
+
+
 # header and framing
 
 @dataclass(frozen=True)

@@ -660,3 +660,15 @@ def test_generator_reproduces_eco_cases(tmp_path, taps):
         for file in ("config.hex", "table.hex", "stim.hex", "expect.hex", "counts.hex"):
             assert (tmp_path / "eco" / name / file).read_text() == \
                 (ECO_CASES / name / file).read_text(), (name, file)
+
+
+def test_table_access_only_with_the_core_stopped():
+    assert model.table_access(0, 0, 0, 0) == "made"
+    for run, running, core_reset in ((1, 0, 0), (0, 1, 0), (0, 0, 1), (0, 1, 1)):
+        assert model.table_access(run, running, core_reset, 0) == "refused"
+        assert model.table_access(run, running, core_reset, 1) == "refused"
+
+
+def test_table_access_after_an_apb_reset_in_a_run():
+    # RUN and RUNNING read 0 at the take-up while the core finishes its segment
+    assert model.table_access(0, 0, 0, 1) == "refused after one wait state"
