@@ -44,7 +44,7 @@
       "+test=hold,slip",
       "+test=framing",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,table_after_apb_reset",
       "+test=resets +seed=3",
       "+test=capture,reader_queue,error_pair",
       "+test=run_crossing,table_crossing +seed=1",

@@ -39,6 +39,7 @@ module adelaide_ibp_tb;
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_HOLD = 2;
+  localparam int SINK_SPARSE = 3;
 
   localparam int RESET_CORE = 0;
   localparam int RESET_APB = 1;
@@ -509,6 +510,8 @@ module adelaide_ibp_tb;
       snd_ready <= 1'b1;
     end else if (sink_mode == SINK_HOLD) begin
       snd_ready <= 1'b0;
+    end else if (sink_mode == SINK_SPARSE) begin
+      snd_ready <= cycle % 5 == 0;
     end else begin
       if (sink_run > 0) begin
         sink_run--;
@@ -1565,6 +1568,10 @@ module adelaide_ibp_tb;
       return 3;
     if (name == "error_crossing")
       return 4;
+    if (name == "apb_reset")
+      return 5;
+    if (name == "table_after_apb_reset")
+      return 6;
     return 0;
   endfunction
 
@@ -1904,6 +1911,132 @@ module adelaide_ibp_tb;
     check_case_end(32'd0);
     end_stream();
   endtask
+
+  // A TABLE_DATA access set up in the first apb_pclk cycle after an APB reset alone is taken
+  // up at Q4, where RUN, RUNNING and CORE_RESET all read 0 while the core still finishes its
+  // open segment. It must end with PSLVERR one edge after the take-up, and the soundings of
+  // that segment must come out as expected.
+  localparam int TAKE_UP_EDGE = 4;
+  localparam int LONG_SEGMENT = 256;
+
+  task automatic table_access_after_apb_reset(input int segment, input int mode, input bit write);
+    int ready_edge;
+    int in_flight;
+    int left;
+    bit setup_seen;
+    bit refused;
+    string access;
+    string pattern;
+    string what;
+    access = write ? "write" : "read";
+    pattern = mode == SINK_SPARSE ? "high one cycle in five" : "always high";
+    what = $sformatf("table %s after an APB reset in segment %0d, snd_ready %s", access, segment, pattern);
+    stream(segment, segment + 1, mode, 0);
+    wait_source(segment_header[segment] + 1 + segment_length[segment] / 2);
+
+    // apb_presetn alone from a falling edge, then the access at once
+    @(negedge apb_pclk);
+    wait_clear(0.0);
+    apb_presetn = 1'b0;
+    wait_clear(APB_RESET_CYCLES * pclk_period_ns);
+    apb_presetn = 1'b1;
+    in_flight = source_position - segment_header[segment] - 1 - (sink_position - segment_sounding[segment]);
+    if (source_position > segment_header[segment] + segment_length[segment])
+      fail($sformatf("%s: the segment's last sample was taken before the APB reset ended", what));
+    ready_edge = 0;
+    setup_seen = 1'b0;
+    fork
+      if (write)
+        apb_request(OP_WRITE, 1'b1, ADDR_TABLE_DATA, ~block_table[0], 32'd0, 1'b1, 1'b1);
+      else
+        apb_request(OP_CHECK, 1'b0, ADDR_TABLE_DATA, 32'd0, 32'hFFFF_FFFF, 1'b1, 1'b1);
+      for (int number = 1; number <= 40 && ready_edge == 0; number++) begin
+        @(posedge apb_pclk);
+        if (number == 1)
+          setup_seen = apb_psel === 1'b1 && apb_penable === 1'b0 && apb_paddr == ADDR_TABLE_DATA;
+        @(negedge apb_pclk);
+        if (apb_pready === 1'b1)
+          ready_edge = number;
+      end
+    join
+    refused = apb_slverr;
+    left = sink_end - sink_position;
+
+    // refused with one wait state after the take-up, and TABLE_ADDR left at its reset value
+    if (!setup_seen)
+      fail($sformatf("%s: the setup phase was not on the bus at the first apb_pclk edge after the release", what));
+    if (ready_edge != TAKE_UP_EDGE + 1)
+      fail($sformatf("%s: PREADY rose at apb_pclk edge %0d after the release, expected %0d, one edge after the take-up at Q%0d",
+                     what, ready_edge, TAKE_UP_EDGE + 1, TAKE_UP_EDGE));
+    reg_check(ADDR_TABLE_ADDR, 32'd0, 32'hFFFF_FFFF);
+    if (in_flight < 1 || left < 1)
+      fail($sformatf("%s: %0d samples in flight at the release and %0d soundings left after the access, so it met no beat",
+                     what, in_flight, left));
+
+    // every sounding of the segment, then the stop
+    wait_stream(20000);
+    wait_status(RUNNING | IDLE, IDLE, 400, "stopped and idle after the APB reset");
+    reg_check(ADDR_SEGMENTS, sink_segments, 32'hFFFF_FFFF);
+    end_stream();
+    $display("%s: %0d samples in flight at the release, PREADY at edge %0d, PSLVERR %b, %0d soundings after the access",
+             what, in_flight, ready_edge, refused, left);
+
+    // A stored write would land in entry 0, since the reset clears TABLE_ADDR. The entry is
+    // written back after a miss, so that the next pass is judged on its own.
+    reg_write(ADDR_TABLE_ADDR, 32'd0, 1'b0);
+    reg_read(ADDR_TABLE_DATA, 1'b0);
+    if (apb_rdata !== block_table[0]) begin
+      fail($sformatf("%s: table entry 0 reads 0x%08h, expected 0x%08h", what, apb_rdata, block_table[0]));
+      reg_write(ADDR_TABLE_ADDR, 32'd0, 1'b0);
+      reg_write(ADDR_TABLE_DATA, block_table[0], 1'b0);
+    end
+    reg_check(ADDR_TABLE_ADDR, 32'd1, 32'hFFFF_FFFF);
+
+    // restart as after any APB reset
+    write_config();
+    start_block();
+  endtask
+
+  task automatic test_table_after_apb_reset();
+    int chosen [0:3];
+    int found;
+    init_block();
+    prepare_case("stalls");
+    if (block_table[0] === 32'd0)
+      abort("case stalls: table entry 0 is 0, so a read returning it would pass as refused");
+    found = 0;
+    for (int segment = 0; segment < segment_total && found < 4; segment++)
+      if (segment_length[segment] >= LONG_SEGMENT) begin
+        chosen[found] = segment;
+        found++;
+      end
+    if (found < 4)
+      abort($sformatf("case stalls has %0d segments of %0d samples or more, 4 needed", found, LONG_SEGMENT));
+
+    table_access_after_apb_reset(chosen[0], SINK_SPARSE, 1'b0);
+    table_access_after_apb_reset(chosen[1], SINK_SPARSE, 1'b1);
+    table_access_after_apb_reset(chosen[2], SINK_READY, 1'b0);
+    table_access_after_apb_reset(chosen[3], SINK_READY, 1'b1);
+
+    // the restarted block runs clean
+    stream(0, 2, SINK_READY, 0);
+    wait_stream(4000);
+    check_case_end(32'd0);
+    end_stream();
+  endtask
+
+  // The APB reset runs also take a process of their own. In the respin's bench, every run of
+  // a list goes to one process that reaches any run it does not name through crossing_of.
+  initial begin : apb_reset_process
+    forever begin
+      wait (crossing_code == 5 || crossing_code == 6);
+      if (crossing_code == 5)
+        test_apb_reset();
+      else
+        test_table_after_apb_reset();
+      crossing_code = 0;
+    end
+  end
 
   // one reset of the given kind; both together start at the same moment
   task automatic pulse_reset(input int kind);
@@ -2341,8 +2474,6 @@ module adelaide_ibp_tb;
           test_table_edges();
         else if (name == "core_reset")
           test_core_reset();
-        else if (name == "apb_reset")
-          test_apb_reset();
         else if (name == "resets")
           test_resets();
         else if (name == "capture")
