@@ -44,6 +44,10 @@ export FLOOR_PIN_ORDER ?=
 export FLOOR_NORTH_WEST_STRIP ?=
 export FLOOR_DELAY_CHANNEL ?=
 export FLOOR_STRIP_SOUTH_NORTH ?=
+# The base keeps the core of its first release, 4889 sites by 388 rows, so that a new layout
+# takes the same place on the chip and the speed grade, which takes the base's outline, keeps
+# the die that its limits give. The derivative computes its own.
+export FLOOR_CORE ?= 2346.72 1466.64
 export PLACE_DENSITY ?= 0.62
 # TopMetal1 straps at the offset that crosses the most row length with both nets ("rows"), or
 # at the released levels' 13.6 um (empty)
@@ -99,7 +103,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sum
 		echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 
 $(STAMPS)/floorplan.sum: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$< $(FLOOR_FROM) $(FLOOR_PIN_ORDER) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_GROWTH) $(FLOOR_SPARES) $(FLOOR_HALO) $(FLOOR_CHANNEL) $(FLOOR_STRIP) $(FLOOR_PLACED_RATIO) $(FLOOR_SIDE_CHANNEL) $(FLOOR_NORTH_WEST_STRIP) $(FLOOR_DELAY_CHANNEL) $(FLOOR_STRIP_SOUTH_NORTH))
+	$(call stamp,$< $(FLOOR_FROM) $(FLOOR_PIN_ORDER) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_GROWTH) $(FLOOR_SPARES) $(FLOOR_HALO) $(FLOOR_CHANNEL) $(FLOOR_STRIP) $(FLOOR_PLACED_RATIO) $(FLOOR_SIDE_CHANNEL) $(FLOOR_NORTH_WEST_STRIP) $(FLOOR_DELAY_CHANNEL) $(FLOOR_STRIP_SOUTH_NORTH) $(FLOOR_CORE:%=core %))
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_stage,floorplan,flow/floorplan.tcl)

@@ -82,6 +82,11 @@ if {$outline_def ne ""} {
     set core_area [expr {($placed_area + $macro_area) / $utilization}]
     set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
     set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+    # a level may keep the core of an earlier release, so that a new layout keeps its outline
+    if {[info exists ::env(FLOOR_CORE)] && $::env(FLOOR_CORE) ne ""} {
+        utl::report "core from the cell area [format %.2f $core_width] x [format %.2f $core_height] um, kept at $::env(FLOOR_CORE) um"
+        lassign $::env(FLOOR_CORE) core_width core_height
+    }
     initialize_floorplan -site CoreSite \
         -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
         -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
