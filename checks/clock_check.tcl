@@ -232,6 +232,13 @@ if {[info exists ::env(CLOCK_PORT_TABLE)] && $::env(CLOCK_PORT_TABLE) ne ""} {
         foreach line [split [string trim [read $in]] \n] {
             lassign $line port corner base
             if {![dict exists $table "$port $corner"]} {
+                # a port that this level drives through logic is held by its port budget instead
+                if {[info exists ::env(CLOCK_PORT_LOGIC)] && $port in $::env(CLOCK_PORT_LOGIC)} {
+                    if {$corner eq [lindex $corners 0]} {
+                        utl::report "stream port $port: driven through logic here, left to its port budget"
+                    }
+                    continue
+                }
                 lappend failures "stream port $port has no register here, but has one in $::env(CLOCK_PORT_BASE)"
                 continue
             }

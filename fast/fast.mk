@@ -31,9 +31,9 @@ fast_baseline:
 		GROUPS_REPORT=$(FAST_DIR)/reports/respin_at_7400.rpt $(PNR) checks/path_groups.tcl
 
 # The tree builder's skew bound, judged again on each new placement because the registers'
-# spread does not follow it in order. On the placement of run fast15 the routed trees spread
-# the registers over 0.530, 0.168, 0.465, 0.250 and 0.122 ns at 0.1, 0.15, 0.2, 0.25 and 0.3 ns.
-FAST_MAX_SKEW ?= 0.3
+# spread does not follow it in order. On the placement of run fast17 the routed trees spread
+# the registers over 0.343, 0.403, 0.324, 0.191 and 0.267 ns at 0.1, 0.15, 0.2, 0.25 and 0.3 ns.
+FAST_MAX_SKEW ?= 0.25
 FAST_SRAM_EARLY ?= 0.35
 FAST_SRAM_EARLY_SPAN ?= 0.15
 
@@ -77,8 +77,10 @@ $(FLOW_REPORTS)/clock_ports_cts.rpt: $(BUILD_DIR)/9_cts.odb checks/clock_check.t
 # the project's own checks of the grade's routed database and netlist
 FAST_LOGS = $(FAST_DIR)/logs
 FAST_MAX_UTILIZATION ?= 57
+# smp_ready leaves its register through logic in the grade, so its port budget holds it; the
+# base of release 1.7 drives it from a register through buffers alone.
 FAST_CLOCK = CLOCK_SRAM_EARLY=0.30 CLOCK_REGISTER_SPREAD=0.25 CLOCK_PORT_BASE=$(FLOW_REPORTS)/clock_ports.rpt \
-	CLOCK_PORT_TABLE=$(FAST_DIR)/reports/clock_ports.rpt
+	CLOCK_PORT_TABLE=$(FAST_DIR)/reports/clock_ports.rpt CLOCK_PORT_LOGIC=smp_ready
 
 .PHONY: fast_checks fast_equiv fast_path_report fast_spare_list
 # Every check runs before the target fails, so that one run shows every miss. Each call names the
