@@ -134,8 +134,11 @@ foreach inst $early_srams {
     $leaf setLocation $pin_x $pin_y
     $leaf setPlacementStatus PLACED
 
+    # a net that already drives a full cluster takes no early leaf, since the clock's fanout
+    # rule counts the leaf's buffer as one more load
     set chosen ""
     foreach net [ungated_nets [lindex $captures 0]] {
+        if {[llength [$net getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE)} continue
         [$leaf findITerm A] connect $net
         estimate_parasitics -placement
         set offset [expr {[mean_arrival $capture_pins] - [mean_arrival $sram_pins]}]
