@@ -556,3 +556,34 @@ ports covers it, or what is left untested.
        kept and the cause was not found; on every later layout both traces
        pass. The shift simulation, not the floorplan check's trace, is the
        test of the chains.
+   * - W13
+     - The test of a table access right after an APB reset alone
+       (``test=apb_reset,table_after_apb_reset``) runs at one seed.
+     - The APB reset always rises just after a falling ``apb_pclk`` edge,
+       so each ``clk`` period gives one phase of the two clocks, and the
+       refusal's edge (one after the take-up at ``Q4``) is checked at those
+       phases alone. The test counts the samples in flight from the source
+       and the sink; it does not see the lookup stages' own valid bits.
+       With ``snd_ready`` always high the fault before the mend changed one
+       sounding over the two passes, so there the refusal checks, more than
+       the sounding comparison, are what catch it.
+   * - W14
+     - The second synchronizer of the core's run state
+       (``u_cdc.u_sync_running_kept``) has no reset.
+     - It must keep sampling through an APB reset, so it is unknown after
+       power-up until two ``apb_pclk`` edges have passed. The APB side
+       takes no transfer while ``apb_presetn`` is low and for three edges
+       after, so no access can see the unknown value where both resets are
+       asserted at power-up, as the interface requires. The four-state reset
+       check asserts both resets together and does not test other orders.
+       A refused access also loads the held address, data and direction,
+       which no request then reads.
+   * - W15
+     - The respin's path from the coherence pass into the unwrapper's
+       reference keeps 0.978 ns of setup slack (run ``eco11``), under the
+       1.5 ns that the base reserves for it.
+     - The reserve is the base's (2.280 ns in ``signoff15``), and the
+       respin meets timing. On the new base the pass reaches its loads
+       through one inverter tree, so the held pass drives the whole tree
+       from a spare ``a21oi_1`` and the respin takes 1.30 ns of the reserve.
+       A further metal change on this path has about 1 ns left.

@@ -22,7 +22,8 @@ Outline and pins
 ----------------
 
 The die is 2356.3 by 1474.2 um (3,473,687 um2) with the core 4.8 um inside
-it on the sides and one row (3.78 um) at the top and bottom. Samples enter
+it on the sides and one row (3.78 um) at the top and bottom, as in every
+release. Samples enter
 on the west edge, soundings leave on the east edge, APB is on the north edge
 and the test ports are on the south edge. ``clk`` and ``rst_n`` enter on the
 west edge within 250 um of the south-west corner, next to the SoC's clock
@@ -47,13 +48,16 @@ block, each supply every 200 um, VDD at 50 um and VSS at 150 um above the
 die's bottom edge, and to land on every TopMetal1 strap of their own net
 that they cross: 217 landing points for each net. Those points are the
 power sources of the block's IR-drop check (``signoff/power_sources.toml``,
-written from the routed DEF by ``flow/power_sources.py``). On them the
-sign-off of run ``signoff6`` measured a static drop of 2.264 mV (0.19% of 1.2 V) at 50.9 mW of
-workload power, so the block takes 0.19 points of the chip's 3% budget on
-each rail and leaves the rest to the chip's grid. A wider TopMetal2 pitch
-must be checked again with the same script. The respin adds 39 cells' worth
-of switching to the same grid, which does not move the figure at the
-precision given.
+written by ``flow/power_sources.py`` at an earlier release). On the routed
+DEF of run ``signoff15`` the script now finds 250 VDD and 221 VSS points,
+of which the committed 217 per net are a subset; the check keeps the 217,
+which can only raise the drop. On them the sign-off of run
+``signoff15`` measured a static drop of 1.17 mV on VSS and 1.13 mV on VDD
+(0.098% and 0.094% of 1.2 V) at 51.3 mW of workload power, so the block
+takes 0.1 points of the chip's 3% budget on each rail and leaves the rest
+to the chip's grid. A wider TopMetal2 pitch must be checked again with the
+same script. The respin adds 40 cells' worth of switching to the same
+grid, which does not move the figure at the precision given.
 
 Clocks and resets
 -----------------
@@ -64,10 +68,10 @@ each driven by the equivalent of an sg13g2_buf_8. The crossing outcomes of
 period from 7.400 ns to 9.500 ns, but the two revisions are timed and
 signed off at 8.51 ns only; the speed grade is timed and signed off at
 7.400 ns. The block's clock trees
-start at the pins. ``make clock_check`` measured in runs ``signoff5`` and ``signoff6``, at the slow corner, an
-insertion delay of 1.752 ns on ``clk`` (5,970 sinks, skew 0.291 ns) and
-0.507 ns on ``apb_pclk`` (308 sinks), and 0.831 ns and 0.234 ns at the fast
-corner. The respin leaves the tree as it is. Both clocks must run while
+start at the pins. ``make clock_check`` measured on run ``signoff15``'s
+layout, at the slow corner, an insertion delay of 1.744 ns on ``clk``
+(5,970 sinks, skew 0.273 ns) and 0.520 ns on ``apb_pclk`` (310 sinks), and
+0.851 ns and 0.241 ns at the fast corner. The respin leaves the tree as it is. Both clocks must run while
 either reset is low. ``rst_n`` must stay low for at least 24 ``clk`` cycles
 and ``apb_presetn`` for at least 5 ``apb_pclk`` cycles. The core reset is
 synchronized on ``clk`` for its assertion and release (three stages), and
@@ -150,7 +154,7 @@ What differs between the revisions
      - the same
    * - spare cells in use
      - none
-     - 39 of 1,656 gates and 378 flops
+     - 40 of 1,656 gates and 378 flops
    * - masks that change
      -
      - Metal2 to Metal5 and Via1 to Via4
@@ -182,26 +186,26 @@ constraints of ``constraints/fast/`` beside those of the other levels.
        the respin; release 1.4's grade, at 101 cycles, is superseded
        (``doc/specification.rst``, Speed grade)
    * - ``clk`` insertion at slow, ``make clock_check``
-     - 1.752 ns (runs ``signoff6``, ``signoff9``)
-     - 1.633 ns, whole skew 0.517 ns, register spread 0.126 ns (run
-       ``fast13``)
+     - 1.744 ns (run ``signoff15``)
+     - 1.639 ns, whole skew 0.503 ns, register spread 0.178 ns (run
+       ``fast19``'s layout)
    * - clock-to-output of ``snd_valid`` in the slow Liberty view
-     - 2.785 ns (release 1.3's views)
-     - 2.185 ns (``runs/release15.rst``); the sounding registers are clocked no
-       later than the base's
+     - 2.824 ns (``make handoff`` on run ``signoff15``'s layout)
+     - 2.635 ns (``make fast_handoff`` on run ``fast19``'s layout); the
+       sounding registers are clocked no later than the base's
    * - workload power and static IR drop at sign-off
-     - 50.9 mW, 2.264 mV (0.19%)
-     - 57.1 mW, 3.224 mV (0.27%) (run ``fast13``)
+     - 51.3 mW, 1.17 mV (0.098%) (run ``signoff15``)
+     - 56.8 mW, 1.67 mV (0.14%) (run ``fast19``)
    * - placed cells, spares
-     - 55,324 placed cells; 2,034 spares
-     - 57,907 placed cells; 2,038 spares, none used (run ``fast13``)
+     - 55,397 placed cells; 2,034 spares
+     - 57,749 placed cells; 2,034 spares, none used (run ``fast19``)
    * - masks
      -
      - all new: the grade is a new layout, not a metal respin
 
 The chip's timing must load the grade's Liberty views with its own clock
-of 7.400 ns; the base's views do not hold for it. The grade was signed off
-at 7.400 ns only: at a longer period its setup paths have more time, but no
+of 7.400 ns; the base's views do not hold for it. The grade is timed at
+7.400 ns only: at a longer period its setup paths have more time, but no
 timing or bench run of the grade's layout at another period was made.
 
 What differs in the compact derivative
@@ -241,19 +245,19 @@ constraints of ``constraints/``, the GDS and the spare list.
      - 217 points per net
      - 199 VDD and 169 VSS points (``signoff/power_sources_compact.toml``)
    * - static IR drop at sign-off, the block's share of the chip's 3%
-     - 2.264 mV, 0.19% at 50.9 mW (run ``signoff6``)
-     - 2.21 mV on VSS and 1.58 mV on VDD, 0.18% and 0.13% at 49.8 mW (run
-       ``compact8``): the block takes 0.18 points of the chip's 3% budget
-       on each rail, against the base's 0.19, since the straps now cross
+     - 1.17 mV, 0.098% at 51.3 mW (run ``signoff15``)
+     - 1.30 mV on VDD and 1.26 mV on VSS, 0.11% and 0.10% at 48.7 mW (run
+       ``compact10``): the block takes 0.11 points of the chip's 3% budget
+       on each rail, against the base's 0.10, since the straps now cross
        every row beside the macros; a wider TopMetal2 pitch must be
        checked again with ``flow/power_sources.py``
    * - latency from sample to sounding
      - 92 ``clk`` cycles (respin)
      - 92 ``clk`` cycles, as in the respin
    * - clock-to-output of ``snd_valid`` in the slow Liberty view
-     - 2.785 ns (release 1.3's views)
-     - 2.338 ns late, 2.255 ns early (``make compact_handoff`` on run
-       ``compact7``)
+     - 2.824 ns (``make handoff`` on run ``signoff15``'s layout)
+     - 2.279 ns late, 2.210 ns early (``make compact_handoff`` on run
+       ``compact10``'s layout)
    * - masks
      -
      - all new: a new layout in a new outline

@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 mends the table access after an APB reset alone. A
+``TABLE_DATA`` access taken up right after the reset, while the core still
+finished its open segment, reached the ray table and lost, repeated and
+corrupted soundings of that segment. The APB side now also sees the core's
+run state through a synchronizer that the APB reset does not clear, and
+refuses such an access with ``PSLVERR`` after one wait state
+(``doc/interface.rst``, Ray table access and Table access after a reset).
+Every level carries the mended RTL and is laid out anew: the base, the
+respin made again in metal from the new base, the speed grade and the
+compact derivative. Every outline, pin side, layer and pin order is
+release 1.6's.
+
+Release 1.7 is signed off by runs ``signoff15`` (``adelaide_ibp``, 29
+checks passed), ``eco11`` (``adelaide_ibp_eco``, 30), ``fast19``
+(``adelaide_ibp_fast``, 30) and ``compact10``
+(``adelaide_ibp_compact``, 29), each a ``signoff run --record`` in
+the working build (the grade's at commit 9d5dd65, the others' at a32bbd0,
+whose layouts 9d5dd65 leaves as they are), recorded in ``runs/signoff.csv``, with
+no row in ``signoff/pending`` (``runs/signoff14.rst``). The clean-checkout
+``make signoff`` of the commit before (``signoff14``) passed the base and
+the respin and failed the grade's die goal, which led to the base keeping
+its released core. ``signoff run --release`` was not run on release 1.7.
+
+Closed in release 1.7:
+
+* The mend, in ``ibp_cdc`` (``u_sync_running_kept``), with the reference
+  model's ``table_access()`` and the interface and specification text.
+* The test ``test=apb_reset,table_after_apb_reset`` at every level, which
+  fails on release 1.6's RTL (30, 29 and 29 errors at 7.400, 8.510 and
+  9.500 ns) and passes on release 1.7's.
+* The respin made again from the new base: ``flow/eco.tcl`` finds the
+  STATUS select and the next state of ``PRDATA`` bit 10 whatever gates
+  synthesis gives them, and keeps scan data pins behind the moved pass
+  loads on the raw pass; 40 spares, 75 nets routed again, nothing below
+  Metal1 changed. Release 1.6's script, which maps the respin onto release
+  1.6's base, runs at commit 57a8e79.
+* The base keeps its released core (``FLOOR_CORE``), so that the grade
+  keeps the die that its limits give and the chip keeps its abstract.
+* The grade's skew bound judged again on its new placement: 0.25 ns
+  (run ``fast17``; on the placement before the base kept its core, 0.3 ns
+  in run ``fast15``). The grade's clock check leaves ``smp_ready``, which
+  it drives through logic, to its port budget, since the new base drives
+  that port from a register.
+* The grade's sign-off ``fast18`` failed ``electrical``: one clock buffer
+  drove 9 loads (limit 8), where the tree stage hung the four read macros'
+  early leaves on one net, and three pins saw 2.512 ns of slew (limit
+  2.507 ns). An early leaf now joins no net that already drives a full
+  cluster, and on the tree that follows both pass (``fast19``).
+* The interface page's seven points on the error crossing, ``CARRIER``,
+  wait states, a header after RUN falls, stray samples and ``IDLE``, an
+  error at ``G`` and test mode after an APB reset.
+
+Open in release 1.7:
+
+* The sign-off runs of release 1.7 ran in the working build, not in a
+  fresh clone, and the grade's beside the derivative's; the
+  clean-checkout ``make signoff`` of an earlier commit rebuilt the same
+  RTL and bench with a smaller outline.
+* ``signoff/power_sources.toml`` holds 217 landing points per net, written
+  at an earlier release. ``flow/power_sources.py`` finds 250 VDD and 221
+  VSS points on the new base, a superset, and the IR check keeps the 217.
+* W13 to W15 in ``doc/design_review.rst``: the new test's single seed,
+  the second run-state synchronizer without reset, and the respin's path
+  from the coherence pass, which keeps 0.978 ns of slack, under the 1.5 ns
+  that the base reserves for it.
+* The grade's skew bound with the early-leaf fanout rule was tried at
+  0.25 ns alone.
+* The release runs (``signoff run --release``) were not run on release
+  1.7.
+* The points left open in release 1.6 stand, mutants 96 and 98 among
+  them.
+
 Release 1.6
 -----------
 

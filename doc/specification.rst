@@ -375,7 +375,10 @@ it (3,455,000 to 3,597,000 um2). The floorplan script computes the outline
 before placement, from the synthesized cell area with allowances of 4% for
 scan and 6.5% for spares, plus the macros. That gave a core of 2346.7 by
 1466.6 um and a die of 3,473,687 um2, 1.5% under the derived figure and
-inside the band.
+inside the band. The base keeps that core (``FLOOR_CORE``), so that a new
+layout takes the same place on the chip: on the RTL of release 1.7 the
+cell area alone would give 2340.5 by 1462.9 um and a die of 3,455,605 um2,
+605 um2 inside the band's lower edge.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +591,7 @@ and valid flops, the jump and valid flops at the unwrapper's output, the
 enable of the unwrapper's clock gate, the STATUS write and select terms
 around the sticky bits, the transfer start, write data bit 10 and the next
 state of ``PRDATA`` bit 10, into which the flag's read term is ORed), and it stops when a structure is not as
-expected or a spare is missing or in use. Only wires change: 74 nets are
+expected or a spare is missing or in use. Only wires change: 75 nets are
 routed again, and no cell is added, moved, removed or resized. The scan
 chains and the clock tree stay as they are, and the rewired spare flops
 stay in their chains. ``make eco_spare_list`` lists each spare with the
@@ -597,19 +600,21 @@ function it now serves.
 The two new crossings run from ``spare_g153_clk_flop_0`` (the request) to
 ``spare_g146_apb_flop_1`` and ``_0``, and from
 ``spare_regfile_apb_flop_2`` (``slip_seen``) to ``spare_g152_clk_flop_1``
-and ``spare_g163_clk_flop_0``, each a two-flop synchronizer with nothing in front of its first
+and ``_0``, each a two-flop synchronizer with nothing in front of its first
 stage. The constraints need no new line, because every path between the two
 clocks is already bounded to one core period.
 
 The hysteresis lengthens the path from the coherence pass into the
 unwrapper's reference, which the timing budget keeps at 1.5 ns of slack or
-more. With the kit's Liberty and the sign-off's extracted parasitics at the
-slow corner (``make path_report`` and ``make eco_path_report`` on runs
-``signoff5`` and ``eco1``, and with the same figures on ``signoff6`` and
-``eco2``), the path from ``u_coherence.ch_pass`` into
-``u_unwrap.reference`` has 2.440 ns in the base and 1.752 ns in the respin,
-the new path from the ``hold`` flop 1.995 ns, and the loop from
-``reference`` to itself 2.718 and 2.713 ns.
+more in the base. With the kit's Liberty and the sign-off's extracted
+parasitics at the slow corner (``make path_report`` and ``make
+eco_path_report`` on runs ``signoff15`` and ``eco11``), the path from
+``u_coherence.ch_pass`` into ``u_unwrap.reference`` has 2.280 ns in the base
+and 0.978 ns in the respin, the new path from the ``hold`` flop 1.032 ns,
+and the loop from ``reference`` to itself 2.601 and 2.600 ns. The respin
+takes 1.30 ns of the reserve, where release 1.6's took 0.69 ns, because the
+pass now reaches its loads through one inverter tree, whose root the held
+pass drives from a spare AOI gate.
 
 Speed grade
 -----------
@@ -703,7 +708,8 @@ their clock draw 86 % of it, about 5.6 uW a register at 7.400 ns and about
 2.5 uW more in the tree, so power follows the register count. Release 1.4's
 grade had 1,037 registers more than the respin's RTL and drew 66.07 mW on
 942,679 um2 (``runs/power14.rst``). The grade of release 1.5 draws
-57.13 mW on 874,463 um2 (run ``fast12``).
+57.13 mW on 874,463 um2 (run ``fast12``), and that of release 1.7
+56.84 mW on 874,690 um2 (run ``fast19``).
 
 Design budgets
 ~~~~~~~~~~~~~~
@@ -720,7 +726,8 @@ difference between the two clock paths took
 misses by 0.114 ns. The clock pins of the four macros are therefore placed
 on leaves of their own, which split from the branch of the reader's capture
 flops only at the last buffer level above those flops, and are scheduled at
-least 0.30 ns early. Under the derate the early schedule counts at 0.95 of
+least 0.30 ns early. A leaf joins no clock net that already drives a full
+cluster of 8, so that no clock buffer drives more than 8 loads. Under the derate the early schedule counts at 0.95 of
 its value (0.285 ns), which leaves about +0.17 ns. The register sinks of
 ``clk`` keep a spread of at most 0.25 ns, so that the whole tree, the early
 macro leaves included, stays within the 0.6 ns skew limit, with insertion
@@ -732,13 +739,15 @@ base's. An output register loses 1.05 ns of port slack for each nanosecond
 of clock latency. The sample inputs have 7.400 - 3.8 = 3.60 ns to the first
 flop.
 
-The grade's flow builds the tree at a skew bound of 0.3 ns. The spread of
+The grade's flow builds the tree at a skew bound of 0.25 ns. The spread of
 the register sinks does not follow the bound in order, so the bound is
-judged again on each new placement. On the placement of run ``fast15``,
+judged again on each new placement. On the placement of run ``fast17``,
 trees built at 0.1, 0.15, 0.2, 0.25 and 0.3 ns spread the registers over
-0.530, 0.168, 0.465, 0.250 and 0.122 ns at the slow corner. The tree at
-0.3 ns leaves the most room under 0.25 ns and keeps the sounding registers
-ahead of the base's at every corner. The sounding registers are held to the base's at the tree
+0.343, 0.403, 0.324, 0.191 and 0.267 ns at the slow corner, before the
+early leaves kept to the fanout rule. Only the tree at 0.25 ns kept the
+spread within 0.25 ns. With the rule, that tree spreads them over 0.178 ns
+and keeps the sounding registers ahead of the base's at every corner (run
+``fast19``); the other bounds were not tried again with the rule. The sounding registers are held to the base's at the tree
 stage, on placement estimates, and again at global route, on global routing
 estimates, by taking delay buffers out above them and by larger buffers on
 their branches. Nothing between the read macros' early leaves and their
@@ -746,7 +755,9 @@ capture registers is changed.
 
 ``smp_ready`` leaves its register through logic, so the port rule covers
 the 66 sounding registers, and ``smp_ready`` is held by its port budget in
-the sign-off's timing.
+the sign-off's timing. The base of release 1.7 drives ``smp_ready`` from a
+register through buffers alone, and the clock check leaves that port to
+its budget (``CLOCK_PORT_LOGIC``).
 
 Power recovery at global route makes cells smaller until the setup slack
 falls to 0.15 ns, about what the slack loses from global route to
@@ -755,9 +766,9 @@ from the last registers to the stream outputs are held out of it, since
 the chip's budgets are read from their slack.
 
 Utilization, counted as in Floorplan, is at most 57% in the base's
-outline, where the base routes at 53.8%. Of the core of
-3,441,793 um2, 57% less the 993,088 um2 of SRAMs leaves 968,734 um2 for
-standard cells, about 12% more than the 858,794 um2 of the base.
+outline, where the base routes at 53.87% (run ``signoff15``). Of the core
+of 3,441,793 um2, 57% less the 993,088 um2 of SRAMs leaves 968,734 um2 for
+standard cells, about 12% more than the 861,063 um2 of the base.
 
 The unwrapper loop keeps at least 0.7 ns of setup slack on the routed
 speed grade, the time that the respin's hysteresis took when wired from

@@ -114,7 +114,7 @@ eco_function: $(ECO_DIR)/sources.sum
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
 
 # the respin's new wires in red over the base's wiring, around the unwrapper and register file
-ECO_WINDOW ?= 1260 940 1700 1480
+ECO_WINDOW ?= 1260 900 1860 1480
 .PHONY: eco_picture
 eco_picture: $(ECO_DIR)/eco_wires.png
 

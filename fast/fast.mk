@@ -32,7 +32,8 @@ fast_baseline:
 
 # The tree builder's skew bound, judged again on each new placement because the registers'
 # spread does not follow it in order. On the placement of run fast17 the routed trees spread
-# the registers over 0.343, 0.403, 0.324, 0.191 and 0.267 ns at 0.1, 0.15, 0.2, 0.25 and 0.3 ns.
+# the registers over 0.343, 0.403, 0.324, 0.191 and 0.267 ns at 0.1, 0.15, 0.2, 0.25 and 0.3 ns,
+# and over 0.178 ns at 0.25 ns once the early leaves kept to the fanout rule (run fast19).
 FAST_MAX_SKEW ?= 0.25
 FAST_SRAM_EARLY ?= 0.35
 FAST_SRAM_EARLY_SPAN ?= 0.15

@@ -639,3 +639,109 @@ router's markers.
      - 0
      - unchanged
      - :doc:`release16`
+   * - ``fast15``
+     - the grade's tree from its first release-1.7 placement at skew bounds
+       of 0.1, 0.15, 0.2, 0.25 and 0.3 ns, in scratch folders; register
+       spread 0.530, 0.168, 0.465, 0.250 and 0.122 ns
+     - +0.162 to +0.195
+     - 0
+     - +0.033 to +0.073
+     - 1 track (0.2 ns not read)
+     - 0
+     - 869,537 to 885,805
+     - :doc:`signoff14`
+   * - ``signoff14``
+     - one clean-checkout ``make signoff`` of 0d80f72 (mended RTL and
+       bench), base: SIGNOFF PASS (29 passed); die 3,455,605 um2 from the
+       smaller netlist
+     - +0.510
+     - 0
+     - +0.069
+     - 2 tracks
+     - 0
+     - 858,777
+     - :doc:`signoff14`
+   * - ``eco10``
+     - the same make, respin made again on ``signoff14``'s base: SIGNOFF
+       PASS (30 passed)
+     - +0.510
+     - 0
+     - +0.069
+     - 2 tracks
+     - 0
+     - 858,777
+     - :doc:`signoff14`
+   * - ``fast16``
+     - the same make, grade at 0.3 ns: SIGNOFF FAIL on the die goal
+       (3,455,605 under 3,473,000 um2); the make stopped before the
+       derivative
+     - +0.120
+     - 0
+     - +0.070
+     - 1 track
+     - 0
+     - 869,537
+     - :doc:`signoff14`
+   * - ``fast17``
+     - the grade's tree from its placement on the kept base core at 0.1,
+       0.15, 0.2, 0.25 and 0.3 ns; register spread 0.343, 0.403, 0.324,
+       0.191 and 0.267 ns
+     - +0.115 to +0.143
+     - 0
+     - +0.064 to +0.078
+     - not read
+     - 0
+     - 872,565 to 876,451
+     - :doc:`signoff14`
+   * - ``signoff15``
+     - ``signoff run --record`` of the base with its released core kept, in
+       the working build at a32bbd0: SIGNOFF PASS (29 passed); 51.28 mW,
+       static drop 0.10%
+     - +0.715
+     - 0
+     - +0.074
+     - 2 tracks
+     - 0
+     - 861,063
+     - :doc:`signoff14`
+   * - ``eco11``
+     - the respin made again on ``signoff15``'s base: SIGNOFF PASS (30
+       passed); 40 spares, 75 nets routed again; loop from the pass
+       0.978 ns
+     - +0.715
+     - 0
+     - +0.074
+     - 2 tracks
+     - 0
+     - 861,063
+     - :doc:`signoff14`
+   * - ``fast18``
+     - the grade at 0.25 ns on the kept core: SIGNOFF FAIL on
+       ``electrical`` (a clock buffer driving 9, three pins at 2.512 ns
+       slew)
+     - +0.100
+     - 0
+     - +0.062
+     - not read
+     - 0
+     - 872,565
+     - :doc:`signoff14`
+   * - ``fast19``
+     - the grade with the early leaves kept to the fanout rule, at
+       9d5dd65: SIGNOFF PASS (30 passed); 56.84 mW, static drop 0.14%; loop 1.628 ns
+     - +0.137
+     - 0
+     - +0.070
+     - 2 tracks
+     - 0
+     - 874,690
+     - :doc:`signoff14`
+   * - ``compact10``
+     - the derivative on the base's pin order of ``signoff15``: SIGNOFF PASS (29 passed); 48.67 mW, static drop 0.11%; loop 2.381 ns, 2P 512x32 read +1.011 ns
+     - +0.822
+     - 0
+     - +0.072
+     - not read
+     - 0
+     - 848,753
+     - :doc:`signoff14`
