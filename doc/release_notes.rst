@@ -16,16 +16,12 @@ respin made again in metal from the new base, the speed grade and the
 compact derivative. Every outline, pin side, layer and pin order is
 release 1.6's.
 
-Release 1.7 is signed off by runs ``signoff15`` (``adelaide_ibp``, 29
-checks passed), ``eco11`` (``adelaide_ibp_eco``, 30), ``fast19``
-(``adelaide_ibp_fast``, 30) and ``compact10``
-(``adelaide_ibp_compact``, 29), each a ``signoff run --record`` in
-the working build (the grade's at commit 9d5dd65, the others' at a32bbd0,
-whose layouts 9d5dd65 leaves as they are), recorded in ``runs/signoff.csv``, with
-no row in ``signoff/pending`` (``runs/signoff14.rst``). The clean-checkout
-``make signoff`` of the commit before (``signoff14``) passed the base and
-the respin and failed the grade's die goal, which led to the base keeping
-its released core. ``signoff run --release`` was not run on release 1.7.
+Release 1.7 is not signed off: no clean-checkout ``make signoff`` of its
+final commit has passed. The runs ``signoff15`` (``adelaide_ibp``, 29 checks
+passed), ``eco11`` (``adelaide_ibp_eco``, 30), ``fast19``
+(``adelaide_ibp_fast``, 30) and ``compact10`` (``adelaide_ibp_compact``,
+29), each a ``signoff run --record`` in a working build, end SIGNOFF PASS
+(``runs/signoff14.rst``).
 
 Closed in release 1.7:
 
