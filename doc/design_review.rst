@@ -354,7 +354,7 @@ them (``runs/compact1.rst``), and run ``compact9`` its sign-off in release
        estimated area (1.033, ``FLOOR_PLACED_RATIO``), and the floorplan
        check holds the routed utilization at 69 to 71%.
      - ``compact5``: estimate 852,044 um2, placed 851,193 um2, core
-       2,642,782 um2, die 2,670,726 um2, routed utilization 69.79%;
+       2,642,782 um2, die 2,670,739 um2, routed utilization 69.79%;
        ``compact7``: 851,091 um2, 69.78%; ``compact9`` (die-area goal)
    * - H2
      - The IR drop was said to stay near 0.19%; the same current lands on

@@ -227,7 +227,7 @@ constraints of ``constraints/``, the GDS and the spare list.
      - ``adelaide_ibp_compact``
    * - die
      - 2356.3 by 1474.2 um, 3,473,687 um2
-     - 2065.9 by 1292.8 um, 2,670,726 um2, with the core 4.8 um inside it
+     - 2065.9 by 1292.8 um, 2,670,739 um2, with the core 4.8 um inside it
        on the sides and one row (3.78 um) at the top and bottom
    * - pins
      - west: samples, ``clk`` and ``rst_n``; east: soundings; north: APB;

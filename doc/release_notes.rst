@@ -16,12 +16,14 @@ respin made again in metal from the new base, the speed grade and the
 compact derivative. Every outline, pin side, layer and pin order is
 release 1.6's.
 
-Release 1.7 is not signed off: no clean-checkout ``make signoff`` of its
-final commit has passed. The runs ``signoff15`` (``adelaide_ibp``, 29 checks
-passed), ``eco11`` (``adelaide_ibp_eco``, 30), ``fast19``
-(``adelaide_ibp_fast``, 30) and ``compact10`` (``adelaide_ibp_compact``,
-29), each a ``signoff run --record`` in a working build, end SIGNOFF PASS
-(``runs/signoff14.rst``).
+Release 1.7 is signed off by one clean-checkout ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14`` of commit f392bf9, with empty build
+and home folders: runs ``signoff16`` (``adelaide_ibp``, 29 checks passed),
+``eco12`` (``adelaide_ibp_eco``, 30), ``fast20`` (``adelaide_ibp_fast``,
+30) and ``compact11`` (``adelaide_ibp_compact``, 29) end SIGNOFF PASS and
+every own check of the make passes, with no row in ``signoff/pending``
+(``runs/signoff16.rst``, ``runs/signoff.csv``). Later commits change
+documents only.
 
 Closed in release 1.7:
 
@@ -30,34 +32,26 @@ Closed in release 1.7:
 * The test ``test=apb_reset,table_after_apb_reset`` at every level, which
   fails on release 1.6's RTL (30, 29 and 29 errors at 7.400, 8.510 and
   9.500 ns) and passes on release 1.7's.
-* The respin made again from the new base: ``flow/eco.tcl`` finds the
-  STATUS select and the next state of ``PRDATA`` bit 10 whatever gates
+* The respin made again in metal from the new base: ``flow/eco.tcl`` finds
+  the STATUS select and the next state of ``PRDATA`` bit 10 whatever gates
   synthesis gives them, and keeps scan data pins behind the moved pass
   loads on the raw pass; 40 spares, 75 nets routed again, nothing below
   Metal1 changed. Release 1.6's script, which maps the respin onto release
   1.6's base, runs at commit 57a8e79.
 * The base keeps its released core (``FLOOR_CORE``), so that the grade
   keeps the die that its limits give and the chip keeps its abstract.
-* The grade's skew bound judged again on its new placement: 0.25 ns
-  (run ``fast17``; on the placement before the base kept its core, 0.3 ns
-  in run ``fast15``). The grade's clock check leaves ``smp_ready``, which
-  it drives through logic, to its port budget, since the new base drives
-  that port from a register.
-* The grade's sign-off ``fast18`` failed ``electrical``: one clock buffer
-  drove 9 loads (limit 8), where the tree stage hung the four read macros'
-  early leaves on one net, and three pins saw 2.512 ns of slew (limit
-  2.507 ns). An early leaf now joins no net that already drives a full
-  cluster, and on the tree that follows both pass (``fast19``).
+* The grade's skew bound is 0.25 ns on its new placement (run ``fast17``).
+  Its clock check leaves ``smp_ready``, which the grade drives through
+  logic, to its port budget; the base drives that port from a register.
+* The tree stage hangs no early leaf of a read macro on a net that already
+  drives a full cluster, so that the clock's fanout rule holds.
 * The interface page's seven points on the error crossing, ``CARRIER``,
   wait states, a header after RUN falls, stray samples and ``IDLE``, an
   error at ``G`` and test mode after an APB reset.
 
 Open in release 1.7:
 
-* The sign-off runs of release 1.7 ran in the working build, not in a
-  fresh clone, and the grade's beside the derivative's; the
-  clean-checkout ``make signoff`` of an earlier commit rebuilt the same
-  RTL and bench with a smaller outline.
+* ``signoff run --release`` was not run on release 1.7.
 * ``signoff/power_sources.toml`` holds 217 landing points per net, written
   at an earlier release. ``flow/power_sources.py`` finds 250 VDD and 221
   VSS points on the new base, a superset, and the IR check keeps the 217.
@@ -67,8 +61,6 @@ Open in release 1.7:
   that the base reserves for it.
 * The grade's skew bound with the early-leaf fanout rule was tried at
   0.25 ns alone.
-* The release runs (``signoff run --release``) were not run on release
-  1.7.
 * The points left open in release 1.6 stand, mutants 96 and 98 among
   them.
 
@@ -78,7 +70,7 @@ Release 1.6
 Release 1.6 adds a fourth level, the compact derivative
 ``adelaide_ibp_compact``: the respin's RTL unchanged, at the base's clocks
 and budgets, laid out anew in a 1.6:1 core at 70% utilization of the
-placed layout, a die of 2,670,726 um2, 23.1% under the base's. The three
+placed layout, a die of 2,670,739 um2, 23.1% under the base's. The three
 released levels are unchanged, their final DEF byte for byte release
 1.5's.
 
@@ -146,7 +138,7 @@ The derivative against the base:
      - ``adelaide_ibp_compact``
    * - die; core
      - 2356.3 x 1474.2 um, 3,473,687 um2; 2346.7 x 1466.6 um
-     - 2065.9 x 1292.8 um, 2,670,726 um2; 2056.3 x 1285.2 um
+     - 2065.9 x 1292.8 um, 2,670,739 um2; 2056.3 x 1285.2 um
    * - utilization (cells and macros over the core)
      - 53.8%
      - 69.78%

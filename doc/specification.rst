@@ -818,7 +818,7 @@ therefore multiplied by the base's measured ratio, 1.033.
    * - core at 70%
      - 2056.3 by 1285.2 um, 2,642,782 um2, aspect 1.6000
    * - die (4.8 um beside the core, one 3.78 um row above and below)
-     - 2065.9 by 1292.8 um, 2,670,726 um2, 23.1% under the base's
+     - 2065.9 by 1292.8 um, 2,670,739 um2, 23.1% under the base's
    * - placed standard cells on the routed layout
      - 851,091 um2, 0.1% under the estimate
    * - routed utilization

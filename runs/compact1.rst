@@ -34,7 +34,7 @@ measured ratio of placed to estimated area (H1):
    placed estimate         852044 um2
    expected utilization      69.8 %
 
-The die is 2065.9 by 1292.8 um, 2,670,726 um2, inside the goal of
+The die is 2065.9 by 1292.8 um, 2,670,739 um2, inside the goal of
 2,620,000 to 2,727,000 um2. Every layout below has this outline.
 
 The first settings were the plan's: 80 um channels and 25 um from the

@@ -504,7 +504,7 @@ router's markers.
      - :doc:`release15`
    * - ``compact1``
      - the compact derivative to global route in its own outline (die
-       2,670,726 um2), the base's layer derating; overflow in the strip
+       2,670,739 um2), the base's layer derating; overflow in the strip
        west of the north-west pair
      - +0.394 (global route)
      - 0
@@ -745,3 +745,43 @@ router's markers.
      - 0
      - 848,753
      - :doc:`signoff14`
+   * - ``signoff16``
+     - one clean-checkout ``make signoff`` of f392bf9, base: SIGNOFF PASS
+       (29 passed); final DEF that of ``signoff15``
+     - +0.715
+     - 0
+     - +0.074
+     - 2 tracks
+     - 0
+     - 861,063
+     - :doc:`signoff16`
+   * - ``eco12``
+     - the same make, respin made again in metal on ``signoff16``'s base:
+       SIGNOFF PASS (30 passed); final DEF that of ``eco11``
+     - +0.715
+     - 0
+     - +0.074
+     - 2 tracks
+     - 0
+     - 861,063
+     - :doc:`signoff16`
+   * - ``fast20``
+     - the same make, grade: SIGNOFF PASS (30 passed); die 3,473,687 um2 in
+       its goal, 56.84 mW, loop 1.628 ns; final DEF that of ``fast19``
+     - +0.137
+     - 0
+     - +0.070
+     - 2 tracks
+     - 0
+     - 874,690
+     - :doc:`signoff16`
+   * - ``compact11``
+     - the same make, derivative: SIGNOFF PASS (29 passed); 48.67 mW, loop
+       2.381 ns; final DEF that of ``compact10``
+     - +0.822
+     - 0
+     - +0.072
+     - not read
+     - 0
+     - 848,753
+     - :doc:`signoff16`
